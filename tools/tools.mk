@@ -1,0 +1,3 @@
+# Tool bindings
+-include tools/sim.mk
+-include tools/pnr.mk
