@@ -1,0 +1,240 @@
+============================
+Restharrow-HAT design review
+============================
+
+The plan of Restharrow-HAT was reviewed in two rounds, the first before any
+design work, and each finding came with a failing case worked through the
+plan. The first round gave R1 to R15 and the second C1 to C5. R16 to R18 come
+from later work on the specification. The table keeps each finding with its
+severity, the fix or the reason for none, and the runs that cover it.
+
+Bench runs are named by their plusargs. The message model and the pipeline
+model are the two protocol models that ``make model`` runs. No run named here
+exists yet, so every row stands as not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Record A misses on line L in S1 and takes a pending line. Record B to
+       L, one cycle behind, searched the CAM before A's entry was in it, so B
+       misses as well and L is filled twice into both ways.
+     - serious
+     - S1 also compares its line with the allocation of the record in S2
+       and takes that pending index.
+     - pipeline model, ``+test=review``
+     - not run yet
+   * - R2
+     - A record captures page 2's delta {host 2: 3} while beat 0 merges it
+       with the fetched {host 1: 500}, then writes {host 2: 4} over the
+       merged {1: 500, 2: 3}. At completion, pending hits in S2 to S5 write a
+       freed or reused pending line.
+     - serious
+     - The merge is an older write with forwarding to S3 and S4. A completed
+       index stays allocated until its pending hits have left S5. A valid
+       tag wins over a stale CAM match.
+     - pipeline model, ``+test=review``
+     - not run yet
+   * - R3
+     - A completion write waits in macro 3's write buffer while a record
+       writes the same entry directly. The buffer drains later and overwrites
+       the record's update.
+     - serious
+     - An S5 write to the buffered address replaces the buffered entry.
+     - pipeline model, ``+test=review``
+     - not run yet
+   * - R4
+     - Page p holds {host 1: 500} and its line is pending. A clear and then a
+       read from host 2 leave the delta {2: 1}, which merges to
+       {1: 500, 2: 1} instead of {2: 1}.
+     - serious
+     - Bit 62 of the delta records the clear, and the merge then drops the
+       fetched entry.
+     - message model, ``+test=review``
+     - not run yet
+   * - R5
+     - Eight heads send a hashed record every cycle through one skid buffer
+       each. The input-queued crossbar then saturates near 0.62 records per
+       cycle per slice, below even the 0.64 of four pending lines.
+     - serious
+     - Each head ingress has a two-entry queue for each slice.
+     - ``+test=random`` (prints each slice's rate)
+     - not run yet
+   * - R6
+     - Slice 2's index 0 waits for line L1 when ``rst_n`` pulses. After the
+       reset a miss to L2 takes index 0, and L1's late beats merge into L2.
+     - serious
+     - The neighbour is reset with ``rst_n``, and a response whose tag is
+       not outstanding is dropped and counted.
+     - ``+test=reset_core`` (neighbour reset with the core, stale response
+       injected)
+     - not run yet
+   * - R7
+     - Beat 0 of a writeback leaves, the core reset takes effect, and the
+       neighbour takes the next request as beat 1.
+     - serious
+     - Every request beat is complete, a fill read or a half-line write
+       chosen by ``table_req_beat``.
+     - message model, ``+test=reset_core`` (reset during writebacks)
+     - not run yet
+   * - R8
+     - ``hint_ready`` is low while fills return. Each beat can owe four merge
+       hints that no queue can take.
+     - serious
+     - The fetched class is kept for each page, and a pending line is freed
+       only after its merge hints have left the slice.
+     - pipeline model (deadlock check), ``+test=review`` (no hint lost)
+     - not run yet
+   * - R9
+     - Software writes a tenant-enable word while ``rst_n`` is low. The slave
+       answers OKAY and the write is lost in the reset.
+     - serious
+     - The slave holds its readies low while the core domain is in reset and
+       answers an access that the reset interrupts with SLVERR.
+     - ``+test=reset_core`` (accesses during the reset and in the first cycle
+       after it), ``+test=ports``
+     - not run yet
+   * - R10
+     - West of the inner corner the spine carries 4 x 297 request wires, 208
+       record wires, 208 head wires, 265 fill wires and 264 hint wires, about
+       2,130, against about 1,800 that 54 um holds.
+     - serious
+     - Requests are arbitrated per column before they run along the spine,
+       which leaves about 1,300 wires, and the west spine may grow into the
+       north strip.
+     - global route of the top (no overflow)
+     - not run yet
+   * - R11
+     - Head register, queue, crossbar, spine, S0 to S5, a slice hint
+       register, spine, merge and port register make 14 cycles, with no
+       margin against the limit of 14.
+     - minor
+     - S5 is the slice's hint register, which leaves 13. The specification
+       defines the edges counted.
+     - ``+test=latency`` (``FIGURE hint_latency_cycles``)
+     - not run yet
+   * - R12
+     - 4 x 32 / 215 = 0.60 records per cycle with four pending lines, not
+       the 0.64 of the requirements.
+     - minor
+     - The specification states that 0.64 counts 200 cycles of occupancy and
+       derives the design's 215.
+     - derivation in the specification, ``+test=workload`` at the planned
+       depth only, since a bench run cannot change the parameter
+     - not run yet
+   * - R13
+     - A 280 um M3 run from a south head port is about 10 kOhm and 43 fF and
+       misses the 330 ps input budget by about 43 ps, and the slew limit.
+     - minor
+     - The south head nets use M7 and M5 in the channels, and M7 there
+       carries no straps.
+     - placement and global route of the top (head input timing)
+     - not run yet
+   * - R14
+     - Alternating clears and reads to one entry change the class on every
+       record, so eight slices need eight hints per cycle against one.
+     - minor
+     - No design change, because the hint port's rate is fixed. The
+       specification states one class change in eight records as a
+       condition of the record rate.
+     - ``+test=workload`` (class-change rate), ``+test=ports`` (the stall
+       above that rate)
+     - not run yet
+   * - R15
+     - The fetched entry is shared, and a pending record from host 3 moves
+       the delta from cold to owned, so S5 would send a false cold-to-owned
+       hint.
+     - minor
+     - S5 raises hints only for absolute entries, and the merge raises the
+       others.
+     - ``+test=review``
+     - not run yet
+   * - R16
+     - The slice record carried the 8-bit tenant, which the slice never
+       reads, costing 8 wires on each slice record bus and 64 in the spine.
+     - minor
+     - The slice record has 42 bits, without the tenant.
+     - synthesis of the slice, global route of the top
+     - not run yet
+   * - R17
+     - Record X hits way 0 of a set, and the next record B misses in that set
+       while way 1 is reserved, so B evicts way 0. B sees way 0 clean because
+       X sets the dirty bit only in S5, and B reads the victim in S2 before X
+       writes it, so X's count never reaches the table.
+     - serious
+     - A hit sets the dirty bit in S1. S3 forwards from S4 and S5 into the
+       eight victim entries of a writeback.
+     - ``+test=random`` can reach it, no directed case yet
+     - not run yet
+   * - R18
+     - Miss B evicts dirty line V, and the next record is for V, so it misses
+       and issues V's fill read. If fill reads enter the request queue in S1
+       and writebacks only after the victim is read, V's fill read leaves
+       ahead of its writeback and fetches stale entries.
+     - serious
+     - Requests enter the queue in the order of their misses, each miss's
+       writeback ahead of its fill read.
+     - ``+test=random`` can reach it, no directed case yet
+     - not run yet
+   * - C1
+     - Records X1, A, B and X2 enter in consecutive cycles, X1 and X2 for page
+       P of a pending line that completes in cycle T. X2 is in S1 at T and is
+       a pending hit. X1 is in S5 at T+1 and writes only the macro. X2
+       captures P's delta at T+2, when neither bypass holds X1's count, and
+       overwrites X1's result at T+4.
+     - serious
+     - From completion until the index is freed, S5 writes a pending hit's
+       result to the delta and to the macro. Bypasses from S4 and S5 match on
+       the page whatever the source.
+     - pipeline model, ``+test=review2``
+     - not run yet
+   * - C2
+     - Line L completes in way 0 with its index still allocated. A hit on
+       way 1 makes way 0 the LRU way, and a miss on N evicts L and reserves
+       way 0. The next record for L finds no valid tag but a CAM match, is
+       taken as a pending hit, and writes {set, way 0}, which now belongs to
+       N. A flush that invalidates L in that window does the same.
+     - serious
+     - A completed line's way stays reserved, barred from eviction and
+       flush, until its index is freed. Hits on it are allowed.
+     - pipeline model, ``+test=review2``
+     - not run yet
+   * - C3
+     - The scheduler lets a refetch overtake the writeback of the same line
+       inside it. The slice's in-order queue orders the two only at the port.
+     - serious
+     - The port rule that a read returns every write to its line accepted
+       earlier, and that writes get no response, is stated in the interface
+       specification and the integration notes. It must be agreed with the
+       DRAM scheduler's design.
+     - the testbench's table model keeps the rule in every run,
+       ``+test=random`` (evictions and refetches)
+     - not run yet
+   * - C4
+     - A cold-to-owned merge hint waits in the slice while a later
+       owned-to-shared hint of the same page leaves S5 first, so the
+       placement engine ends with owned instead of shared.
+     - serious
+     - While a page's merge hint has not left, S5 updates its new class,
+       host and total instead of raising another hint, and drops it when the
+       new class equals the fetched class.
+     - pipeline model, ``+test=review2``
+     - not run yet
+   * - C5
+     - A is at 2047 in the table, A adds 100 accesses while the line is
+       pending, and B to E add one each. One by one gives a total of 2051 and
+       the merge 2151, so the plan's claim that a merge equals applying the
+       records one by one fails.
+     - minor
+     - The claim is removed. The specification gives the merge arithmetic and
+       bounds on a folded total, and verification checks hosts, slot counts
+       and classes exactly and folded totals against the bounds.
+     - ``+test=review2``, the table comparison at the end of every run
+     - not run yet
