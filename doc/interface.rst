@@ -538,7 +538,7 @@ captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
 
 Records, requests and hints cross the slice boundary against credits. The
 sender holds the full count after reset, six record credits in the spine and
-four request and four hint credits in the slice, and it never sends without a
+two request and two hint credits in the slice, and it never sends without a
 credit. Each request beat takes one credit, so a writeback takes two.
 Responses have no flow control, and the slice takes one beat in every cycle at
 any time. It ignores a beat for an index that does not wait for that beat. The

@@ -327,7 +327,7 @@ Top level
        Responses are steered by tag to the three column fill registers, and
        responses whose tag is not outstanding are dropped and counted.
    * - ``hint_merge``
-     - A four-entry hint FIFO for each slice, served round-robin onto the
+     - A two-entry hint FIFO for each slice, served round-robin onto the
        hint port.
    * - ``config_axi``
      - AXI4-Lite slave on ``s_axi_aclk``
@@ -344,7 +344,7 @@ Every interface between the spine and a slice is registered at the slice pin
 and again in the spine. Records, table requests and hints that cross it are
 sent against credits, so no ready signal travels back combinationally. The
 spine holds six record credits for each slice, one for each place in the
-slice's input queue. Each slice holds four request credits and four hint
+slice's input queue. Each slice holds two request credits and two hint
 credits, one for each place in its request FIFO and its hint FIFO in the
 spine. Fill responses need no credit, because a slice takes one response beat
 in every cycle.
@@ -628,7 +628,7 @@ released only after their merge hints have left.
 Hints
 =====
 
-Each slice's hints enter its four-entry FIFO in ``hint_merge``, and the FIFOs
+Each slice's hints enter its two-entry FIFO in ``hint_merge``, and the FIFOs
 are served round-robin onto the hint port.
 
 Hint rate

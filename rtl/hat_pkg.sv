@@ -34,8 +34,8 @@ package hat_pkg;
 
   // credits between the spine and each slice
   localparam int REC_CREDITS = 6;
-  localparam int REQ_CREDITS = 4;
-  localparam int HINT_CREDITS = 4;
+  localparam int REQ_CREDITS = 2;
+  localparam int HINT_CREDITS = 2;
 
   // sizes
   localparam int HEADS = 8;
