@@ -314,7 +314,8 @@ Register map
 ============
 
 The registers are 32 bits wide at word-aligned byte addresses, and they live
-on ``clk`` in ``config_registers``. The two low address bits are ignored.
+on ``clk`` in ``config_registers``. An access whose two low address bits are
+not zero is answered with SLVERR and changes nothing.
 Reserved bits read 0, and writes to them are ignored.
 
 .. list-table::
@@ -400,8 +401,10 @@ Resets at the ports
 ===================
 
 Edges are counted from the first edge of a clock after a reset pin changes.
-After a reset pin falls, no port of its domain takes a transfer at the fourth
-or any later edge of that domain's clock. After ``rst_n`` falls, the AXI slave
+After a reset pin falls, no port of its domain takes a transfer at the sixth
+or any later edge of that domain's clock, because the reset passes two
+synchronizer stages and two pipeline stages to the far slices before the port
+registers take it. After ``rst_n`` falls, the AXI slave
 also takes no access at the eighth or any later edge of ``s_axi_aclk``. A
 transfer taken at an earlier edge is lost in the reset, and an AXI access
 taken then is answered as described in section Where requests meet. While the

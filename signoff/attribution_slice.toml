@@ -1,0 +1,29 @@
+# Attribution slice: sign-off configuration
+include = "signoff/attribution_slice.limits.toml"
+design = "designs/attribution_slice.json"
+
+[files]
+synth = "build/attribution_slice/synth.v"
+def = "build/attribution_slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attribution_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attribution_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"

@@ -1,0 +1,35 @@
+# Restharrow-HAT top level: sign-off configuration
+include = "signoff/restharrow_hat.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/restharrow_hat/synth/restharrow_hat.v"
+def = "build/restharrow_hat/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/restharrow_hat/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/restharrow_hat/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "attribution_slice"
+lef = "build/attribution_slice/views/attribution_slice.lef"
+lib = { slow = "build/attribution_slice/views/attribution_slice_SS.lib", typical = "build/attribution_slice/views/attribution_slice_TT.lib", fast = "build/attribution_slice/views/attribution_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
