@@ -1,0 +1,293 @@
+Top-level floorplan
+===================
+
+The top level of Restharrow-HAT is an L-shaped die that holds the eight
+hardened attribution slices, a spine of standard cells between them and a
+branch that carries the hint and configuration paths north to their pins.
+The DRAM controller's scheduler fills the notch at the northeast corner, a
+quarter of the bounding box. Every size below follows from the slice's LEF
+view, the channel width and the edge margins, so the flow recomputes the
+whole floorplan when the slice changes size. The figures are those of the
+slice view of 117.720 x 153.900 um. With the estimate of 96 x 126 um in the
+*Restharrow-HAT specification*, section Floorplan, the same rules give a die
+of 324.1 x 668.0 um.
+
+You build the stages with ``make top-synth``, ``make top-floorplan``,
+``make top-place`` and ``make top-check``. Each stage starts from the
+checkpoint of the one before it in ``build/restharrow_hat/`` and writes a
+database and a DEF. A stage runs again only when the content of its inputs
+changes. Until the slice flow has written its views, you can name stand-ins
+with ``TOP_SLICE_LEF`` and ``TOP_SLICE_LIB``.
+
+Outline
+-------
+
+The slices stand in three columns. Their pitch is the slice width plus one
+channel, rounded to 0.144 um, the common grid of the M3 and M5 tracks, so
+that every copy has its pins on track, mirrored or not. The south half holds
+two tiers of slices, one channel and the spine under the notch. The notch is
+a quarter of the bounding box, so its south edge lies at half the die
+height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value (um)
+   * - edge margin
+     - 8 um, rounded up to the 0.144 um grid in x
+     - 8.064 (x), 8.000 (y)
+   * - channel
+     - 10 um, at most 12 um
+     - 10.008 between columns, 10.000 between tiers
+   * - column pitch
+     - slice width and channel on the 0.144 um grid
+     - 127.728
+   * - die width
+     - two margins, two column pitches and one slice
+     - 389.304
+   * - notch south edge
+     - margin, two slices, channel and east spine
+     - 389.800
+   * - die height
+     - twice the notch south edge
+     - 779.600
+   * - notch
+     - northeast quarter of the bounding box
+     - x 194.652 to 389.304, y 389.800 to 779.600
+
+The core is the die polygon less 7.5 um on every edge, half a micron more than
+the margins, so that the rows snapped to the site grid never cut into a slice
+site.
+
+Slice sites
+-----------
+
+The flow finds the slices by name and places each from its column, its side
+of the spine and its tier. A north slice mirrors its south partner across the
+notch's south edge, so slices 1 and 2, and slices 0 and 3, form the mirrored
+pairs of the specification, and the west spine is twice as tall as the east
+spine. Every pin edge faces the spine. A far slice (tier 2) stands behind its
+near partner and is reached over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Column
+     - Side and tier
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_slice_0``
+     - 0
+     - north, far
+     - MX
+     - 8.064, 617.700
+   * - ``u_slice_1``
+     - 0
+     - north, near
+     - MX
+     - 8.064, 453.800
+   * - ``u_slice_2``
+     - 0
+     - south, near
+     - R0
+     - 8.064, 171.900
+   * - ``u_slice_3``
+     - 0
+     - south, far
+     - R0
+     - 8.064, 8.000
+   * - ``u_slice_4``
+     - 1
+     - south, near
+     - R0
+     - 135.792, 171.900
+   * - ``u_slice_5``
+     - 1
+     - south, far
+     - R0
+     - 135.792, 8.000
+   * - ``u_slice_6``
+     - 2
+     - south, near
+     - R0
+     - 263.520, 171.900
+   * - ``u_slice_7``
+     - 2
+     - south, far
+     - R0
+     - 263.520, 8.000
+
+The north sites of slices 4 to 7 would fall in the branch and the notch, so
+those pairs stack two deep south of the spine.
+
+Spine and branch
+----------------
+
+The spine height follows from its busiest cross-section, next to the inner
+corner. West of it, the spine carries the request bus of column 0 after its
+arbiter (297 wires), the records to slices 0 to 3 (about 180), their hints
+(264), the fill bus (265) and the records of heads 0 to 3 (208), about 1,300
+wires once requests are arbitrated per column (finding R10 of the
+*Restharrow-HAT design review*). East of it, the request buses of columns 1
+and 2 run side by side, so that cut holds about 1,400. The horizontal layers
+M2, M4 and M6 give 64 tracks per micron. With half of them left for cell
+pins and the M6 straps, 1,400 wires need about 45 um.
+
+The east spine is set to 64 um, which puts the notch's south edge at
+389.8 um. The west spine is then 128 um tall, because slices 0 and 1 mirror
+slices 3 and 2, and it holds the heads' ingress, the request queues of column
+0 and the crossbar. The global route of the placed design (run
+``top-place`` in the run records) measured these cuts. It overflowed in
+five cells of its grid, over slices 1 and 4 near their pins, and nowhere
+across the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Spine height (um)
+     - Nets (M2, M4, M6)
+     - Share of the tracks
+   * - middle of column 0, x = 120 um
+     - 128
+     - 2,246 (787, 1,083, 577)
+     - 27%
+   * - west of the inner corner, x = 175 um
+     - 128
+     - 1,398 (444, 631, 366)
+     - 17%
+   * - east of the inner corner, x = 200 um
+     - 64
+     - 1,421 (491, 639, 354)
+     - 35%
+   * - column 2, x = 270 um
+     - 64
+     - 817 (320, 344, 184)
+     - 20%
+
+The cut in the middle of column 0 is the largest because the heads' ingress
+and the request queues of column 0 sit there, and most of its wires are
+local to them.
+
+The branch runs north from the west spine between the north slices and the
+notch. Its width is what is left between column 0 plus one channel and the
+notch, 58.9 um here and 48 um with the estimated slice. The 10 um between the
+north slices and the branch is a channel and holds no cells. Rows exist only
+in the spine and the branch, so the channels and the ground under the slices
+need no taps.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Place
+   * - ``head0`` to ``head3``
+     - west
+     - M4, M6
+     - along the west spine, y 327.8 to 451.8 um
+   * - ``head4``, ``head5``
+     - south
+     - M5, M7
+     - in the channel between columns 0 and 1
+   * - ``head6``, ``head7``
+     - south
+     - M5, M7
+     - in the channel between columns 1 and 2
+   * - ``table_req_*``
+     - notch south edge
+     - M5
+     - from the inner corner east, every third track
+   * - ``clk``, ``rst_n``, ``table_rsp_*``
+     - notch west edge
+     - M4
+     - from the inner corner north, ``clk`` first
+   * - ``hint_*``, ``s_axi_*``
+     - north
+     - M5, M7
+     - above the branch
+   * - ``scan_*``
+     - north
+     - M5, M7
+     - above slice 0
+
+The south head pins keep 0.2 um from the slice edges, so that no pin shape
+reaches past a channel.
+
+Long wires
+----------
+
+The slices use M1 to M6 and obstruct them fully, so the top reaches a far
+slice on M7 over its near partner, about 170 um from the spine to the pins.
+No row lies over a slice, so a repeater that the repair put on such a wire
+would be legalized into the branch or beside a channel, and the wire would
+then run back along the channel to the pin. The placement therefore gives
+every pin of a far slice its own repeater (BUFx4f) in the first spine row
+beyond the near slice, in line with the pin, holds the repeaters there
+while the other cells are placed, and keeps the leg over the near slice free
+of buffers. The fill bus of column 0 and the nets to ports are left to the
+repair, since each fill bit reaches slices on both sides of the west spine
+and the scan chains run to the north edge.
+
+The south head nets run up their channel from the pin to the spine, about
+320 um with this slice, on M5 and M7. The channels carry no straps on M5 to
+M7, because no cell can stand there to buffer these nets and a run of that
+length on M3 misses the 330 ps input budget (finding R13). At this slice
+height the run on M7 still reaches about 76 fF with the coupling of its
+neighbours, and its slew at the channel mouth, about 600 ps, is over the
+limit of 320 ps. This is not solved yet (run record ``top-south-heads``).
+
+Power grid
+----------
+
+The cells of the spine and the branch get M1 and M2 rails on their rows, M5
+straps of 0.12 um at a 2.16 um pitch and M6 straps of 0.288 um at a 4.32 um
+pitch, as in the slice. M7 straps of 0.544 um at an 8.64 um pitch run over
+the spine, the branch and each slice, where they join the slice's M6 supply
+straps. An M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch covers the die,
+and its M9 straps are the block's supply pins for the bump array. The cell
+grid is cut out of the slice fields after it is built, so that the channels
+keep only the M8 and M9 mesh and no M5 or M6 strap of the top lies over a
+slice.
+
+Note that the vias between M6 and M7 take a cut pitch of 0.34 by 0.08 um and
+those between M8 and M9 one of 0.114 um, because the default via arrays there
+break the kit's cut spacing.
+
+The static drop is budgeted at 2.0% of the supply at the top and 1.0% in the
+slice, 3% in all, with 2 mW assumed for each of the 72 register files. The
+drop has not been analysed yet, because it needs the bump positions.
+
+Rectilinear die
+---------------
+
+The router takes the L-shaped die as a polygon. Rows, taps, the power grid
+and placement all stay inside it, and the router counts the notch as an
+obstruction. A pin that touches a notch edge is therefore a short against the
+notch, which no wire can mend, and one 0.05 um inside still breaks the
+spacing to it. The flow places the notch pins itself, on track and 0.1 um
+inside the die, the least clearance that routed clean on M4 and M5.
+
+Checks
+------
+
+``make top-check`` holds the placed database and the settings to this
+floorplan. It fails when any of these does not hold:
+
+* The die is the L with the notch in the northeast quarter.
+* Each slice has its planned orientation, is fixed and lies on its side of
+  the spine.
+* Every channel between neighbouring slices is wider than 0 and at most
+  12 um, and every edge margin is at least 8 um.
+* No cell stands in a channel and no M5 to M7 strap runs there.
+* The notch holds no cell, row, strap or pin.
+* Every port group is on its planned edge and layers.
+* Signals and clocks end on M7 and the supply grid on M9, as the top's
+  limits require.

@@ -1,0 +1,265 @@
+# Top level floorplan check
+
+source [file dirname [info script]]/settings.tcl
+
+# read the placed design
+read_libraries
+read_db $::env(TOP_CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "check: PASS $name $detail"
+  } else {
+    puts "check: FAIL $name $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# outline and notch
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+set outline {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  lappend outline [format "%.3f %.3f" [um $x] [um $y]]
+}
+set expected [list "0.000 0.000" [format "%.3f 0.000" $die_width] [format "%.3f %.3f" $die_width $notch_y] \
+  [format "%.3f %.3f" $notch_x $notch_y] [format "%.3f %.3f" $notch_x $die_height] [format "0.000 %.3f" $die_height]]
+verdict outline [expr {[lsort $outline] eq [lsort $expected]}] \
+  [format "die %.3f x %.3f with the notch at x %.3f y %.3f" $die_width $die_height $notch_x $notch_y]
+
+# slices on their sites
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set slices [$inst getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+verdict slice_count [expr {[dict size $slices] == [dict size $slice_sites]}] "[dict size $slices] slices"
+dict for {name site} $slice_sites {
+  if {![dict exists $slices $name]} {
+    verdict orientation_$name 0 "not placed"
+    continue
+  }
+  lassign [dict get $slices $name] x0 y0 x1 y1 orient status
+  lassign $site column side tier planned
+  verdict orientation_$name [expr {$orient eq $planned && $status in {FIRM FIXED LOCKED}}] "$orient $status, planned $planned"
+  set on_side [expr {$side eq "south" ? $y1 < $notch_y : $y0 > $notch_y}]
+  verdict side_$name $on_side [format "%s of the spine at %.3f %.3f" $side $x0 $y0]
+}
+
+# channels between neighbouring slices and margins to the die edge
+set names [dict keys $slices]
+set widest 0.0
+set channel_count 0
+foreach a $names {
+  lassign [dict get $slices $a] ax0 ay0 ax1 ay1
+  foreach b $names {
+    if {$a eq $b} { continue }
+    lassign [dict get $slices $b] bx0 by0 bx1 by1
+    set gap {}
+    if {$bx0 >= $ax1 && $by0 < $ay1 && $by1 > $ay0} { set gap [expr {$bx0 - $ax1}] }
+    if {$by0 >= $ay1 && $bx0 < $ax1 && $bx1 > $ax0} { set gap [expr {$by0 - $ay1}] }
+    if {$gap eq "" || $gap > 3 * $channel_width_max} { continue }
+    incr channel_count
+    set widest [expr {max($widest, $gap)}]
+    verdict channel_${a}_$b [expr {$gap > 0 && $gap <= $channel_width_max}] [format "%.3f um" $gap]
+  }
+  if {$ax1 <= $notch_x || $ay1 <= $notch_y} {
+    set east [expr {$ay1 <= $notch_y ? $die_width : $notch_x}]
+    set margins [list $ax0 $ay0 [expr {$die_height - $ay1}]]
+    if {$ax1 > $east - 3 * $edge_margin} { lappend margins [expr {$east - $ax1}] }
+    set smallest [tcl::mathfunc::min {*}$margins]
+    if {$smallest < 3 * $edge_margin} {
+      verdict margin_$a [expr {$smallest >= $edge_margin - 0.001}] [format "%.3f um" $smallest]
+    }
+  }
+}
+verdict channels [expr {$channel_count > 0 && $widest <= $channel_width_max}] \
+  [format "%d neighbour pairs, widest %.3f um, limit %.1f" $channel_count $widest $channel_width_max]
+
+# Channels are plain wiring, with no cell and no grid on M5 to M7, which
+# the south head nets take.
+set plain {}
+foreach a $names {
+  lassign [dict get $slices $a] ax0 ay0 ax1 ay1
+  foreach b $names {
+    lassign [dict get $slices $b] bx0 by0 bx1 by1
+    if {$bx0 > $ax1 && $bx0 - $ax1 <= $channel_width_max && $by0 < $ay1 && $by1 > $ay0} {
+      lappend plain [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    }
+    if {$by0 > $ay1 && $by0 - $ay1 <= $channel_width_max && $bx0 < $ax1 && $bx1 > $ax0} {
+      lappend plain [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    }
+  }
+}
+proc overlaps {x0 y0 x1 y1 rects} {
+  foreach rect $rects {
+    lassign $rect rx0 ry0 rx1 ry1
+    if {$x1 > $rx0 && $x0 < $rx1 && $y1 > $ry0 && $y0 < $ry1} { return 1 }
+  }
+  return 0
+}
+set cells_in_channels 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $plain]} { incr cells_in_channels }
+}
+verdict channels_plain [expr {$cells_in_channels == 0}] "$cells_in_channels cells in [llength $plain] channels"
+set straps_in_channels 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level < 5 || $level > 7} { continue }
+      if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $plain]} { incr straps_in_channels }
+    }
+  }
+}
+verdict channel_straps [expr {$straps_in_channels == 0}] "$straps_in_channels grid shapes on M5 to M7 in channels"
+
+# notch empty
+set notch [list $notch_x $notch_y $die_width $die_height]
+set in_notch 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [list $notch]]} { incr in_notch }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [list $notch]]} { incr in_notch }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [list $notch]]} { incr in_notch }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [list $notch]]} { incr in_notch }
+    }
+  }
+}
+verdict notch_empty [expr {$in_notch == 0}] "$in_notch cells, rows, grid shapes or pins in the notch"
+
+# pins on their planned edges
+set spine_y0 0.0
+set north_y0 $die_height
+set north_x1 0.0
+dict for {name box} $slices {
+  lassign $box x0 y0 x1 y1
+  if {$y1 < $notch_y} { set spine_y0 [expr {max($spine_y0, $y1)}] } else {
+    set north_y0 [expr {min($north_y0, $y0)}]
+    set north_x1 [expr {max($north_x1, $x1)}]
+  }
+}
+set corner_reach 60.0
+proc pin_group {name patterns rule} {
+  global block dbu
+  set count 0
+  set wrong {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} { continue }
+      incr count
+      set box [$bterm getBBox]
+      set x0 [um [$box xMin]]
+      set y0 [um [$box yMin]]
+      set x1 [um [$box xMax]]
+      set y1 [um [$box yMax]]
+      set pins [$bterm getBPins]
+      set layer [expr {[llength $pins] ? [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] : "NULL"}]
+      set layer [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+      if {![expr $rule]} { lappend wrong [$bterm getName] }
+    }
+  }
+  verdict pins_$name [expr {$count > 0 && [llength $wrong] == 0}] \
+    "$count pins, [llength $wrong] off their edge[expr {[llength $wrong] ? " (first [lindex $wrong 0])" : ""}]"
+}
+set notch_reach [expr {$pin_inset + 0.2}]
+pin_group west_heads [lmap head $west_heads {string cat $head _*}] \
+  {$x0 == 0 && $y0 >= $::spine_y0 && $y1 <= $::north_y0 && $layer in $::west_pin_layers}
+
+# The south head pairs take the vertical channels of the south field, west
+# to east.
+set channels {}
+foreach rect $plain {
+  lassign $rect x0 y0 x1 y1
+  if {$y1 <= $spine_y0 && $y1 - $y0 > $channel_width_max} { lappend channels [list $x0 $x1] }
+}
+set channels [lsort -unique -real -index 0 $channels]
+verdict south_channels [expr {[llength $channels] == [llength $south_heads]}] \
+  "[llength $channels] channels for [llength $south_heads] pairs of south heads"
+set channel 0
+foreach heads $south_heads {
+  lassign [lindex $channels $channel] cx0 cx1
+  if {$cx0 eq ""} { break }
+  pin_group south_heads_$channel [lmap head $heads {string cat $head _*}] \
+    "\$y0 == 0 && \$x0 >= $cx0 && \$x1 <= $cx1 && \$layer in {$south_pin_layers}"
+  incr channel
+}
+pin_group table_requests {table_req_*} \
+  {$y1 <= $::notch_y && $y1 >= $::notch_y - $::notch_reach && $x0 >= $::notch_x && $layer eq $::notch_south_layer}
+pin_group table_responses {table_rsp_* clk rst_n} \
+  {$x1 <= $::notch_x && $x1 >= $::notch_x - $::notch_reach && $y0 >= $::notch_y && $y1 <= $::notch_y + $::corner_reach && $layer eq $::notch_west_layer}
+pin_group north {hint_* s_axi_* scan_*} \
+  {$y1 == $::die_height && $x1 <= $::notch_x && $layer in $::north_pin_layers}
+
+# routing layers against the limits
+set limits [open signoff/restharrow_hat.limits.toml]
+set text [read $limits]
+close $limits
+regexp {top_layer = "(M[0-9])"} $text -> top_layer
+regexp {top_supply_layer = "(M[0-9])"} $text -> top_supply_layer
+lassign [split $signal_layers -] lowest highest
+verdict signal_layers [expr {[info exists top_layer] && $highest eq $top_layer && [lindex [split $clock_layers -] 1] eq $top_layer}] \
+  "signals $signal_layers, clocks $clock_layers, limit [expr {[info exists top_layer] ? $top_layer : {unread}}]"
+set highest_pin 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set highest_pin [expr {max($highest_pin, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+}
+set tech [ord::get_db_tech]
+verdict pin_layers [expr {[info exists top_layer] && $highest_pin <= [[$tech findLayer $top_layer] getRoutingLevel]}] \
+  "highest pin layer M$highest_pin"
+set supply_top 0
+foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
+  if {$net eq "NULL"} { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { set supply_top [expr {max($supply_top, [[$box getTechLayer] getRoutingLevel])}] }
+    }
+  }
+}
+verdict supply_layers [expr {[info exists top_supply_layer] && "M$supply_top" eq $top_supply_layer}] \
+  "grid up to M$supply_top, limit [expr {[info exists top_supply_layer] ? $top_supply_layer : {unread}}]"
+
+if {$failures > 0} {
+  puts "check: $failures checks failed"
+  exit 1
+}
+puts "check: all checks passed"

@@ -1,0 +1,119 @@
+# Top level settings
+
+# inputs
+set design restharrow_hat
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(TOP_BUILD)
+set netlist $::env(TOP_NETLIST)
+set sdc_file $::env(TOP_SDC)
+set slice_lef $::env(TOP_SLICE_LEF)
+set slice_lib $::env(TOP_SLICE_LIB)
+set slice_master attribution_slice
+
+# libraries, slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+set cell_libs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach group {AO_${tag}VT_SS_nldm_211120.lib.gz INVBUF_${tag}VT_SS_nldm_220122.lib.gz \
+                 OA_${tag}VT_SS_nldm_211120.lib.gz SEQ_${tag}VT_SS_nldm_220123.lib \
+                 SIMPLE_${tag}VT_SS_nldm_211120.lib.gz} {
+    lappend cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* SDFL* DHL* DLL* ICG*}
+
+# The register files inside the slices are read too, so that the
+# constraints on them find their cells as in synthesis.
+set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+
+# floorplan
+set site asap7sc7p5t
+set edge_margin 8.0
+set channel_width 10.0
+set channel_width_max 12.0
+set spine_height_east 64.0
+set slice_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Slice sites by column (0 west, 1, 2), tier (south or north of the spine,
+# 1 next to it, 2 beyond) and orientation. North slices are mirrored so that
+# their pin edge faces the spine.
+set slice_sites {
+  u_slice_0 {0 north 2 MX}
+  u_slice_1 {0 north 1 MX}
+  u_slice_2 {0 south 1 R0}
+  u_slice_3 {0 south 2 R0}
+  u_slice_4 {1 south 1 R0}
+  u_slice_5 {1 south 2 R0}
+  u_slice_6 {2 south 1 R0}
+  u_slice_7 {2 south 2 R0}
+}
+
+# pins
+set pin_inset 0.1
+set notch_pin_start 1.0
+set pin_pitch_tracks 3
+set pin_edge_clearance 0.2
+set west_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set north_pin_layers {M5 M7}
+set notch_south_layer M5
+set notch_west_layer M4
+set west_heads {head0 head1 head2 head3}
+set south_heads {{head4 head5} {head6 head7}}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 4.32
+set m7_width 0.544
+set m7_pitch 8.64
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# placement
+set place_hook [expr {[info exists ::env(TOP_PLACE_HOOK)] ? $::env(TOP_PLACE_HOOK) : ""}]
+set place_density 0.55
+set far_repeater_master BUFx4f_ASAP7_75t_R
+set place_seed 1
+set setup_margin 0
+
+# reports
+set path_count 10
+
+# Read the kit, the slice views and the libraries of one corner.
+proc read_libraries {} {
+  global tech_lef cell_lefs cell_libs macro_libs slice_lef slice_lib
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_lef $slice_lef
+  foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
+  read_liberty $slice_lib
+}
+
+# Write a stage's checkpoint, database and DEF.
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  puts "stage $name written"
+}
