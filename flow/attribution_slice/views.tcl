@@ -1,0 +1,23 @@
+# Attribution slice views for the top level
+source flow/attribution_slice/settings.tcl
+set_thread_count $threads
+
+# One corner a session: with several loaded, every timing view would get
+# the slow corner's clock-to-output.
+read_libraries $corner
+read_db $build/placed.odb
+file mkdir $build/views
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  puts "views: $build/views/$design.lef"
+} else {
+  # Leave out the port drivers, as the view's arcs would hold that of the
+  # clock port.
+  set ::sdc_no_drivers 1
+  read_sdc constraints/$design/func.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+  puts "views: $build/views/${design}_$corner.lib"
+}

@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow at full size. The slice runs named after a
+value of ``PENDING_LINES`` used the first slice RTL, and slice-draft-repair
+an earlier draft. Timing is at SS (0.63 V, 100 C) with the OCV derates and
+the uncertainty of the functional mode. Runs that stop at placement are
+timed with ideal clocks and placement parasitics, so their hold figure is no
+sign-off result, and they have no overflow or router DRC count yet. Figures
+that rest on the register files rest on their typical-only view and are
+estimates. The area is the standard-cell area without macros and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - slice-draft-repair
+     - placement
+     - 22.1
+     - 0
+     - 30.7
+     -
+     -
+     - 9542
+     - 70207
+   * - top-setup-repair
+     - placement
+     - 42.6
+     - 0
+     -
+     -
+     -
+     - 9802
+     - 56814
+   * - top-far-slice-nets
+     - placement
+     - -65.5
+     - -514
+     -
+     - 16
+     -
+     - 9844
+     - 50738
+   * - top-place
+     - placement
+     - 11.9
+     - 0
+     - -17.0
+     - 5
+     -
+     - 7681
+     - 43637
+   * - top-first-synthesis
+     - synthesis
+     - -125.5
+     - -4411
+     -
+     -
+     -
+     - 8768
+     - 43103
+   * - slice-p4
+     - placement
+     - 32.4
+     - 0
+     - 30.7
+     -
+     -
+     - 7716
+     - 57169
+   * - slice-p8
+     - placement
+     - 29.4
+     - 0
+     - 31.6
+     -
+     -
+     - 9436
+     - 69294
