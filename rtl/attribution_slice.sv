@@ -294,8 +294,10 @@ module attribution_slice
   end
 
   // Hold records for a flush, and while the hint queue could not take a hint
-  // from every record already in S1 to S4 plus one merge hint.
-  assign s0_hold = flush_active || (hint_count > 1);
+  // from every record already in S1 to S4 plus one merge hint. A stalled miss
+  // in the replay register has passed S0 already, so a flush lets it in and
+  // waits for it.
+  assign s0_hold = (flush_active && !replay_valid) || (hint_count > 1);
   assign s0_advance = s0_valid && !s0_hold && !s1_stall;
   assign waiting_pop = s0_advance && s0_from_queue;
   assign waiting_push = record_in_valid && !(s0_advance && s0_from_pin);
@@ -416,6 +418,7 @@ module attribution_slice
   logic        s1_miss;
   logic        s1_victim;
   logic        s1_victim_dirty;
+  logic        s1_hit_ahead;
   logic [26:0] s1_victim_tag;
   logic        s1_way_free;
   logic        s1_line_free;
@@ -463,6 +466,10 @@ module attribution_slice
   assign s1_pending_way = s1_just_allocated ? s2_way : pending_way[32'(s1_cam_index) % LINES];
   assign s1_miss = !s1_tag_hit && !s1_pending_hit;
 
+  // The hit in S2 marks its way dirty only at the next edge, so a miss
+  // right behind it takes that mark from S2 here.
+  assign s1_hit_ahead = s2_valid && s2_hit && (s2_record[14:9] == s1_set);
+
   // choose the victim way
   always_comb begin
     s1_way_free = !(s1_reserved_ways[0] && s1_reserved_ways[1]);
@@ -477,7 +484,7 @@ module attribution_slice
     end else begin
       s1_victim = !s1_reserved_ways[1];
     end
-    s1_victim_dirty = s1_valid_ways[s1_victim] && s1_dirty_ways[s1_victim];
+    s1_victim_dirty = s1_valid_ways[s1_victim] && (s1_dirty_ways[s1_victim] || (s1_hit_ahead && (s2_way == s1_victim)));
     s1_victim_tag = s1_victim ? tag_read_data[53:27] : tag_read_data[26:0];
   end
 
@@ -999,7 +1006,6 @@ module attribution_slice
         if (delta[63]) begin
           add_folded = 1'b1;
           item_valid[4] = first_access;
-          item_increment[4] = {1'b0, second_access && same_host};
           item_valid[5] = second_access && !(first_access && same_host);
         end else begin
           for (int j = 0; j < 4; j++) begin
@@ -1009,11 +1015,13 @@ module attribution_slice
             item_increment[j] = 2'(first_access && first_in_delta[j]) + 2'(second_access && second_in_delta[j]);
           end
           item_valid[4] = first_access && (first_in_delta == 4'd0);
-          item_increment[4] = {1'b0, second_access && same_host};
           item_valid[5] = second_access && (second_in_delta == 4'd0) && !(first_access && same_host);
         end
       end
-      item_count[4] = 11'(item_valid[4]);
+
+      // A second access of the first host adds to item 4 only when item 4
+      // exists, since the folded total adds every item's count.
+      item_count[4] = {9'd0, item_valid[4] && second_access && same_host, item_valid[4] && !(second_access && same_host)};
       item_count[5] = 11'(item_valid[5]);
     end
 
@@ -1408,7 +1416,7 @@ module attribution_slice
           end else if (complete_fire && (engine_set == 6'(s)) && (engine_way == 1'(w))) begin
             line_valid[s][w] <= 1'b1;
             line_dirty[s][w] <= 1'b1;
-          end else if (s5_macro_write && s5_hit && (s5_record[14:9] == 6'(s)) && (s5_way == 1'(w))) begin
+          end else if (s2_valid && s2_hit && (s2_record[14:9] == 6'(s)) && (s2_way == 1'(w))) begin
             line_dirty[s][w] <= 1'b1;
           end
           if (s1_allocate && s1_set_select[s] && (s1_victim == 1'(w))) begin
@@ -1443,7 +1451,7 @@ module attribution_slice
   logic flush_push;
 
   assign pipeline_empty = !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid);
-  assign flush_quiet = pipeline_empty && (pending_allocated == '0) && !merge_valid && !stage_valid && !result_valid
+  assign flush_quiet = pipeline_empty && !replay_valid && (pending_allocated == '0) && !merge_valid && !stage_valid && !result_valid
                        && (engine_state == ENGINE_IDLE) && !visit_valid && (buffer_valid == 8'd0);
   assign flush_active = (flush_state != FLUSH_IDLE);
   assign flush_dirty = line_valid[flush_set][flush_way] && line_dirty[flush_set][flush_way];
@@ -1572,5 +1580,59 @@ module attribution_slice
     .hint_valid    (hint_valid),
     .hint_data     (hint_data)
   );
+
+  // The scan inputs wait for stitching, and the tag word's top bits and the
+  // old owner are not needed.
+  logic unused_inputs;
+
+  assign unused_inputs = &{1'b0, scan_in, tag_read_data[63:54], s4_old_owner};
+
+  // ------------------------------------------------------------------
+  // invariants
+
+  // check the queue, the indices and the beats
+  input_queue_bounded: assert property (@(posedge clk) disable iff (rst)
+    32'(waiting_count) <= INPUT_SLOTS);
+
+  request_index_in_range: assert property (@(posedge clk) disable iff (rst)
+    req_valid |-> (32'(req_index) < LINES));
+
+  allocation_takes_free_index: assert property (@(posedge clk) disable iff (rst)
+    s1_allocate |-> !pending_allocated[32'(s1_free_index) % LINES]);
+
+  beat_merged_once: assert property (@(posedge clk) disable iff (rst)
+    result_valid |-> !pending_merged[32'(result_index) % LINES][result_beat]);
+
+  // A completed line marks its way dirty, and only an eviction or a flush
+  // clears it, so a valid way is always dirty.
+  for (genvar s = 0; s < SETS; s++) begin : g_set_check
+    for (genvar w = 0; w < 2; w++) begin : g_way_check
+      valid_way_dirty: assert property (@(posedge clk) disable iff (rst)
+        line_valid[s][w] |-> line_dirty[s][w]);
+    end
+  end
+
+  // check each pending line against the cache state and the other lines
+  for (genvar i = 0; i < LINES; i++) begin : g_line_check
+    logic [5:0] check_set;
+    logic       check_way;
+
+    assign check_set = pending_line[i][5:0];
+    assign check_way = pending_way[i];
+
+    pending_way_reserved: assert property (@(posedge clk) disable iff (rst)
+      pending_allocated[i] |-> line_reserved[check_set][check_way]);
+
+    pending_way_invalid: assert property (@(posedge clk) disable iff (rst)
+      (pending_allocated[i] && !pending_completed[i]) |-> !line_valid[check_set][check_way]);
+
+    for (genvar j = i + 1; j < LINES; j++) begin : g_pair_check
+      pending_lines_distinct: assert property (@(posedge clk) disable iff (rst)
+        (pending_allocated[i] && pending_allocated[j]) |-> (pending_line[i] != pending_line[j]));
+
+      pending_ways_distinct: assert property (@(posedge clk) disable iff (rst)
+        (pending_allocated[i] && pending_allocated[j]) |-> ((check_set != pending_line[j][5:0]) || (check_way != pending_way[j])));
+    end
+  end
 
 endmodule

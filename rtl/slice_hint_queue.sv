@@ -98,4 +98,11 @@ module slice_hint_queue
     end
   end
 
+  // invariants
+  hint_credits_bounded: assert property (@(posedge clk) disable iff (rst)
+    32'(credits) <= HINT_CREDITS);
+
+  hint_queue_bounded: assert property (@(posedge clk) disable iff (rst)
+    32'(count) <= DEPTH);
+
 endmodule
