@@ -5,7 +5,8 @@ Restharrow-HAT design review
 The plan of Restharrow-HAT was reviewed in two rounds, the first before any
 design work, and each finding came with a failing case worked through the
 plan. The first round gave R1 to R15 and the second C1 to C5. R16 to R18 come
-from later work on the specification. The table keeps each finding with its
+from later work on the specification, and R19 to R23 from the RTL and the
+first layouts. The table keeps each finding with its
 severity, the fix or the reason for none, and the runs that cover it.
 
 Bench runs are named by their plusargs. The message model and the pipeline
@@ -169,10 +170,17 @@ exists yet, so every row stands as not run yet.
        X sets the dirty bit only in S5, and B reads the victim in S2 before X
        writes it, so X's count never reaches the table.
      - serious
-     - A hit sets the dirty bit in S1. S3 forwards from S4 and S5 into the
-       eight victim entries of a writeback.
-     - ``+test=random`` can reach it, no directed case yet
-     - not run yet
+     - A hit sets the dirty bit from S2, and a miss in S1 takes it from the
+       hit just ahead. S3 forwards from S4 and S5 into the eight victim
+       entries of a writeback. The case cannot arise in the RTL as built,
+       because completion marks a line valid and dirty together and only an
+       eviction, a flush or a reset clears either, so every valid way is
+       already dirty. The slice assertion ``valid_way_dirty`` holds this. The
+       dirty flags therefore repeat the valid flags, and mutants of the early
+       dirty set change no output.
+     - ``+test=random`` and ``+test=c2`` of the slice bench, assertion
+       ``valid_way_dirty``
+     - not a fault of the RTL as built
    * - R18
      - Miss B evicts dirty line V, and the next record is for V, so it misses
        and issues V's fill read. If fill reads enter the request queue in S1
@@ -238,3 +246,54 @@ exists yet, so every row stands as not run yet.
        and classes exactly and folded totals against the bounds.
      - ``+test=review2``, the table comparison at the end of every run
      - not run yet
+   * - R19
+     - With four request and four hint credits per slice, the spine's
+       queues held 9,440 request flops and the top synthesized to 45,100
+       cells against the 28,000 planned.
+     - minor
+     - Two request and two hint credits per slice. That gives 0.5 request
+       beats per cycle per slice against 0.094 needed at one miss in 32, and
+       the top comes to about 35,500 cells.
+     - synthesis of the top, ``+test=workload``, ``+test=hint_stress``
+     - fixed
+   * - R20
+     - C1's bypass matched on the page alone. S5 holds a hit on line L at
+       {s, w}, S4 a miss that evicts w, and S3 a record to L that has just
+       missed again into a new pending line on the other way. With a page
+       match S3 takes the hit's absolute entry as its fresh delta, and the
+       merge adds it to the fetched entry, which already holds the
+       writeback.
+     - serious
+     - The bypasses match on page and way.
+     - ``+test=c1``, ``+test=c2`` and ``+test=random`` of the slice bench
+     - fixed
+   * - R21
+     - The plan lets records in S3 and S4 take the merged value of a beat.
+       For S4 that puts the merge and the record's update in series in one
+       cycle, which does not fit 740.7 ps.
+     - minor
+     - The merge applies the accesses of the records in S4 itself, and those
+       records write no delta.
+     - ``+test=pending`` and ``+test=c1`` of the slice bench
+     - fixed
+   * - R22
+     - At eight pending lines the slice synthesizes to 51,500 cells, not
+       36,000, and its outline at 62% is 117.7 x 153.9 um, not 96 x 126 um.
+       The plan's 324 x 668 um box no longer holds the eight sites.
+     - minor
+     - Eight pending lines are kept, because four (the count nearest 36,000
+       cells) give 0.60 records per cycle against the required 0.98. The top
+       floorplan is derived from the slice's abstract and comes to an L of
+       389.3 x 779.6 um.
+     - slice synthesis sweep, top floorplan
+     - accepted
+   * - R23
+     - The south head inputs run about 327 um up the plain channels to the
+       spine. Even on M7 such a run reaches about 600 ps of slew, over the
+       320 ps limit, and misses the 330 ps budget.
+     - serious
+     - One repeater for each south head net, in a small region where each
+       head channel crosses the channel between the two tiers of slices. The
+       rest of the channels stays plain wiring.
+     - top placement and global route
+     - open

@@ -27,3 +27,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Slice pins: budgets derived from the far site's wire (see the slice budgets document)
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.330]
+output_ns = [-0.015, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 38

@@ -33,3 +33,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Planned budgets beyond the locked ones, and drivers and loads
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "s_axi_aclk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "head*_ready"
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "hint_ready"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "table_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.260]
+output_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
