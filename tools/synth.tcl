@@ -56,7 +56,7 @@ read_rtl -top $level {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
-synthesize
+synthesize -stages $folder/stages
 
 # write the netlist and reports
 report_results
