@@ -5,11 +5,13 @@ Restharrow-HAT integration notes
 Restharrow-HAT sits between the eight heads of the memory expander, the DRAM
 controller's scheduler, which serves its vector-table port, the placement
 engine, which takes its hints, and the configuration bus. Its outline is an L
-whose northeast notch holds the scheduler, so the vector-table ports are on the
-notch edges next to it. The heads connect on the west and south edges, and the
-hint, AXI4-Lite and scan ports on the north edge. The ports, their timing and
-the outcomes at each of them are given in the *Restharrow-HAT interface
-specification*.
+whose northeast notch holds the scheduler, so the vector-table ports are on
+the notch edges next to it. From the first layouts the L is 389.3 x 779.6 um,
+with the notch at x 194.652 to 389.304 um and y 389.8 to 779.6 um, as derived
+in the *Top-level floorplan*, section Outline. The heads connect on the west
+and south edges, and the hint, AXI4-Lite and scan ports on the north edge. The
+ports, their timing and the outcomes at each of them are given in the
+*Restharrow-HAT interface specification*.
 
 Clocks
 ======
@@ -31,11 +33,15 @@ Both resets are asynchronous at the pins and active low, and they can be
 asserted and released in any order. Hold ``rst_n`` low for at least 16
 ``clk`` cycles and ``s_axi_aresetn`` low for at least 16 ``s_axi_aclk``
 cycles, with the clock running. The derivation of these lengths is given in
-the *Restharrow-HAT specification*, section Resets.
+the *Restharrow-HAT specification*, section Minimum lengths.
 
 A core reset loses the counts cached in the slices that have not been written
-back. If you need them in the vector table, write ``CONTROL.FLUSH`` and wait
-until it reads 0 before you assert ``rst_n``.
+back. If you need them in the vector table, stop the records, write
+``CONTROL.FLUSH``, and wait for the end of the flush before you assert
+``rst_n``. Note that the last write beats of a flush can still wait at the
+table port when ``CONTROL.FLUSH`` reads 0. The *Restharrow-HAT interface
+specification*, section Where requests meet, says when the table holds every
+count.
 
 Reset the table port's neighbour with ``rst_n``, so that no response to a
 request from before a core reset arrives after it. The block reuses its tags
@@ -78,15 +84,15 @@ Heads
 =====
 
 A head must hold a record while ``headK_ready`` is low. Records of one head to
-one page keep their order through the block, and the order between heads is
-free.
+one page keep their order through the block. Records of one head to pages in
+different slices may be reordered, and the order between heads is free.
 
 Each slice takes one record per cycle as long as its pending lines last, which
 holds with one line miss in 32 records and a 200-cycle table round trip. The
 hint port sets a second condition on that rate. It carries one hint per cycle
 for all eight slices together, so one record per cycle per slice holds only
 while class changes stay below one in eight records. At a higher rate of class
-changes the hint port fills, the slices wait for hint credits, and the heads
+changes the hint queues fill, the slices hold their records, and the heads
 see ``headK_ready`` low. The workload keeps class changes below one in 16
 records.
 
@@ -96,8 +102,8 @@ Placement engine
 The hint port has a budget of 370 ps of output delay on ``hint_valid`` and
 ``hint_data`` and 370 ps of input delay on ``hint_ready``. You may hold
 ``hint_ready`` low for any time. No hint is lost, but the records stall once
-the block's hint FIFOs and pending lines are used up, and a flush does not
-finish until its waiting hints have been taken.
+the block's hint queues and pending lines are used up, and a flush can stall
+until hints are taken again.
 
 Configuration bus
 =================

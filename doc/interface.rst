@@ -10,8 +10,8 @@ driven from a flop, and every input is captured in a flop. The readies
 ``table_req_ready``, ``hint_ready`` and the AXI ready inputs may pass through
 a few gates of a hold mux before their flop.
 
-The formats of records, entries and hints, the entry rules and the internal
-behaviour are given in the *Restharrow-HAT specification*.
+You find the formats of records, entries and hints, the entry rules and the
+internal behaviour in the *Restharrow-HAT specification*.
 
 Top-level ports
 ===============
@@ -79,7 +79,7 @@ Top-level ports
      - out
      - 1
      - ``clk``
-     - half line of a write (offsets 0 to 3, or 4 to 7), don't care on a read
+     - half line of a write (offsets 0 to 3, or 4 to 7), 0 on a read
    * - ``table_req_data``
      - out
      - 256
@@ -240,8 +240,8 @@ Table responses
 
 Hints
    ``hint_ready`` may be held low for any time. Hints then wait in the block,
-   and once the hint FIFOs and pending lines are used up the records wait too.
-   No hint is lost.
+   and once the hint queues and then the pending lines are used up the records
+   wait too. No hint is lost.
 
 AXI4-Lite
    The slave takes one access at a time. It accepts a write's address and
@@ -387,9 +387,9 @@ Reserved bits read 0, and writes to them are ignored.
      - Bit b enables tenant 32w + b. A record's tenant t is looked up in
        word ``t[7:5]``, bit ``t[4:0]``.
 
-The counters are 32 bits wide and wrap, and a core reset clears them. A read
-returns a counter's value in the cycle in which the registers take the read,
-so events still on their way through the block may not be counted yet.
+The counters are 32 bits wide and wrap, and a core reset clears them. A
+counter lags its events by up to three cycles, so a read can miss the events
+of the last three cycles before the registers take it.
 
 An access gets SLVERR, and has no effect, when its address is not in the map,
 when it writes a read-only register, or when the core domain is in reset. A
@@ -401,22 +401,42 @@ Resets at the ports
 ===================
 
 Edges are counted from the first edge of a clock after a reset pin changes.
-After a reset pin falls, no port of its domain takes a transfer at the sixth
-or any later edge of that domain's clock, because the reset passes two
-synchronizer stages and two pipeline stages to the far slices before the port
-registers take it. After ``rst_n`` falls, the AXI slave
-also takes no access at the eighth or any later edge of ``s_axi_aclk``. A
-transfer taken at an earlier edge is lost in the reset, and an AXI access
-taken then is answered as described in section Where requests meet. While the
-core domain is in reset, ``headK_ready``, ``table_req_valid``,
-``table_rsp_ready`` and ``hint_valid`` are low. While the AXI domain is in
-reset, every AXI ready and valid output is low.
+A pin change that misses the setup time of that edge is counted from the next
+one.
 
-After ``rst_n`` rises, ``headK_ready`` and ``table_rsp_ready`` are high from
-the eighth ``clk`` edge at the latest. After the later of the two reset pins
-rises, the AXI readies are high from the eighth ``s_axi_aclk`` edge at the
-latest, unless a response is still waiting for its master. An access that is offered in the first cycle after a reset ends waits
-for its ready and then completes normally.
+After a reset pin falls, no port of its domain takes a transfer at the sixth
+or any later edge of that domain's clock. The reset passes two synchronizer
+stages and two register stages before the port registers take it, so the
+ports of the core domain close at the fifth ``clk`` edge. A transfer at that
+edge or an earlier one is lost in the reset. After ``rst_n`` falls, the AXI
+slave also takes no access at the eighth or any later edge of
+``s_axi_aclk``, and an access that it took earlier is answered as described in
+section Where requests meet. While the core domain is in reset,
+``headK_ready``, ``table_req_valid``, ``table_rsp_ready`` and ``hint_valid``
+are low. While the AXI domain is in reset, every AXI ready and valid output is
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - After
+     - Outputs
+     - High from
+   * - ``rst_n`` rises
+     - ``headK_ready``, ``table_rsp_ready``
+     - the fifth ``clk`` edge
+   * - ``rst_n`` rises while ``s_axi_aresetn`` is high
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - the fourth or fifth ``s_axi_aclk`` edge (the eighth or ninth ``clk``
+       edge, depending on the phase of ``s_axi_aclk``)
+   * - the later of the two pins rises
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - the eighth ``s_axi_aclk`` edge at the latest
+
+The AXI readies stay low while a response is still waiting for its master. An
+access that is offered in the first cycle after a reset ends waits for its
+ready and then completes normally.
 
 Slice ports
 ===========
@@ -453,7 +473,7 @@ captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
    * - ``rec_credit``
      - out
      - 1
-     - one pulse for each record slot freed in the slice's input queue
+     - one pulse for each record that leaves S0, op 3 records included
    * - ``req_valid``
      - out
      - 1
@@ -473,7 +493,7 @@ captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
    * - ``req_beat``
      - out
      - 1
-     - half line of a write, don't care on a read
+     - half line of a write, 0 on a fill read
    * - ``req_data``
      - out
      - 256
@@ -509,7 +529,7 @@ captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
    * - ``hint_credit``
      - in
      - 1
-     - one pulse for each hint slot freed in the spine's FIFO
+     - one pulse for each hint slot freed in the spine's queue
    * - ``flush_start``
      - in
      - 1
@@ -525,7 +545,7 @@ captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
    * - ``event_writeback``
      - out
      - 1
-     - one pulse for each dirty line written back
+     - one pulse for each writeback queued, in a flush too
    * - ``scan_en``
      - in
      - 1
@@ -542,10 +562,14 @@ captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
 Records, requests and hints cross the slice boundary against credits. The
 sender holds the full count after reset, six record credits in the spine and
 two request and two hint credits in the slice, and it never sends without a
-credit. Each request beat takes one credit, so a writeback takes two.
+credit. Each request beat takes one credit, so a writeback takes two. A slice
+that receives an op 3 record drops it and returns its credit.
+
 Responses have no flow control, and the slice takes one beat in every cycle at
-any time. It ignores a beat for an index that does not wait for that beat. The
-spine sends no second ``flush_start`` before ``flush_done``.
+any time. It ignores a beat for an index that is not allocated, that is at or
+above ``PENDING_LINES``, or whose beat has already arrived. The spine sends no
+second ``flush_start`` before ``flush_done``, and ``flush_done`` pulses once
+the slice has sent every beat of the flush to the spine.
 
 Where requests meet
 ===================
@@ -559,9 +583,11 @@ Two heads to one entry in one cycle
    of {host, count} pairs. When one of the records is a clear, the entry may
    or may not include the other record's count.
 
-One head to one page
-   Records of one head to one page keep their order, since they pass the
-   same queue to the same slice.
+Records of one head
+   Records of one head for one slice, and so for one page, keep their order,
+   since they pass the same queue to the same slice. Records of one head for
+   different slices may be reordered, because a younger record can pass one
+   that is held for a busy slice.
 
 A record to a pending line
    The record updates the line's delta and raises no hint until the beat of
@@ -595,13 +621,20 @@ A response whose tag is not outstanding
    neighbour must be reset with ``rst_n``.
 
 Flush against records and fills
-   Fills that are outstanding when a flush starts complete and merge first,
-   and no new fill starts during the flush. A record that passed S0 before the
-   slice saw ``flush_start`` is in the table after the flush. Records that are
-   still on their way to S0 wait and are processed after the flush. Which of
-   the records in flight at the time of the ``CONTROL`` write fall on either
-   side is free. After the flush every line is invalid and the vector table
-   holds every count of the covered records.
+   Fills that are outstanding when a flush starts complete and merge first. A
+   record that passed S0 before the slice saw ``flush_start`` is in the table
+   after the flush, and a miss among them may still start its fill. No record
+   that reaches S0 after ``flush_start`` starts a fill during the flush.
+   Records that are still on their way to S0 wait and are processed after the
+   flush. Which of the records in flight at the time of the ``CONTROL`` write
+   fall on either side is free. After the flush every line is invalid.
+
+The end of a flush
+   ``CONTROL.FLUSH`` reads 0 once every slice has handed its last write beat
+   to the spine, and the last beats can still wait at the table port then.
+   If you offer no records, the vector table holds every count of the covered
+   records once ``table_req_valid`` has been low for three cycles in a row
+   after ``CONTROL.FLUSH`` read 0.
 
 Draining before a flush
    To cover every record in a flush, stop offering records and wait until
@@ -611,13 +644,16 @@ Draining before a flush
    been low with ``hint_ready`` high.
 
 A flush with ``hint_ready`` held low
-   The flush does not finish until the waiting merge hints have been
-   transferred, because it waits for every pending line to be released.
+   The flush can stall until hints are transferred again. It waits for every
+   pending line to be released, and a line is released only after its merge
+   hints have entered the slice's hint queue, which fills while the hint port
+   is stalled.
 
 A tenant-enable write with records in flight
-   A record accepted at a head port after the write's B response is
-   filtered by the new value. A record accepted earlier may be filtered by
-   either value.
+   A record is filtered by the value that holds in the cycle after it enters
+   the head port register. A record accepted at a head port after the write's
+   B response is therefore filtered by the new value, and a record accepted
+   earlier may be filtered by either value.
 
 AXI accesses during a core reset
    The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
@@ -642,7 +678,8 @@ Hints of one page
    hint, or the class fetched from the table for the first hint after a fill,
    and when the block is idle the last hint's new class is the page's class.
    A merge hint is never overtaken by a later hint of its page. The order
-   between hints of different pages is free.
+   between hints of different pages is free, for hints raised in the same
+   cycle too.
 
 Totals and saturation
    A merge does not always give the total that applying the records one by

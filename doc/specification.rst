@@ -14,11 +14,12 @@ vector-table port for fills and dirty writebacks, and their class-change hints
 are merged into one stream for the placement engine.
 
 The block is built on ASAP7 for a 1.35 GHz core clock. It contains eight
-copies of one hardened slice (``attribution_slice``, estimated at 36,000 cells
-and nine SRAM macros each) and a top level (``restharrow_hat``, estimated at
-28,000 cells), about 316,000 placed cells and 72 macros in all. Cell counts,
-outline sizes and the macros' clock-to-output time are estimates until the
-first synthesis, and the macros have only a typical view.
+copies of one hardened slice (``attribution_slice``, nine SRAM macros each)
+and a top level (``restharrow_hat``), 72 macros in all. The plan estimated
+36,000 cells per slice and 28,000 at the top. The first synthesis gave about
+51,500 cells per slice at eight pending lines and about 35,500 at the top
+(findings R22 and R19 of the *Restharrow-HAT design review*). The macros have
+only a typical view, so their clock-to-output time and power are estimates.
 
 The ports, the register map and every outcome that you can observe when
 requests meet are given in the *Restharrow-HAT interface specification*. What
@@ -49,12 +50,12 @@ Names and limits
    * - Modes
      - ``func``, and ``shift`` (scan shift at 100 MHz on both clocks)
    * - Sizing parameter
-     - ``PENDING_LINES`` of the slice, 4 to 16, planned 8
+     - ``PENDING_LINES`` of the slice, range 4 to 16, set to 8
    * - Sustained rate
      - at least 0.98 records per cycle per slice in the workload run
    * - Hint latency
      - at most 14 cycles for an uncontended hit, far slice included
-       (13 planned)
+       (13 planned, 11 as built)
 
 Records and entries
 ===================
@@ -314,21 +315,23 @@ Top level
    * - Unit
      - Work
    * - ``head_ingress`` (8)
-     - Skid buffer at the head port, tenant lookup in the 256-bit enable
-       table, op check, slice hash, and a two-entry queue for each slice.
-       These virtual output queues keep a record for a busy slice from
-       blocking records for idle ones.
+     - Head port register and a skid register, tenant lookup in the 256-bit
+       enable table, op check, slice hash, and a two-entry queue for each
+       slice. These queues keep a record for a busy slice from blocking
+       records for idle ones.
    * - ``record_crossbar``
-     - For each slice, one round-robin arbiter and one 8:1 record mux over the
-       heads that hold a record for it.
+     - For each slice, one round-robin arbiter over the heads that hold a
+       record for it, an 8:1 record mux and the spine register of the
+       slice's record link.
    * - ``table_port``
-     - A request arbiter in the spine beside each slice column, then
-       round-robin over the three columns onto the table request channel.
-       Responses are steered by tag to the three column fill registers, and
-       responses whose tag is not outstanding are dropped and counted.
+     - A two-entry request queue for each slice, a request arbiter and
+       register beside each slice column, and round-robin over the three
+       columns into the port register. Responses are checked against the
+       outstanding fill beats and steered by tag to the three column fill
+       registers.
    * - ``hint_merge``
-     - A two-entry hint FIFO for each slice, served round-robin onto the
-       hint port.
+     - A two-entry hint queue for each slice, served round-robin into the
+       hint port register.
    * - ``config_axi``
      - AXI4-Lite slave on ``s_axi_aclk``
    * - ``config_registers``
@@ -340,14 +343,44 @@ Top level
 The columns of the table port are column 0 (slices 0, 1, 2 and 3, west),
 column 1 (slices 4 and 5) and column 2 (slices 6 and 7).
 
+Head ingress
+------------
+
+The ingress looks up the tenant and checks the op of a record in the cycle
+after the record enters the head port register. Records of op 3 and records
+of disabled tenants are dropped there. Every other record goes to the queue
+of its slice. When a record waits in the skid register because its slice's
+queue is full, the younger record in the port register may pass it if it is
+bound for another slice. The order that you can observe is given in the
+*Restharrow-HAT interface specification*, section Where requests meet.
+
+Spine and slice links
+---------------------
+
 Every interface between the spine and a slice is registered at the slice pin
 and again in the spine. Records, table requests and hints that cross it are
-sent against credits, so no ready signal travels back combinationally. The
-spine holds six record credits for each slice, one for each place in the
-slice's input queue. Each slice holds two request credits and two hint
-credits, one for each place in its request FIFO and its hint FIFO in the
-spine. Fill responses need no credit, because a slice takes one response beat
-in every cycle.
+sent against credits, so no ready signal travels back combinationally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Link
+     - Credits
+     - Held by
+   * - records
+     - 6
+     - the crossbar, one for each record that the slice can hold before S0
+   * - table requests
+     - 2
+     - the slice, one for each place in its request queue in the spine
+   * - hints
+     - 2
+     - the slice, one for each place in its hint queue in the spine
+
+Two request and two hint credits are enough for the rate (finding R19). Fill
+responses need no credit, because a slice takes one response beat in every
+cycle.
 
 Slice pipeline
 ==============
@@ -361,29 +394,33 @@ A slice takes one record per cycle through six stages.
    * - Stage
      - Work
    * - S0
-     - Record register. The set goes to the tag macro, and the line is
-       searched in the pending-line CAM.
+     - The record pin register. The set goes to the tag macro, and the line
+       is searched in the pending-line CAM.
    * - S1
      - The tag word arrives (218 ps after the clock, an estimate from the
        macro's typical view). Both ways are compared, the CAM result is taken,
        and the record is classed as a hit, a pending hit or a miss. A miss
        takes a pending line and reserves a way.
    * - S2
-     - A hit reads its entry macro at {set, way}. A pending hit reads its
-       delta. A miss with a dirty victim reads all eight entry macros at the
-       victim's index, which its own record leaves free.
+     - A miss writes its tag. A hit reads its entry macro at {set, way}. A
+       miss with a dirty victim reads all eight entry macros at the victim's
+       index.
    * - S3
-     - The entry or delta is captured, with forwarding from S4, S5 and a beat
-       merge.
+     - The entry or delta is captured, with forwarding from S5 and from a
+       beat merge.
    * - S4
-     - The update or clear is applied, and the classes before and after are
-       formed.
+     - The update or clear is applied, the classes before and after are
+       formed, and a hint is raised if one is due. A miss queues its
+       requests.
    * - S5
-     - The result is written and a hint is raised if one is due. S5 is also
-       the slice's hint output register.
+     - The result is written. The slice's hint output register is loaded at
+       the same edge as S5.
 
-The slice's input queue holds records only while S0 waits, so it adds no
-cycle when it is empty.
+A six-slot input queue lies behind the pin register. It holds records only
+while S0 cannot advance, and it is bypassed when empty, so it adds no cycle.
+``rec_credit`` pulses when a record leaves S0 for the first time. The top
+never sends an op 3 record to a slice. A slice that receives one drops it as
+it leaves S0, and the record still returns its credit.
 
 Classing a record in S1
 -----------------------
@@ -397,69 +434,103 @@ Classing a record in S1
   The second comparison covers the cycle in which the CAM cannot yet see the
   new allocation, so two records to one missing line never allocate twice
   (finding R1). The record takes that pending index.
-* Otherwise the record is a miss. It takes a free pending index and reserves a
-  way of its set that is not reserved. An invalid way is taken first, else the
-  least recently used one. The miss writes its tag into the tag macro and
-  clears the way's valid bit.
+* Otherwise the record is a miss. It takes the lowest free pending index and
+  reserves a way of its set that is not reserved. Among those ways the victim
+  is an invalid one if there is one (way 0 first), and otherwise the least
+  recently used one. The miss clears the way's valid bit at once and writes
+  its tag in S2.
 
-A hit or a new allocation makes its way the most recently used one. A hit
-sets the dirty bit of its way in S1. Setting it this early lets a miss in the
-next cycle that evicts the way see it dirty, although the hit writes the macro
-only in S5.
+A miss can allocate only when a pending line is free, one way of the set is
+not reserved, and the request queue has room for it, counting the misses that
+are still in S2 to S4. The request queue holds two misses, each with its fill
+read and, with a dirty victim, its writeback. A miss that cannot allocate goes
+back to S0 and tries again every two cycles, and the stages behind it wait. A
+record held this way gets a fresh CAM result on each try, since a stale one
+could miss an allocation made by the record ahead of it.
+
+The least recently used bit of a set is updated by hits and allocations. A
+hit marks its way dirty from S2, and a miss in S1 right behind it takes that
+mark from S2 (finding R17). Note that every valid way is already dirty,
+because a line becomes valid and dirty together at completion, so this rule
+changes no output of the slice as built.
 
 Where S5 writes
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 30 34 36
 
    * - Record classed in S1 as
-     - State of its line when it is in S5
+     - State when it is in S5
      - S5 writes to
    * - hit
-     - valid
+     - the page owed no merge hint when the record was classed
      - entry macro at {set, way}
+   * - hit on a completed line
+     - the page still owed its merge hint when the record was classed
+     - entry macro and delta
    * - pending hit or miss
-     - pending, not complete
+     - the line is pending and not complete
      - delta
    * - pending hit
-     - complete, pending index not free yet
+     - the line has completed, its index is not free yet
      - delta and entry macro at {set, way}
 
+A record whose access a beat merge applies writes nothing (see Beat merge).
 The last row is the rule C1. Two pending hits X1 and X2 on one page can
 straddle a completion, with X1 reaching S5 after it and X2 capturing the delta
-later. Because X1 also writes the delta, X2 finds X1's count there.
+later. Because X1 also writes the delta, X2 finds X1's count there. The second
+row keeps the delta current until the page's merge hint is formed (rule C4,
+see Hints from a slice).
 
 Forwarding
 ----------
 
-S3 takes the newest value of the page that it captures. It forwards from S4
-and from S5 when their record is for the same page (line and offset), whether
-the older record reads and writes the delta or the macro. A beat merge counts
-as an older write to its four deltas. It reads them with forwarding from S5,
-and records for those pages in S3 and S4 take the merged value (finding R2).
+S3 takes the newest value of the entry that it captures. The results of the
+older records in S4 and S5 are forwarded to it when they are for the same page
+and the same way, whether the older record writes the delta, the macro or
+both. The result of the record in S4 is taken one cycle later, as that record
+writes in S5 and the younger one is in S4. A match on the page alone is not
+enough. After a line is evicted and filled again into the other way, a hit
+on the old copy would pass its absolute entry to a fresh delta, and the count
+would be taken twice (finding R20). The *Protocol models* give the failing
+case.
 
-When a miss reads the eight entries of a dirty victim in S2, S3 applies the
-same forwarding to those entries, matched on {set, way} and offset. Hits to the
+When a miss reads the eight entries of a dirty victim in S2, the S5 write to
+the victim's {set, way} is folded into them in S3 and again in S4. Hits to the
 victim that are in S3 and S4 when the miss is in S2 therefore reach the
-writeback. A hit that is in S5 in that cycle is forwarded by the macro wrapper.
+writeback.
 
-Hints from S5
--------------
+Beat merge
+----------
 
-S5 raises a hint when the classes formed in S4 differ and the entry is
-absolute, that is, when the record is a hit or a pending hit on a page whose
-beat has merged. A pending hit on a delta whose beat has not merged raises no
-hint, since the delta's class says nothing about the page (finding R15). The
-merge raises the hint for such pages instead.
+A fill beat merges its four deltas with the four entries that it carries. The
+merge takes two cycles. It starts from the deltas as the records in S4 and S5
+at the beat's arrival leave them, and it also applies the accesses of the
+records that are in S4 in its two cycles. Those records write no delta, so
+their counts are taken once (finding R21). Records for the beat's pages that
+are in S3 and S4 when the merged entries are ready take them from the merge.
 
-While a page's merge hint has not left the slice, a class change in S5 on that
-page raises no hint of its own. It replaces the new class, host and total of
-the waiting merge hint, and the merge hint is dropped when its new class then
-equals its old class (rule C4). A later hint of a page therefore never
-overtakes its merge hint. Merge hints leave through the hint output in the
-cycles in which S5 has none to send.
+Hints from a slice
+------------------
+
+A record raises a hint in S4 when the classes before and after its update
+differ and the entry is absolute, that is, when the record is a hit. A pending
+hit works on a delta, whose class says nothing about the page, so it raises no
+hint (finding R15). The merge supplies those pages' hints instead.
+
+Each page whose beat has merged owes a merge hint until the completion engine
+visits it. While that hint is owed, a hit on the page raises no hint of its
+own and writes the delta as well as the macro. The merge hint is formed from
+the delta when the engine visits the page, after the pending hits of the line
+have left the pipeline, so it carries every class change before it. It is
+dropped when the page's class then equals the class fetched from the table
+(rule C4). A later hint of a page therefore never overtakes its merge hint.
+
+Hints raised in one cycle for different pages, a merge hint and a record's
+hint, enter the slice's hint queue together, and their order at the hint port
+is free. For one page rule C4 applies.
 
 Note that a page whose owner changes within one pending window (for example a
 clear followed by an access from another host) stays owned, so no hint is
@@ -470,14 +541,15 @@ Stalls
 
 The record stream waits only in these cases.
 
-* A miss waits in S1 while no pending line is free, while both ways of its
-  set are reserved, or while the request queue has no room for its fill read
-  and, with a dirty victim, the two writeback beats.
-* S5 waits while it holds a hint and the slice has no hint credit.
-* S0 takes no record during a flush.
+* A miss cannot allocate, as described under Classing a record in S1.
+* S0 holds records while the slice's own hint queue holds two or more hints.
+  This reservation keeps room for a hint from every record in S1 to S4 and for
+  a merge hint.
+* S0 holds records during a flush.
 
-A waiting stage holds the stages behind it, and the stages ahead of it run on.
-The stream never waits for a fill or an eviction otherwise.
+S5 always drains. A waiting stage holds the stages behind it, and the stages
+ahead of it run on. The stream never waits for a fill or an eviction
+otherwise.
 
 Memories
 ========
@@ -498,8 +570,7 @@ Each slice has nine macros, all behind wrappers.
        write mask.
    * - ``entry_ram`` (8)
      - ``fakeregfile_128x64``
-     - One macro per offset, 128 entries at index {set, way}, so a line is
-       written in one cycle.
+     - One macro per offset, 128 entries at index {set, way}
 
 Both macros have a registered read with an estimated 218 ps clock-to-output,
 and one write port. Both macro clocks are tied to ``clk``. When one address is
@@ -507,34 +578,33 @@ read and written in the same cycle, the macro returns the old word, so the
 wrapper forwards the written word (or, in ``tag_ram``, the written bits) to the
 read.
 
-Valid, reserved, dirty and LRU bits are flops, so only a miss writes the tag
-macro. A way can be valid and reserved at once while its completed line waits
-for its pending index to be freed.
+Valid, reserved, dirty and least recently used bits are flops, so only a miss
+writes the tag macro. A way can be valid and reserved at once while its
+completed line waits for its pending index to be freed.
 
-Each entry macro has a one-entry write buffer. A completion write that meets an
-S5 write to the same macro waits in the buffer and is written in the next cycle
-in which S5 does not write that macro. S2 reads through the buffer. An S5 write
-to the buffered address replaces the buffered entry, so the buffer never
-writes stale data over a newer write (finding R3). A line completes only in a
-cycle in which each of its eight entries can go to its macro or into an empty
-buffer.
+Each entry macro has a one-entry write buffer, which only a completion loads.
+A buffer drains into its macro in the first cycle in which S5 does not write
+that macro. Reads in S3 go through the buffers. An S5 write to a buffered
+address is newer than the buffered entry, so it empties the buffer (finding
+R3). A completion waits until all eight buffers are empty, so two completions
+never meet a buffer that S5 keeps busy. The *Protocol models*, section
+Decisions, describe that case, which arises only with several sets.
 
 Pending lines
 =============
 
 A pending line holds the line address for the CAM, the reserved way, eight
 deltas (512 bits), the fetched class of each page, the state of its two beats
-and of its merge hints. A slice has ``PENDING_LINES`` of them, indexed 0 to
-``PENDING_LINES - 1``.
+and the merge hints that it owes. A slice has ``PENDING_LINES`` of them,
+indexed 0 to ``PENDING_LINES - 1``.
 
 Life cycle
 ----------
 
 Allocation
    A miss in S1 takes a free index, enters its line in the CAM, reserves a
-   way, and starts with eight empty deltas. Its fill read and, with a dirty
-   victim, the victim's two writeback beats enter the request queue. The
-   miss's own record then updates its delta like a pending hit.
+   way, and starts with eight empty deltas. The miss's own record then
+   updates its delta like a pending hit.
 
 Pending hits
    Records that find the line pending update its deltas in S5 and raise no
@@ -542,31 +612,32 @@ Pending hits
    fetched entry (finding R4).
 
 Beat merge
-   The two beats can return in either order. When a beat arrives, its four
-   deltas are merged with the four entries it carries, and the fetched class
-   of each page is kept. From then on those deltas hold absolute entries. A
-   merge hint is prepared for each page whose merged class differs from its
-   fetched class.
+   The two beats can return in either order. Each beat merges into its four
+   deltas, which then hold absolute entries, and the fetched class of each
+   page is kept.
 
 Completion
-   When both beats have merged, the eight entries (with the S5 write of that
-   cycle) are written to the eight entry macros at {set, way}, and the way
-   becomes valid and dirty. The way stays reserved, so it can be neither
-   evicted nor invalidated by a flush until the index is freed (rule C2).
-   Hits on it are allowed.
+   One engine handles completion, merge hints and release, for one line at a
+   time. Once both beats have merged, it waits until the eight write buffers
+   are free and then loads the whole line into them in one cycle, with the S5
+   write to a delta of that cycle included. The way becomes valid and dirty in
+   that cycle. It stays reserved, so it can be neither evicted nor invalidated
+   by a flush until the index is freed (rule C2). Hits on it are allowed.
 
-Draining
-   Records classed as pending hits before the completion still reach S5 and
-   write both the delta and the macro (rule C1). Class changes on pages with a
-   waiting merge hint update that hint (rule C4).
+Merge hints
+   The engine waits until every record classed as a pending hit on the line
+   has left S5. It then visits the eight pages in turn and forms each page's
+   merge hint from its delta, as described under Hints from a slice. A visit
+   waits while S4 or S5 holds a write to that page or while the slice's hint
+   queue holds two or more hints.
 
 Release
-   The index is freed when every record classed as a pending hit on it has
-   left S5 and every merge hint of the line has left the slice or been dropped.
-   The CAM entry and the reservation are cleared, and the line is then an
-   ordinary valid and dirty line. Because a line is freed only after its merge
-   hints have left, a stalled hint port turns into a shortage of pending lines
-   and stalls records, and no hint is lost (finding R8).
+   The index is freed once all eight pages have been visited and no record
+   that carries the index is left in the pipeline. The CAM entry and the
+   reservation are cleared, and the line is then an ordinary valid and dirty
+   line. A stalled hint port fills the hint queue, which holds the visits, so
+   it turns into a shortage of pending lines and stalls records. No hint is
+   lost (finding R8).
 
 Number of pending lines
 -----------------------
@@ -577,31 +648,36 @@ request's way out, the response's way in, and the drain after completion). At
 one record per cycle and one line miss in 32 records, a slice allocates a line
 every 32 cycles, so 215 / 32 = 6.7 lines are in use on average. Eight lines
 cover that with 1.3 lines of margin for misses that come closer together than
-the average. The planned value of ``PENDING_LINES`` is therefore 8.
+the average. The derivation assumes misses spread as evenly as in the
+workload. Misses that cluster more tightly need more lines for the same rate.
 
-With four lines, a slice sustains 4 x 32 / 215 = 0.60 records per cycle. The
-figure of 0.64 in the requirements counts 200 cycles of occupancy
+``PENDING_LINES`` is 8 (finding R22). No value in the range comes near the
+estimate of 36,000 cells. The nearest is 4, at about 42,400 cells, and four
+lines give 4 x 32 / 215 = 0.60 records per cycle against the 0.98 required.
+The figure of 0.64 in the requirements counts 200 cycles of occupancy
 (4 x 32 / 200) and leaves out the 15 cycles inside the block (finding R12).
-The derivation assumes misses spread as evenly as in the workload. Misses that
-cluster more tightly need more lines for the same rate.
+The cells, registers and area of every value from 4 to 16 are in the run
+record *slice-pending-lines*.
 
 Table requests
 ==============
 
 Each slice has one request queue, and its requests leave the block in queue
-order. Requests enter the queue in the order of the misses that cause them. A
-miss's writeback beats (beat 0, then beat 1) enter ahead of its fill read, and
-every request of an earlier miss enters ahead of those of a later one. A
-record that re-fetches a line evicted by the miss just ahead of it therefore
-cannot send its fill read before the writeback of that line.
+order. The writeback and the fill read of a miss enter the queue together when
+the miss leaves S4, so requests enter in the order of the misses that cause
+them (finding R18). A writeback's two beats (beat 0, then beat 1) leave
+ahead of the fill read of the same miss. A record that re-fetches a line
+evicted by the miss just ahead of it therefore cannot send its fill read
+before the writeback of that line. ``event_writeback`` pulses when a
+writeback is queued.
 
 Every request beat is complete in itself, either a fill read of a line or a
 write of one half line (four entries) chosen by ``table_req_beat``. A reset
 between two writeback beats therefore leaves no partial burst at the
 neighbour (finding R7). The table tag is {slice, pending index}. A fill read
-carries the index of its pending line. A writeback beat carries the index of
-the miss that evicted the line, or index 0 during a flush, and gets no
-response.
+carries the index of its pending line and beat 0. A writeback beat carries the
+index of the miss that evicted the line, or index 0 during a flush, and gets
+no response.
 
 Each slice column has a request arbiter in the spine, and the table port
 serves the three columns round-robin. Neither reorders the requests of one
@@ -610,25 +686,35 @@ writeback beats per cycle, which keeps the request channel 75% busy, and the
 fills return 0.5 response beats per cycle.
 
 A response beat whose tag is not outstanding, or whose beat has already been
-received, is dropped in the spine and counted in ``STALE_RESPONSES``. The
-slice also ignores a beat for an index that does not wait for it.
+received, is dropped in the spine and counted in ``STALE_RESPONSES``. A fill
+read counts as outstanding from the cycle in which it enters the port register
+or its spare entry, before the neighbour can see it. The slice also ignores a
+beat for an index that is not allocated, that is at or above
+``PENDING_LINES``, or whose beat has already arrived.
 
 Flush
 =====
 
-A write of 1 to ``CONTROL.FLUSH`` sends a one-cycle ``flush_start`` to every
-slice. Each slice then stops taking records into S0, lets the records past S0
-complete, waits until its pending lines have completed and been released,
-writes back every dirty line (two write beats each) and invalidates every
-line. It then pulses ``flush_done`` once. ``CONTROL.FLUSH`` reads 1 until every
-slice has reported done, and the slices then take records again. A flush
-raises no hints, but it needs the hint port, because pending lines are
-released only after their merge hints have left.
+When you write 1 to ``CONTROL.FLUSH``, a one-cycle ``flush_start`` goes to
+every slice. A slice then holds new records in S0. A miss that passed S0
+before the flush and waits to allocate still enters and may start its fill,
+but no record that reaches S0 after ``flush_start`` starts one. The slice
+waits until its pipeline is empty, every pending line has been released and
+the write buffers are empty. It then scans the 128 pairs of set and way,
+writes back every dirty line as two write beats with index 0, and invalidates
+every line. It pulses ``flush_done`` once its request queue has sent every
+beat to the spine. A slice takes records again after its own ``flush_done``,
+and ``CONTROL.FLUSH`` reads 1 until every slice has reported done.
+
+A flush raises no hints, but it needs the hint port, because pending lines are
+released only after their merge hints have been queued. Note that
+``flush_done`` does not wait for the table port. The last write beats can
+still be in the spine when ``CONTROL.FLUSH`` reads 0.
 
 Hints
 =====
 
-Each slice's hints enter its two-entry FIFO in ``hint_merge``, and the FIFOs
+Each slice's hints enter its two-entry queue in ``hint_merge``, and the queues
 are served round-robin onto the hint port.
 
 Hint rate
@@ -636,14 +722,14 @@ Hint rate
 
 The hint port carries one hint per cycle for all eight slices together. The
 rate of one record per cycle per slice therefore holds only while class
-changes stay below one in eight records. Above that rate the hint FIFOs fill,
-S5 waits for credits and the record rate drops to what the hint port allows.
-The workload keeps class changes below one in 16 records (finding R14).
+changes stay below one in eight records. Above that rate the hint queues fill,
+S0 holds records and the record rate drops to what the hint port allows. The
+workload keeps class changes below one in 16 records (finding R14).
 
 Hint latency
 ------------
 
-The latency is counted from the edge that transfers a record at a head port to
+You count the latency from the edge that transfers a record at a head port to
 the edge that transfers its hint at the hint port, for a hit that changes the
 class, with ``hint_ready`` held high and no other record or hint in the way.
 The count is the same for every slice, the far ones included.
@@ -655,152 +741,77 @@ The count is the same for every slice, the far ones included.
    * - Edge
      - Register loaded at that edge
    * - 0
-     - head register (the record is transferred)
+     - head port register (the record is transferred)
    * - 1
-     - head queue of the slice
+     - the head's queue for the slice
    * - 2
-     - crossbar output register
-   * - 3
-     - spine register at the slice
-   * - 4 to 9
-     - S0 to S5 (S5 is the slice's hint register)
+     - crossbar output, the spine register of the record link
+   * - 3 to 8
+     - S0 to S5 of the slice. The slice's hint output register is loaded
+       with S5.
+   * - 9
+     - the slice's hint queue in the spine
    * - 10
-     - spine register at the slice
-   * - 11
-     - hint FIFO
-   * - 12
      - hint port register
-   * - 13
+   * - 11
      - the hint is transferred
 
-The planned latency is 13 cycles against the limit of 14. An earlier count gave
-the slice a separate hint register after S5, which made 14 and left no margin
-(finding R11).
+The latency as built is 11 cycles, against 13 in the plan and the limit of 14.
+An early count of the plan gave the slice a separate hint register after S5,
+which made 14 and left no margin (finding R11).
 
 Floorplan
 =========
 
 The outline is an L, because the DRAM controller's scheduler fills a notch of
-a quarter of the bounding box at the northeast corner. The bounding box is
-about 324 x 668 um, and the notch covers x 162 to 324 and y 334 to 668. All
-coordinates and sizes below are estimates that follow from the slice outline
-of 96 x 126 um at 62% utilization, 10 um channels and 8 um edge margins.
-
-::
-
-    y=668 +-----------------+-----+
-          |   north strip   |     |
-          |  slice 0 (MX)   | Br  |      notch (outside the die)
-          |  slice 1 (MX)   |     |      x 162..324, y 334..668
-    y=334 +-----------------+-----+----------------------------+
-          |  spine: crossbar, table port, hint merge, fills    |
-          |  slice 2 (R0)   |  slice 4 (R0)  |  slice 6 (R0)   |
-          |  slice 3 (R0)   |  slice 5 (R0)  |  slice 7 (R0)   |
-    y=0   +----------------------------------------------------+
-         x=0             x=114  x=162                      x=324
-
-Three slice columns fill the width, since 8 + 3 x 96 + 2 x 10 + 8 = 324 um.
-The north part holds one column and the branch, since 8 + 96 + 10 + 48 =
-162 um. In the south part, two slices, two channels and the margin leave
-334 - (8 + 126 + 10 + 126 + 10) = 54 um for the spine.
+a quarter of the bounding box at the northeast corner. The sizes are derived
+from the slice's abstract in the *Top-level floorplan* (sections Outline and
+Slice sites), and the slice's port budgets in the *Slice port budgets*. The
+figures below follow from the first layouts and change with the slice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 30 35
+   :widths: 40 60
 
-   * - Slice
-     - Orientation
-     - Lower left corner (um)
-     - Pin edge faces
-   * - 0
-     - MX
-     - (8, 480)
-     - south, over slice 1
-   * - 1
-     - MX
-     - (8, 344)
-     - south, the spine
-   * - 2
-     - R0
-     - (8, 144)
-     - north, the spine
-   * - 3
-     - R0
-     - (8, 8)
-     - north, over slice 2
-   * - 4
-     - R0
-     - (114, 144)
-     - north, the spine
-   * - 5
-     - R0
-     - (114, 8)
-     - north, over slice 4
-   * - 6
-     - R0
-     - (220, 144)
-     - north, the spine
-   * - 7
-     - R0
-     - (220, 8)
-     - north, over slice 6
+   * - Quantity
+     - Value
+   * - slice outline
+     - 117.7 x 153.9 um at 62% utilization
+   * - bounding box of the L
+     - 389.3 x 779.6 um
+   * - notch
+     - x 194.652 to 389.304 um, y 389.8 to 779.6 um
+   * - channels between slices
+     - 10 um, at most 12 um
+   * - edge margins
+     - at least 8 um
 
-Slices 1 and 2, and slices 0 and 3, are mirrored pairs across the spine,
-whose centreline lies at y = 307 um. The north sites of the pairs (4, 5) and
+The plan's first estimate was a slice of 96 x 126 um and a box of
+324 x 668 um, with the notch at x 162 to 324 um and y 334 to 668 um. The first
+synthesis made the slice larger (finding R22), and the same rules then give
+the figures above.
+
+The slices stand in three columns. Slices 1 and 2, and slices 0 and 3, are
+mirrored pairs across the south edge of the notch, with slices 0 and 1 (MX)
+north of the spine in column 0. The north sites of the pairs (4, 5) and
 (6, 7) would fall in the branch and the notch, so those pairs stack two deep
-south of the spine. The spine runs east and west under the notch (y 280 to
-334 um). The branch (Br), 48 um wide at x 114 to 162 um, runs north beside
-the notch to the hint and AXI ports. The north strip above slice 0 is about
-54 um high.
+south of the spine (R0). Every slice's pin edge faces the spine, and a far
+slice is reached on M7 over its near partner. The spine runs east and west
+under the notch, 64 um tall east of the inner corner and 128 um west of it.
+It carries the crossbar, the table port and the hint merge, and the branch
+runs north beside the notch to the hint and AXI4-Lite ports. The sites, the
+cut widths of the spine and the pin places are given in the *Top-level
+floorplan*.
 
-The inner corner of the L, at (162, 334) um, is its Manhattan centre, so the
-table port, the clock root and the crossbar are placed there. The busiest
-cross-section of the spine lies west of the inner corner. It carries about
-1,300 wires on M2, M4 and M6 once requests are arbitrated per column, against
-about 2,100 without, and 54 um holds about 1,800 (finding R10). Dropping the
-tenant from the slice record saves 8 wires on each slice's record bus, 64 in
-the spine (finding R16). The spine west of the inner corner may grow into the
-north strip by moving slices 0 and 1 north, as long as they stay mirrored
-across that part's centreline. The fill bus is registered at the port and in
-one register bank for each column.
+The slice has a single pin edge, its north edge in R0, with 684 pins on M3 and
+M5. Its eight entry macros stand in two rows at the south edge, away from the
+pins, and the tag macro stands above them at the west edge.
 
-The top reaches a far slice on M7 over the near one, since M7 is vertical and
-the slices use M1 to M6. Channels are plain wiring. The south head ports run
-up the channels on M7 and M5, and M7 in the channels carries no straps,
-because a 280 um run on M3 misses the 330 ps input budget (finding R13).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Port group
-     - Edge
-     - Place
-   * - ``clk``, ``rst_n``
-     - notch west edge
-     - at the inner corner
-   * - heads 0 to 3
-     - west
-     - at the spine
-   * - heads 4 to 7
-     - south
-     - in the two channels between slice columns
-   * - table requests
-     - notch south edge
-     -
-   * - table responses
-     - notch west edge
-     -
-   * - hints, AXI4-Lite
-     - north
-     - at the top of the branch
-   * - scan
-     - north
-     -
-
-The slice has a single pin edge, its north edge in R0, with 684 signal pins
-on M5 and M3. Its SRAMs are placed away from the pin edge with their pins
-facing the logic that uses them.
+The channels between slices are plain wiring. The south head nets run up the
+channels on M7 and M5, and the channels carry no straps on M5 to M7, because
+a run of that length on M3 misses the 330 ps input budget (finding R13). Even
+on M7 these runs exceed the slew limit at the slice height as built, which is
+open as finding R23.
 
 The slice power grid runs on M1 to M6 with M6 straps as its supply pins. The
 top adds M7 straps over the slices and an M8 and M9 mesh fed from a bump
@@ -824,11 +835,11 @@ synchronous. A path from ``clk`` to ``s_axi_aclk`` can be launched on the
 ``clk`` edge between two ``s_axi_aclk`` edges, so both directions get one
 ``clk`` period in the worst case.
 
-The clock root is at the inner corner. Both trees together must meet 120 ps
-of skew across both levels, so the top balances the slices' own insertion
-delay against its own tree and against the ``s_axi_aclk`` root. Timing uses
-22 ps of setup and 8 ps of hold uncertainty, with setup at SS, 0.63 V and
-100 C with 5% OCV, and hold also at FF.
+The clock root is at the inner corner of the L. Both trees together must meet
+120 ps of skew across both levels, so the top balances the slices' own
+insertion delay against its own tree and against the ``s_axi_aclk`` root.
+Timing uses 22 ps of setup and 8 ps of hold uncertainty, with setup at SS,
+0.63 V and 100 C with 5% OCV, and hold also at FF.
 
 Clock gates are ICGs behind ``clock_gate``, with SE on ``scan_en``. In the
 ``shift`` mode both clocks run at 100 MHz.
@@ -839,51 +850,55 @@ Resets
 ``rst_n`` resets the core domain on ``clk`` and ``s_axi_aresetn`` the AXI
 slave on ``s_axi_aclk``. Both are asynchronous at the pins. Each is
 synchronized by a two-stage ``reset_sync`` in its own domain and then used
-synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
-domain sees the other domain's synchronized reset through a two-stage
-``bit_sync``. The core reset reaches the slices through a register pipeline
-of at most three stages, and the core domain counts as in reset until the
-reset has left the last slice. While a domain is in reset, no port of that
-domain accepts a transfer, and the AXI slave also holds its ready outputs low
-while the core domain is in reset, because the registers behind it are on
-``clk``. The port-level timing of both resets is given in the *Restharrow-HAT
-interface specification*, section Resets at the ports.
+synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+core reset then passes two register stages. The spine and each slice take
+their own copy of the last stage, so they enter and leave reset in the same
+cycle, and the spine never sends to a slice that is still in reset.
+
+Each domain also sees the other domain's reset pin through a two-stage
+``bit_sync``. The AXI slave starts an access only while the core pin is high
+and the registers report that they are out of reset, and it holds its readies
+low otherwise. The registers refuse accesses while the core domain or the AXI
+pin is in reset. The port-level timing of both resets is given in the
+*Restharrow-HAT interface specification*, section Resets at the ports.
 
 Minimum lengths
 ---------------
 
 Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``s_axi_aresetn`` low for
-at least 16 ``s_axi_aclk`` cycles. The core reset must last through the
-following steps, which can follow one another.
+at least 16 ``s_axi_aclk`` cycles. The core reset must last until the last
+access that the AXI slave can start before it sees the reset has reached the
+registers. Otherwise the registers could carry out an access after their
+reset that the slave then answers with SLVERR. Edges are counted from the
+first ``clk`` edge after ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
    :widths: 75 25
 
-   * - Step of the core reset
-     - ``clk`` cycles
-   * - The two-stage ``reset_sync`` samples the pin, and the pulse's first
-       partial cycle can be lost.
-     - 1
-   * - The reset runs through the pipeline to the slices, and every slice is
-       in reset together with the spine for at least one cycle. That cycle
-       clears the credit counters, queues and valid flags on both sides of
-       every spine interface.
-     - 3 + 1
-   * - The AXI slave sees the core reset through the two-stage ``bit_sync``
-       on ``s_axi_aclk``, after up to three ``s_axi_aclk`` edges.
+   * - Event of the core reset
+     - ``clk`` edge, at the latest
+   * - The spine and the slices are in reset (a first edge that misses the
+       pin, two synchronizer stages, two register stages).
      - 6
-   * - The slave withdraws any access that it has passed to the registers,
-       in one ``s_axi_aclk`` cycle, and the withdrawal is registered into
-       ``clk``.
-     - 2 + 1
-   * - Total
-     - 14
+   * - The slave stops starting accesses (a first ``s_axi_aclk`` edge that
+       misses the pin, two synchronizer stages, one edge into its ready
+       logic, four ``s_axi_aclk`` edges in all).
+     - 8
+   * - The last access that it started reaches the registers.
+     - 9
 
-Sixteen cycles cover these 14 with two cycles of margin. The last two steps
-matter because the slave must have given up an access before the registers
-leave reset. Otherwise the freshly reset registers could carry out an access
-that the slave then answers with SLVERR.
+The registers refuse accesses through the fourth edge after the last edge at
+which ``reset_sync`` samples the pin low. Edge 9 is therefore covered when the
+pin is still sampled low at the fifth edge, which a pulse of six cycles
+ensures. That pulse also keeps the spine and every slice in reset together for
+at least one cycle, which clears the credit counters, queues and valid flags
+on both sides of every spine interface. Sixteen cycles leave ten cycles of
+margin.
+
+The AXI reset returns the slave's access toggle to its reset value, which the
+registers could take as a new access. They refuse it while they see the AXI
+pin low.
 
 .. list-table::
    :header-rows: 1
@@ -894,18 +909,16 @@ that the slave then answers with SLVERR.
    * - The two-stage ``reset_sync`` samples the pin, and the pulse's first
        partial cycle can be lost.
      - 1
-   * - The core side sees the AXI reset through the two-stage ``bit_sync`` on
-       ``clk``, after up to three ``clk`` edges.
-     - 2
-   * - The core side clears its acknowledgement of an access from the slave,
-       and the cleared acknowledgement is registered into ``s_axi_aclk``.
-     - 1
-   * - The slave is in reset for one cycle with the acknowledgement cleared.
+   * - Two synchronizer stages, and the slave's flops take the reset and
+       change the toggle.
+     - 3
+   * - The registers see the changed toggle at the next ``clk`` edge and must
+       still see the AXI pin low through their ``bit_sync``.
      - 1
    * - Total
      - 5
 
-The AXI reset needs only 5 of its 16 cycles. One minimum length for both pins
+The AXI reset needs 5 of its 16 cycles. One minimum length for both pins
 keeps the rule simple and leaves ample margin.
 
 A core reset alone
@@ -961,12 +974,12 @@ Reset values
      - ``rst_n``
 
 The control state of each domain is reset as well. In the core domain this is
-the valid, reserved, dirty and LRU bits, the pending lines, the queue
-pointers, the valid flags of every pipeline stage and register, and the credit
-counters, which start full. In the AXI domain it is the slave's state and its
-valid and ready outputs. No data-path flop has a reset. Each one is qualified
-by a valid bit or state flop that the reset clears, so its content after
-reset is never used before it is written.
+the valid, reserved, dirty and least recently used bits, the pending lines,
+the queue pointers, the valid flags of every pipeline stage and register, and
+the credit counters, which start full. In the AXI domain it is the slave's
+state and its valid and ready outputs. No data-path flop has a reset. Each one
+is qualified by a valid bit or state flop that the reset clears, so its
+content after reset is never used before it is written.
 
 Scan
 ====
@@ -980,14 +993,82 @@ chain on bit 36.
 Protocol models
 ===============
 
-.. note::
+Two Murphi models checked the slice's protocol before its RTL was written.
+They are described in the *Protocol models*, and you run them with
+``make model``, which is not part of CI. Both use the smallest size at which
+requests collide: one set with two ways and three lines that map to it, two
+pending lines, lines of two pages, two hosts with a count of 0 to 3 each, and
+three records in each run. With two hosts no entry folds, so every check
+compares with applying the records one by one.
 
-   This section is a placeholder until the protocol models have run.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-The protocol is covered by two Murphi models, which ``make model`` runs
-outside CI. The message model covers the fill, merge and writeback
-messages with tagged responses in any order. The pipeline model follows the
-slice pipeline cycle by cycle with its tables, bypasses and stalls. Both run at
-the smallest size at which requests collide: two pending lines, one set of two
-ways, two pages and two hosts. The models, what they leave out and what they
-found are described in ``model/murphi/README.rst``.
+   * - Model
+     - What it covers and checks
+   * - message model
+     - One slice at the level of whole records, its in-order request queue,
+       the table port and its neighbour, one core reset and one flush per
+       run. Fill beats arrive in any order, and a beat that a state does not
+       expect is an error. It checks ownership of lines and ways, the data
+       of cached lines, merges and the table, that writebacks reach the table
+       ahead of the fill read of the miss that evicted them, and deadlock
+       with a liveness property.
+   * - pipeline model
+     - Stages S0 to S5 cycle by cycle, with the tags, the entry macros and
+       their write buffers, the pending lines, a one-slot hint queue and the
+       table, and only the stalls and bypasses of the plan. It checks
+       ownership, each record's result and every writeback against one by
+       one, the order of each page's hints, and deadlock by a cycle in which
+       no input changes the state.
+
+With the plan's rules alone, the models found the failing cases of C1, C2 and
+C4, and of R6 when the neighbour is not reset with the core. A bypass that
+matches on the page alone double counts after an evict-and-refill (finding
+R20). The fixes in this specification remove every one of them. Each
+counterexample is written out as a bench case in the *Protocol models*,
+section Counterexamples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Run
+     - Result
+     - Checker time
+   * - message model
+     - no error
+     - 65 s
+   * - without the neighbour reset
+     - response for another line (R6)
+     - under 1 s
+   * - pipeline, plan's rules
+     - hint out of order
+     - 2 s
+   * - pipeline without C1
+     - entry differs from one by one
+     - 14 s
+   * - pipeline without C2
+     - a completed line does not stay in its way
+     - 16 s
+   * - pipeline without C4
+     - hint out of order
+     - 1 s
+   * - pipeline, page-only bypass
+     - double count (hint out of order)
+     - 148 s
+   * - pipeline model
+     - no error
+     - 206 s
+
+The times are the checker's on four threads, from the *Protocol models*,
+section Results, and the whole target takes about eight minutes. The pipeline
+model leaves out the flush, resets, the request queue and its stall, record
+credits, sets beyond one, slot order, folding and the hint fields other than
+the classes. The message model applies each record in one step, with no
+pipeline. Both stop after three records, and starting states with one or two
+cached lines stand in for the records that would have filled them. The
+pipeline model's liveness property was replaced by the deadlock check to stay
+within five minutes. Slot order, folding and the entry format are covered by
+the Python reference model.
