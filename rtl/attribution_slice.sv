@@ -1591,23 +1591,23 @@ module attribution_slice
   // invariants
 
   // check the queue, the indices and the beats
-  input_queue_bounded: assert property (@(posedge clk) disable iff (rst)
+  input_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(waiting_count) <= INPUT_SLOTS);
 
-  request_index_in_range: assert property (@(posedge clk) disable iff (rst)
+  request_index_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     req_valid |-> (32'(req_index) < LINES));
 
-  allocation_takes_free_index: assert property (@(posedge clk) disable iff (rst)
+  allocation_takes_free_index: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s1_allocate |-> !pending_allocated[32'(s1_free_index) % LINES]);
 
-  beat_merged_once: assert property (@(posedge clk) disable iff (rst)
+  beat_merged_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     result_valid |-> !pending_merged[32'(result_index) % LINES][result_beat]);
 
   // A completed line marks its way dirty, and only an eviction or a flush
   // clears it, so a valid way is always dirty.
   for (genvar s = 0; s < SETS; s++) begin : g_set_check
     for (genvar w = 0; w < 2; w++) begin : g_way_check
-      valid_way_dirty: assert property (@(posedge clk) disable iff (rst)
+      valid_way_dirty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         line_valid[s][w] |-> line_dirty[s][w]);
     end
   end
@@ -1620,17 +1620,17 @@ module attribution_slice
     assign check_set = pending_line[i][5:0];
     assign check_way = pending_way[i];
 
-    pending_way_reserved: assert property (@(posedge clk) disable iff (rst)
+    pending_way_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pending_allocated[i] |-> line_reserved[check_set][check_way]);
 
-    pending_way_invalid: assert property (@(posedge clk) disable iff (rst)
+    pending_way_invalid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (pending_allocated[i] && !pending_completed[i]) |-> !line_valid[check_set][check_way]);
 
     for (genvar j = i + 1; j < LINES; j++) begin : g_pair_check
-      pending_lines_distinct: assert property (@(posedge clk) disable iff (rst)
+      pending_lines_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (pending_allocated[i] && pending_allocated[j]) |-> (pending_line[i] != pending_line[j]));
 
-      pending_ways_distinct: assert property (@(posedge clk) disable iff (rst)
+      pending_ways_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (pending_allocated[i] && pending_allocated[j]) |-> ((check_set != pending_line[j][5:0]) || (check_way != pending_way[j])));
     end
   end

@@ -137,7 +137,7 @@ module config_registers
       logic       lane_clk;
       logic [7:0] lane;
 
-      assign lane_write = execute && request_write && tenant_word && (word[2:0] == 3'(w)) && request_strobe[b];
+      assign lane_write = execute && request_write && mapped && tenant_word && (word[2:0] == 3'(w)) && request_strobe[b];
 
       clock_gate u_gate (
         .clk       (clk),
@@ -159,7 +159,7 @@ module config_registers
   end
 
   // flush every slice
-  assign start = execute && request_write && (word == WORD_CONTROL) && request_strobe[0] && request_data[0] && !flush_busy;
+  assign start = execute && request_write && mapped && (word == WORD_CONTROL) && request_strobe[0] && request_data[0] && !flush_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin

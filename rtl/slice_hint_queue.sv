@@ -99,10 +99,10 @@ module slice_hint_queue
   end
 
   // invariants
-  hint_credits_bounded: assert property (@(posedge clk) disable iff (rst)
+  hint_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(credits) <= HINT_CREDITS);
 
-  hint_queue_bounded: assert property (@(posedge clk) disable iff (rst)
+  hint_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(count) <= DEPTH);
 
 endmodule

@@ -131,10 +131,10 @@ module slice_request_queue
   assign busy = (count != '0) || req_valid;
 
   // invariants
-  request_credits_bounded: assert property (@(posedge clk) disable iff (rst)
+  request_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(credits) <= REQ_CREDITS);
 
-  request_queue_bounded: assert property (@(posedge clk) disable iff (rst)
+  request_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(count) <= DEPTH);
 
 endmodule
