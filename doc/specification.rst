@@ -262,16 +262,22 @@ with bits 62 to 60 zero, and it replaces the delta.
   slots in use) ORed with D's bitmap. Its total is F's total (or the sum of
   F's counts) plus D's total, saturating at 2^24 - 1.
 * D is in slot form and empty. R is F.
-* D is in slot form. R starts as F, and each slot {h, c} of D in use is
-  applied to R in slot order 0 to 3.
+* D is in slot form, and F is folded or the hosts in use in F and D are more
+  than four together. R is folded. Its bitmap is F's bitmap (or the hosts of
+  F's slots in use) ORed with the hosts of D's slots in use. Its total is F's
+  total (or the sum of F's counts) plus every count of D, each added in full,
+  saturating at 2^24 - 1.
+* D is in slot form, and F and D hold at most four hosts together. R starts
+  as F, and each slot {h, c} of D in use is applied to R in slot order 0 to 3.
 
-  * R is folded. Set bit h of the bitmap and add c to the total, saturating
-    at 2^24 - 1.
   * A slot of R in use holds host h. Its count becomes c plus its count,
     saturating at 2047.
-  * R has an empty slot. The lowest empty slot becomes {h, c}.
-  * Otherwise R folds. The bitmap becomes R's four hosts and h, and the total
-    becomes the sum of R's four counts plus c.
+  * Otherwise the lowest empty slot of R becomes {h, c}.
+
+A host's count therefore saturates at 2047 only while the merged entry keeps
+its slot form. The merge lane adds all counts in one sum when it folds,
+because saturating each host's sum before the fold would put another adder
+and compare in series on the slice's longest path.
 
 Merge and record order
 ----------------------
@@ -300,10 +306,13 @@ cached and not yet written back.
   bounds after that saturation.
 
 The total of applying the records one by one lies within the same bounds. It
-is commonly a lower bound of T too, but not always. With F = {A: 2000, B: 1,
-C: 1, D: 1} and, while the line is pending, 50 accesses from A, one from E and
-50 more from A, one by one gives 2101 and the merge gives 2051. You should
-therefore check against the bounds above and not against the one-by-one total.
+is commonly a lower bound of T too, but not always. With F = {A: 1, B: 1, C: 1,
+D: 1} and, while the line is pending, one access from E and then 3000 from A,
+one by one gives 3005, while the delta saturates A at 2047 and the merge gives
+2052. With F = {A: 2000, B: 1, C: 1, D: 1} and a delta of {A: 100, E: 1}, the
+merge gives 2104 where one by one gives at most 2051 plus the accesses after
+the fold. You should therefore check against the bounds above and not against
+the one-by-one total.
 
 Top level
 =========

@@ -155,6 +155,12 @@ def merge(fetched, delta):
         else:
             bitmap = slot_hosts_bitmap(fetched)
         return make_folded(bitmap | bitmap_of(delta), total_of(fetched) + total_of(delta))
+    # A merge that folds adds every count in full, so a host's count
+    # saturates at 2047 only while the entry keeps its slot form.
+    bitmap = bitmap_of(fetched) if is_folded(fetched) else slot_hosts_bitmap(fetched)
+    bitmap |= slot_hosts_bitmap(delta)
+    if is_folded(fetched) or bin(bitmap).count("1") > 4:
+        return make_folded(bitmap, total_of(fetched) + total_of(delta))
     result = fetched
     for host, count in slots(delta):
         if count:

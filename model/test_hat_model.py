@@ -84,6 +84,11 @@ class Merge(unittest.TestCase):
         delta = hm.make_slots([(4, 2), (5, 3)])
         self.assertEqual(hm.merge(fetched, delta), hm.make_folded(0b111110, 8))
 
+    def test_fold_adds_counts_in_full(self):
+        fetched = hm.make_slots([(1, 2000), (2, 1), (3, 1), (4, 1)])
+        delta = hm.make_slots([(1, 100), (5, 1)])
+        self.assertEqual(hm.merge(fetched, delta), hm.make_folded(0b111110, 2104))
+
     def test_folded_delta(self):
         fetched = hm.make_slots([(0, 7), (9, 3)])
         delta = hm.make_folded(0b11110, 12)
