@@ -77,7 +77,7 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=vectors",
-      "+test=hint_stress"
+      "+test=random +random_sets +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
