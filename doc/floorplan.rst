@@ -13,9 +13,9 @@ slice view of 117.720 x 153.900 um. With the estimate of 96 x 126 um in the
 of 324.1 x 668.0 um.
 
 You build the stages with ``make top-synth``, ``make top-floorplan``,
-``make top-place`` and ``make top-check``. Each stage starts from the
-checkpoint of the one before it in ``build/restharrow_hat/`` and writes a
-database and a DEF. A stage runs again only when the content of its inputs
+``make top-pdn``, ``make top-scan``, ``make top-place`` and
+``make top-check``. Each stage starts from the checkpoint of the one before
+it in ``build/restharrow_hat/`` and writes a database and a DEF. A stage runs again only when the content of its inputs
 changes. Until the slice flow has written its views, you can name stand-ins
 with ``TOP_SLICE_LEF`` and ``TOP_SLICE_LIB``.
 
@@ -176,8 +176,9 @@ The branch runs north from the west spine between the north slices and the
 notch. Its width is what is left between column 0 plus one channel and the
 notch, 58.9 um here and 48 um with the estimated slice. The 10 um between the
 north slices and the branch is a channel and holds no cells. Rows exist only
-in the spine and the branch, so the channels and the ground under the slices
-need no taps.
+in the spine, the branch and the two repeater fields at the channel
+crossings, so the rest of the channels and the ground under the slices need
+no taps.
 
 Pins
 ----
@@ -236,13 +237,76 @@ of buffers. The fill bus of column 0 and the nets to ports are left to the
 repair, since each fill bit reaches slices on both sides of the west spine
 and the scan chains run to the north edge.
 
-The south head nets run up their channel from the pin to the spine, about
-320 um with this slice, on M5 and M7. The channels carry no straps on M5 to
-M7, because no cell can stand there to buffer these nets and a run of that
-length on M3 misses the 330 ps input budget (finding R13). At this slice
-height the run on M7 still reaches about 76 fF with the coupling of its
-neighbours, and its slew at the channel mouth, about 600 ps, is over the
-limit of 320 ps. This is not solved yet (run record ``top-south-heads``).
+The legs from the far slices to their repeaters are kept on M5 to M7. The
+global route otherwise took some of them round the near slice on M2 and M3,
+up to three times as long (run ``top-scan-place``).
+
+Channel crossings
+-----------------
+
+The nets of heads 4 to 7 (the record, valid and ready of each head, 208
+nets) run from their pins on the south edge up a 10 um channel to the spine,
+about 330 um with this slice. In one piece such a run misses the 320 ps slew
+limit and the 330 ps input budget (finding R13 of the *Restharrow-HAT
+design review*). Each net is therefore cut into two legs of about 165 um
+where its channel crosses the channel between the two south tiers, at
+mid-height, with one repeater there. A second repeater stands in the first
+spine rows at the channel's mouth, in line with the channel, and the repair
+buffers the rest of the net in the spine. Both legs in the channel are kept
+as they are and on M5 to M7, so no other cell enters the channel.
+
+Halving a run quarters its RC product. With the platform's wire values the
+legs compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Length (um)
+     - R (kOhm)
+     - C of wire (fF)
+   * - pin to spine on M7, one leg
+     - 330
+     - 4.1
+     - 49
+   * - pin or spine to crossing on M7, each leg
+     - 165
+     - 2.1
+     - 24
+
+M7 is 12.5 ohm/um and 0.147 fF/um and M5 is 19.3 ohm/um and 0.172 fF/um.
+Coupling to the neighbouring head nets adds about half as much again.
+
+Each crossing is a 10 x 10 um square between four slices. The floorplan
+gives it a field of 21 rows, 6 x 6 um and 2 um inside the square, and an
+exclusive region over the field whose group takes only the 104 repeaters of
+that channel's two heads. The placement of run ``top-scan-place``, routed
+globally with and without the repeaters, compares as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One leg
+     - Two legs
+   * - wire length per leg (um)
+     - 333 to 428
+     - 160 to 198
+   * - worst slew at the end of a leg (ps)
+     - 1,006
+     - 232
+   * - pins over 320 ps
+     - 209
+     - 0
+   * - worst head input path (ps)
+     - -47.9
+     - +46.7
+   * - worst ready output path (ps)
+     - -186.8
+     - +33.4
+
+The run record ``top-south-repeaters`` gives the paths behind these
+figures.
 
 Power grid
 ----------
@@ -256,6 +320,17 @@ and its M9 straps are the block's supply pins for the bump array. The cell
 grid is cut out of the slice fields after it is built, so that the channels
 keep only the M8 and M9 mesh and no M5 or M6 strap of the top lies over a
 slice.
+
+The repeater fields at the channel crossings keep the pieces of the cell
+grid, M5 to M7 included, that lie inside their crossing and at least 1 um
+from its edges, and nothing of it reaches into the rest of the channels. For that grid to
+reach the mesh, the M8 straps run in pairs, ground and supply 1.0 um apart
+(2.6 um between centres), and the pair is centred on the channel between
+the south tiers, so that both supplies cross every field. The M7 straps
+are shifted on their track pitch (0.064 um) until a strap of each supply
+lies in every field's box, which here puts them 1.088 um from the core
+edge. Both offsets follow from the slice positions, and the power grid
+stage stops when no M7 offset serves.
 
 Note that the vias between M6 and M7 take a cut pitch of 0.34 by 0.08 um and
 those between M8 and M9 one of 0.114 um, because the default via arrays there
@@ -275,6 +350,78 @@ notch, which no wire can mend, and one 0.05 um inside still breaks the
 spacing to it. The flow places the notch pins itself, on track and 0.1 um
 inside the die, the least clearance that routed clean on M4 and M5.
 
+Scan flops
+----------
+
+After the power grid, ``make top-scan`` replaces every flop of the top by
+the scan flop of the same drive and threshold, under the same instance
+name, so that the chains can later be stitched by clock and kept from
+ending on a synchronizer's first stage. SE goes to ``scan_en`` and SI is
+tied low, one tie cell per flop, until the chains are stitched. The clock
+gates already take their SE from ``scan_en``. The functional constraints
+hold ``scan_en`` at 0, so the placement repairs ports under case analysis
+too, which gives ``scan_en`` its buffer tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - SDFHx1 (L, R and SL)
+     - 16,425
+   * - SDFHx2 (SL)
+     - 2
+   * - ICGx1, unchanged
+     - 218
+   * - TIELOx1 on SI
+     - 16,427
+   * - buffers of the ``scan_en`` tree
+     - 688
+
+Placement
+---------
+
+The placement holds the far slice and south head repeaters in place while
+the other cells are placed, repairs slew and setup on placement estimates,
+then routes globally and repairs setup again on the global routes, since
+the estimates time the long M7 wires with the platform's mean wire. Run
+``top-scan-place`` gave these figures at SS with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement estimate
+     - Global routes
+   * - WNS (ps)
+     - -21.7
+     - 11.1
+   * - TNS (ps)
+     - -85
+     - 0
+   * - hold (ps)
+     - -1.4
+     - -1.9
+   * - slew violations
+     - 165
+     - 100
+   * - overflow
+     -
+     - 6 tracks on 6 edges
+   * - cells, without slices and taps
+     - 61,625
+     -
+   * - cell area (um2)
+     - 9,690
+     -
+
+The worst paths on placement estimates run from the hint port register up
+the branch to the hint pins, and on the global routes from a far slice's
+hint output to its hint queue (+11.1 ps from ``u_slice_5/hint_data[19]``).
+Of the slew violations on the global routes, 58 are at repeaters behind
+far slice outputs, which the slice's output drive decides, 36 at the fill
+inputs of the far slices and 6 at other slice inputs.
+
 Checks
 ------
 
@@ -286,7 +433,12 @@ floorplan. It fails when any of these does not hold:
   the spine.
 * Every channel between neighbouring slices is wider than 0 and at most
   12 um, and every edge margin is at least 8 um.
-* No cell stands in a channel and no M5 to M7 strap runs there.
+* No cell stands in a channel, and no M5 to M7 strap runs there, outside
+  the two crossings of the south head channels with the channel between
+  the tiers.
+* Every net of a south head port runs from its pin to exactly one cell,
+  which stands in the crossing of its channel, and from there to exactly
+  one cell in the spine, and the crossing holds nothing else but taps.
 * The notch holds no cell, row, strap or pin.
 * Every port group is on its planned edge and layers.
 * Signals and clocks end on M7 and the supply grid on M9, as the top's

@@ -22,11 +22,12 @@ TOP_VARIABLES = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK)
 TOP_PINNED = taskset -c $(TOP_CPUS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check FORCE
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
+top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
 top-check: $(TOP_BUILD)/check.txt
 
@@ -50,7 +51,10 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp FORCE
 $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS),)
 
-$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.stamp FORCE
+$(TOP_BUILD)/scan.stamp: $(TOP_BUILD)/pdn.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/scan.tcl $(TOP_SETTINGS),)
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/scan.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
 
 $(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/place.stamp FORCE
@@ -77,7 +81,11 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp $(TOP_BUILD)/floorplan.odb
 	$(call run_router,$(TOP_FLOW)/pdn.tcl,$(TOP_LOGS)/pdn.log,$(TOP_VARIABLES) $(TOP_PINNED))
 	@grep "^pdn:" $(TOP_LOGS)/pdn.log
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.stamp $(TOP_BUILD)/pdn.odb
+	$(call run_router,$(TOP_FLOW)/scan.tcl,$(TOP_LOGS)/scan.log,$(TOP_VARIABLES) $(TOP_PINNED))
+	@grep "^scan:" $(TOP_LOGS)/scan.log
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/scan.odb
 	$(call run_router,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/place.log,$(TOP_VARIABLES) $(TOP_PINNED))
 	@grep "^place:" $(TOP_LOGS)/place.log
 

@@ -12,7 +12,7 @@ PATTERNS = {
     },
     "restharrow_hat": {
         "setup": r"^place: estimated from global routes, worst slack max (-?\d+(?:\.\d+)?)",
-        "hold": r"^place: estimated from placement, worst slack min (-?\d+(?:\.\d+)?)",
+        "hold": r"^place: estimated from global routes, worst slack min (-?\d+(?:\.\d+)?)",
     },
 }
 

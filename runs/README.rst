@@ -58,6 +58,24 @@ estimates. The area is the standard-cell area without macros and taps.
      -
      - 7681
      - 43637
+   * - top-scan-place
+     - placement
+     - -21.7 (global routes 11.1)
+     - -85 (global routes 0)
+     - -1.4
+     - 6
+     -
+     - 9690
+     - 61625
+   * - top-south-repeaters
+     - placement
+     - -253.7 (global routes -235.9)
+     - -10735 (global routes -7194)
+     - -4.7
+     -
+     -
+     -
+     -
    * - top-first-synthesis
      - synthesis
      - -125.5

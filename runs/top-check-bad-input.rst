@@ -20,3 +20,27 @@ into the notch. The check read the copy through ``TOP_CHECK_DB``.
 It ended with exit code 1, which stops make. The copy was made from the
 placement of run ``top-place``, which passed every check. Turning slice 0
 about its origin also moved it out of its site, hence the negative margin.
+
+Channel crossings
+-----------------
+
+Once the south head nets were split at the channel crossings (run
+``top-south-repeaters``), the check was given rules for the crossings and
+run again on a bad copy of the placement of run ``top-scan-place``. In the
+copy a spine buffer had been moved into the channel between slices 3 and 5,
+a second one into the crossing of heads 6 and 7, the crossing repeater of
+``head4_record[13]`` up into the spine, and a piece of M7 strap added in the
+channel between slices 2 and 4.
+
+::
+
+   check: FAIL channels_plain 1 cells in 8 channels outside the 2 crossings
+   check: FAIL crossing_0 103 repeaters of head4 and head5, 42 taps, 0 other cells, 1 nets off the plan (first head4_record[13])
+   check: FAIL crossing_1 104 repeaters of head6 and head7, 42 taps, 1 other cells, 0 nets off the plan
+   check: FAIL channel_straps 1 grid shapes on M5 to M7 in channels outside the crossings, 28 inside them
+   check: 4 checks failed
+
+The check ended with exit code 1, and the placement itself passed every
+check. The crossings had not been part of the channels that the check
+scanned at all, since each lies between four slices and not between two,
+so a cell there would have passed before.

@@ -38,6 +38,6 @@ saved, and M7 alone changed nothing, so the nets stay on M5 and M7 at the
 plain rule. In the placement of run ``top-place`` these paths met on the
 global routes, but about 200 pins on these nets still broke the slew limit. A register at the channel mouth (a fence for the port
 registers) met the input budget but moved the miss into the ingress logic
-behind it (-62.5 ps on the global routes). The run stays open: it needs a
-shorter channel run, repeaters in the channels, or a second port register in
-the RTL.
+behind it (-62.5 ps on the global routes). The run stayed open
+until every south head net was split at its channel crossing with one
+repeater (run ``top-south-repeaters``).

@@ -54,6 +54,12 @@ modes = ["func"]
 input_ns = [0.0, 0.370]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
 name = "table_*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -62,6 +62,18 @@ dict for {name site} $slice_sites {
   verdict side_$name $on_side [format "%s of the spine at %.3f %.3f" $side $x0 $y0]
 }
 
+# spine between the slice fields
+set spine_y0 0.0
+set north_y0 $die_height
+set north_x1 0.0
+dict for {name box} $slices {
+  lassign $box x0 y0 x1 y1
+  if {$y1 < $notch_y} { set spine_y0 [expr {max($spine_y0, $y1)}] } else {
+    set north_y0 [expr {min($north_y0, $y0)}]
+    set north_x1 [expr {max($north_x1, $x1)}]
+  }
+}
+
 # channels between neighbouring slices and margins to the die edge
 set names [dict keys $slices]
 set widest 0.0
@@ -93,7 +105,9 @@ verdict channels [expr {$channel_count > 0 && $widest <= $channel_width_max}] \
   [format "%d neighbour pairs, widest %.3f um, limit %.1f" $channel_count $widest $channel_width_max]
 
 # Channels are plain wiring, with no cell and no grid on M5 to M7, which
-# the south head nets take.
+# the south head nets take. The exception is the crossing of each south
+# head channel with the channel between the tiers, which holds the
+# repeaters of that channel's head nets and a grid for them.
 set plain {}
 foreach a $names {
   lassign [dict get $slices $a] ax0 ay0 ax1 ay1
@@ -107,6 +121,8 @@ foreach a $names {
     }
   }
 }
+set crossings [channel_crossings]
+set channel_area [concat $plain $crossings]
 proc overlaps {x0 y0 x1 y1 rects} {
   foreach rect $rects {
     lassign $rect rx0 ry0 rx1 ry1
@@ -114,14 +130,87 @@ proc overlaps {x0 y0 x1 y1 rects} {
   }
   return 0
 }
+
+proc inside {x0 y0 x1 y1 rects} {
+  set index 0
+  foreach rect $rects {
+    lassign $rect rx0 ry0 rx1 ry1
+    if {$x0 >= $rx0 - 0.001 && $x1 <= $rx1 + 0.001 && $y0 >= $ry0 - 0.001 && $y1 <= $ry1 + 0.001} { return $index }
+    incr index
+  }
+  return -1
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Sort the cells of the channels: outside the crossings, taps in a
+# crossing, and other cells in a crossing.
 set cells_in_channels 0
+set crossing_cells [lrepeat [llength $crossings] {}]
+set crossing_taps [lrepeat [llength $crossings] 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $plain]} { incr cells_in_channels }
+  set box [inst_box $inst]
+  if {![overlaps {*}$box $channel_area]} { continue }
+  set index [inside {*}$box $crossings]
+  if {$index < 0} {
+    incr cells_in_channels
+  } elseif {[[$inst getMaster] getName] eq $tap_master} {
+    lset crossing_taps $index [expr {[lindex $crossing_taps $index] + 1}]
+  } else {
+    lset crossing_cells $index [concat [lindex $crossing_cells $index] [list $inst]]
+  }
 }
-verdict channels_plain [expr {$cells_in_channels == 0}] "$cells_in_channels cells in [llength $plain] channels"
+verdict channels_plain [expr {$cells_in_channels == 0}] \
+  "$cells_in_channels cells in [llength $plain] channels outside the [llength $crossings] crossings"
+
+# Every net of a south head port must run from its pin to one repeater in
+# the crossing of its channel, and from there to one cell in the spine, and
+# the crossing must hold nothing else but taps.
+set channel 0
+foreach heads $south_heads {
+  set crossing [lindex $crossings $channel]
+  set repeaters {}
+  set wrong {}
+  foreach head $heads {
+    foreach bterm [$block getBTerms] {
+      if {![string match ${head}_* [$bterm getName]]} { continue }
+      set port_cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+      set repeater [lindex $port_cells 0]
+      if {[llength $port_cells] != 1 || [inside {*}[inst_box $repeater] [list $crossing]] != 0} {
+        lappend wrong [$bterm getName]
+        continue
+      }
+      set far {}
+      foreach iterm [$repeater getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq [$bterm getNet]} { continue }
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $repeater} { lappend far [$other getInst] }
+        }
+      }
+      if {[llength $far] != 1 || [lindex [inst_box [lindex $far 0]] 1] < $spine_y0} {
+        lappend wrong [$bterm getName]
+        continue
+      }
+      lappend repeaters $repeater
+    }
+  }
+  set others [llength [lmap inst [lindex $crossing_cells $channel] {
+    if {$inst in $repeaters} { continue } else { set inst }
+  }]]
+  verdict crossing_$channel [expr {[llength $wrong] == 0 && $others == 0 && [llength $repeaters] > 0}] \
+    [format "%d repeaters of %s, %d taps, %d other cells, %d nets off the plan%s" [llength $repeaters] [join $heads { and }] \
+      [lindex $crossing_taps $channel] $others [llength $wrong] [expr {[llength $wrong] ? " (first [lindex $wrong 0])" : ""}]]
+  incr channel
+}
+
+# grid shapes on M5 to M7 in the channels, outside the crossings
 set straps_in_channels 0
+set straps_in_crossings 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} { continue }
   foreach swire [$net getSWires] {
@@ -129,11 +218,14 @@ foreach net [$block getNets] {
       if {[$box isVia]} { continue }
       set level [[$box getTechLayer] getRoutingLevel]
       if {$level < 5 || $level > 7} { continue }
-      if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $plain]} { incr straps_in_channels }
+      set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      if {![overlaps {*}$rect $channel_area]} { continue }
+      if {[inside {*}$rect $crossings] >= 0} { incr straps_in_crossings } else { incr straps_in_channels }
     }
   }
 }
-verdict channel_straps [expr {$straps_in_channels == 0}] "$straps_in_channels grid shapes on M5 to M7 in channels"
+verdict channel_straps [expr {$straps_in_channels == 0}] \
+  "$straps_in_channels grid shapes on M5 to M7 in channels outside the crossings, $straps_in_crossings inside them"
 
 # notch empty
 set notch [list $notch_x $notch_y $die_width $die_height]
@@ -163,16 +255,6 @@ foreach bterm [$block getBTerms] {
 verdict notch_empty [expr {$in_notch == 0}] "$in_notch cells, rows, grid shapes or pins in the notch"
 
 # pins on their planned edges
-set spine_y0 0.0
-set north_y0 $die_height
-set north_x1 0.0
-dict for {name box} $slices {
-  lassign $box x0 y0 x1 y1
-  if {$y1 < $notch_y} { set spine_y0 [expr {max($spine_y0, $y1)}] } else {
-    set north_y0 [expr {min($north_y0, $y0)}]
-    set north_x1 [expr {max($north_x1, $x1)}]
-  }
-}
 set corner_reach 60.0
 proc pin_group {name patterns rule} {
   global block dbu

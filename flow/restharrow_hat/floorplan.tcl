@@ -104,8 +104,24 @@ set cell_regions [list \
 puts [format "floorplan: spine %.3f..%.3f east, to %.3f west; branch %.3f..%.3f wide %.3f" \
   $spine_y0 $notch_y $north_y0 $branch_x0 $notch_x [expr {$notch_x - $branch_x0}]]
 
-# Cut the rows to the spine and the branch. Channels and the ground under
-# the slices keep no rows, so they stay plain wiring and need no taps.
+# Give each south head channel a small field of rows where it crosses the
+# channel between the south tiers. An exclusive region over it admits only
+# the repeaters of that channel's head nets, which the placement adds.
+set index 0
+foreach crossing [channel_crossings] {
+  set field [lmap value $crossing sign {1 1 -1 -1} {expr {$value + $sign * $slice_halo}}]
+  lappend cell_regions $field
+  set region [odb::dbRegion_create $block south_repeaters_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $field {expr {round($value * $dbu)}}]
+  odb::dbGroup_create $region south_repeaters_$index
+  puts [format "floorplan: repeater field %d at %.3f %.3f %.3f %.3f" $index {*}$field]
+  incr index
+}
+
+# Cut the rows to the spine, the branch and the repeater fields. The rest of
+# the channels and the ground under the slices keep no rows, so they stay
+# plain wiring and need no taps.
 set kept 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -128,7 +144,7 @@ foreach row [$block getRows] {
     incr kept
   }
 }
-puts "floorplan: $kept rows in the spine and the branch"
+puts "floorplan: $kept rows in the spine, the branch and the repeater fields"
 
 # block the north channel beside the branch
 create_blockage -region [list $north_x1 $north_y0 $branch_x0 $core_y1]

@@ -14,14 +14,56 @@ add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $supply_net -ground $ground_net
 
+# Put one M8 strap of each supply across the channel between the south
+# tiers, so that the repeater fields in it reach the mesh without M7 straps
+# in the rest of the channels. The first strap of a pair is the ground.
+set core [$block getCoreArea]
+set crossings [channel_crossings]
+lassign [lindex $crossings 0] -> crossing_y0 -> crossing_y1
+set pair_centre [expr {($crossing_y0 + $crossing_y1) / 2}]
+set m8_offset [expr {fmod($pair_centre - ($m8_width + $m8_spacing) / 2 - [$core yMin] / double($dbu), $m8_pitch)}]
+puts [format "pdn: M8 pairs at an offset of %.3f um, centred on y %.3f" $m8_offset $pair_centre]
+
+# Keep the grid of a repeater field 1 um inside its crossing, clear of the
+# slices' obstructions, and shift the M7 straps on their track pitch until
+# a strap of each supply lies inside every such box.
+set crossing_inset 1.0
+set grid_boxes [lmap crossing $crossings {
+  lmap value $crossing sign {1 1 -1 -1} {expr {$value + $sign * $crossing_inset}}
+}]
+set m7_track [expr {[[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set m7_offset ""
+for {set step 0} {$step * $m7_track < $m7_pitch} {incr step} {
+  set offset [expr {$step * $m7_track}]
+  set fits 1
+  foreach box $grid_boxes {
+    lassign $box bx0 -> bx1
+    set inside 0
+    for {set centre [expr {$core_x0 + $offset}]} {$centre < $bx1} {set centre [expr {$centre + $m7_pitch / 2}]} {
+      if {$centre - $m7_width / 2 >= $bx0 && $centre + $m7_width / 2 <= $bx1} { incr inside }
+    }
+    if {$inside < 2} { set fits 0 }
+  }
+  if {$fits} {
+    set m7_offset $offset
+    break
+  }
+}
+if {$m7_offset eq ""} {
+  puts "pdn: no M7 offset puts both supplies over every repeater field"
+  exit 1
+}
+puts [format "pdn: M7 straps at an offset of %.3f um" $m7_offset]
+
 # cell grid of the spine and the branch, with the mesh over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,8 +81,8 @@ add_pdn_connect -grid slice -layers {M7 M8}
 pdngen
 
 # Find the slice fields: below the spine, and west of the branch above it.
-# They hold no cells, only slices and plain channels.
-set core [$block getCoreArea]
+# They hold only slices, plain channels and the repeater fields at the
+# channel crossings.
 set spine_y0 [$core yMin]
 set north_y0 [$core yMax]
 set slice_boxes {}
@@ -63,10 +105,12 @@ set fields [list \
   [list [$core xMin] [$core yMin] [$core xMax] $spine_y0] \
   [list [$core xMin] $north_y0 $branch_x0 [$core yMax]]]
 
-proc inside_slice {x0 y0 x1 y1} {
-  foreach box $::slice_boxes {
-    lassign $box sx0 sy0 sx1 sy1
-    if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} { return 1 }
+set field_boxes [lmap box $grid_boxes {lmap value $box {expr {round($value * $dbu)}}}]
+
+proc inside_any {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} { return 1 }
   }
   return 0
 }
@@ -74,7 +118,8 @@ proc inside_slice {x0 y0 x1 y1} {
 # Clip the cell grid out of the fields. Its M5 and M6 straps would lie over
 # the slices' own M6 supply pins, and the channels must stay free of M7
 # straps for the south head nets. Over a slice only its own M7 straps and
-# the vias from M6 up stay, and in a channel only the M8 and M9 mesh.
+# the vias from M6 up stay, and in a channel only the M8 and M9 mesh. The
+# repeater fields keep the pieces of straps and the vias inside their boxes.
 set clipped 0
 foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
   foreach swire [$net getSWires] {
@@ -91,8 +136,9 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
         set level [[$box getTechLayer] getRoutingLevel]
       }
       if {$level < 5 || $level > 7} { continue }
-      set over_slice [inside_slice $x0 $y0 $x1 $y1]
+      set over_slice [inside_any $slice_boxes $x0 $y0 $x1 $y1]
       if {$over_slice && ([$box isVia] ? $level >= 6 : $level == 7)} { continue }
+      if {[$box isVia] && [inside_any $field_boxes $x0 $y0 $x1 $y1]} { continue }
       foreach field $fields {
         lassign $field fx0 fy0 fx1 fy1
         if {$x1 <= $fx0 || $x0 >= $fx1 || $y1 <= $fy0 || $y0 >= $fy1} { continue }
@@ -106,6 +152,13 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
           set band1 [expr {min($y1, $fy1)}]
           if {$x0 < $fx0} { lappend pieces [list $x0 $band0 $fx0 $band1] }
           if {$x1 > $fx1} { lappend pieces [list $fx1 $band0 $x1 $band1] }
+          foreach field_box $field_boxes {
+            lassign $field_box bx0 by0 bx1 by1
+            if {!($x0 >= $bx0 && $x1 <= $bx1) && !($y0 >= $by0 && $y1 <= $by1)} { continue }
+            set piece [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+            lassign $piece px0 py0 px1 py1
+            if {$px1 > $px0 && $py1 > $py0} { lappend pieces $piece }
+          }
           foreach piece $pieces {
             odb::dbSBox_create $swire $layer {*}$piece $shape
           }

@@ -2,19 +2,114 @@
 
 source [file dirname [info script]]/settings.tcl
 
-# read the power grid stage
+# read the scan stage
 read_libraries
-read_db $build_dir/pdn.odb
+read_db $build_dir/scan.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/reports
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Give the long nets their layers before the estimates see them.
-if {$place_hook ne ""} {
-  source $place_hook
+# Run every south head net up its channel in two legs: from the pin to a
+# repeater at the crossing of the channel with the channel between the
+# tiers, and from there to a repeater in the first spine rows at the
+# channel's mouth. Both legs are kept as they are, so that no other cell
+# enters the channel, and the repair buffers the rest in the spine. The
+# repeaters go in columns west to east in the order of their pins, and stay
+# in place while the other cells are placed.
+proc rows_in {x0 y0 x1 y1} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lappend rows [$box yMin]
+    }
+  }
+  return [lsort -integer -unique $rows]
 }
+
+proc repeater_grid {count x0 x1 rows master} {
+  global dbu south_repeater_pitch
+  set pitch [expr {round($south_repeater_pitch * $dbu)}]
+  set columns [expr {($x1 - $x0 - [$master getWidth]) / $pitch + 1}]
+  set per_column [expr {int(ceil($count / double($columns)))}]
+  if {$per_column > [llength $rows]} {
+    puts "place: $count repeaters do not fit in [llength $rows] rows"
+    exit 1
+  }
+  set sites {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend sites [list [expr {$x0 + ($index / $per_column) * $pitch}] [lindex $rows [expr {$index % $per_column}]]]
+  }
+  return $sites
+}
+
+set crossing_master [$db findMaster $south_repeater_master]
+set mouth_master [$db findMaster $far_repeater_master]
+set crossings [channel_crossings]
+set south_repeaters {}
+set south_nets {}
+set channel_legs {}
+set number 0
+set channel 0
+foreach heads $south_heads {
+  set ports {}
+  foreach head $heads {
+    foreach port [get_ports ${head}_*] {
+      set bterm [$block findBTerm [get_property $port name]]
+      lappend ports [list [[$bterm getBBox] xCenter] $bterm]
+    }
+  }
+  set ports [lsort -integer -index 0 $ports]
+
+  set group [$block findGroup south_repeaters_$channel]
+  set field [[lindex [[$group getRegion] getBoundaries] 0] getBox]
+  set field_rows [rows_in [$field xMin] [$field yMin] [$field xMax] [$field yMax]]
+  set crossing_sites [repeater_grid [llength $ports] [$field xMin] [$field xMax] $field_rows $crossing_master]
+  lassign [lmap value [lindex $crossings $channel] {expr {round($value * $dbu)}}] x0 -> x1 y1
+  set mouth_rows [rows_in $x0 [expr {$y1 + 1}] $x1 [[$block getBBox] yMax]]
+  set mouth_sites [repeater_grid [llength $ports] $x0 $x1 $mouth_rows $mouth_master]
+
+  foreach entry $ports crossing_site $crossing_sites mouth_site $mouth_sites {
+    set bterm [lindex $entry 1]
+    set net [$bterm getNet]
+    set crossing [odb::dbInst_create $block $crossing_master south_repeater_$number]
+    set mouth [odb::dbInst_create $block $mouth_master south_mouth_$number]
+    set port_leg [odb::dbNet_create $block south_port_leg_$number]
+    set channel_leg [odb::dbNet_create $block south_channel_leg_$number]
+    $bterm disconnect
+    $bterm connect $port_leg
+    if {[$bterm getIoType] eq "INPUT"} {
+      set stages [list $crossing $port_leg $channel_leg $mouth $channel_leg $net]
+    } else {
+      set stages [list $mouth $net $channel_leg $crossing $channel_leg $port_leg]
+    }
+    foreach {inst input output} $stages {
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+    }
+    $group addInst $crossing
+    $crossing setLocation {*}$crossing_site
+    $mouth setLocation {*}$mouth_site
+    foreach inst [list $crossing $mouth] {
+      $inst setPlacementStatus FIRM
+      lappend south_repeaters $inst
+    }
+    $port_leg setDoNotTouch 1
+    $channel_leg setDoNotTouch 1
+    lappend south_nets [get_nets [$port_leg getName]]
+    lappend channel_legs [get_nets [$channel_leg getName]]
+    incr number
+  }
+  puts "place: [llength $ports] repeaters for [join $heads { and }] in field $channel and at the channel mouth"
+  incr channel
+}
+lappend south_nets {*}$channel_legs
+global_connect
 
 # Find the nets between the spine and the far slices. Nets that reach
 # slices on both sides of the spine, the west column's fill bus, and nets to
@@ -40,9 +135,6 @@ dict for {name site} $slice_sites {
 # buffers. No row lies over a slice, so a buffer that the repair put on that
 # leg would be legalized into the branch or beside a channel, and its wire
 # would then run back along the channel to the pin.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set repeater [$db findMaster $far_repeater_master]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set count 0
@@ -79,17 +171,24 @@ foreach far_pin $far_pins {
   incr count
 }
 global_connect
+set far_legs [get_nets far_leg_*]
 puts "place: $count repeaters at the spine edge for the far slices"
+
+# Give the long nets their layers before the estimates see them.
+if {$place_hook ne ""} {
+  source $place_hook
+}
 
 # Place the spine and the branch around the repeaters, then free the
 # repeaters, so that legalization moves them only as far as their overlaps.
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-foreach inst $repeaters { $inst setPlacementStatus PLACED }
+foreach inst [concat $repeaters $south_repeaters] { $inst setPlacementStatus PLACED }
 puts "place: global placement done"
 
-# repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout. Buffer scan_en too, which the case
+# analysis of the functional mode would leave with every scan flop on it.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 puts "place: design repaired"
 
 # legalize
@@ -100,9 +199,18 @@ puts "place: detailed placement done"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+puts "place: setup repaired on placement estimates"
+
+# Repair setup once more on global routes. The placement estimate times the
+# long nets of the branch and over the slices with the platform's mean wire,
+# about two and a half times the resistance of M7, which they take.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 improve_placement
 check_placement
-puts "place: setup repaired"
+puts "place: setup repaired on global routes"
 
 write_stage placed
 
@@ -129,9 +237,81 @@ estimate_parasitics -global_routing
 set report $build_dir/reports/place_timing_global_route.rpt
 report_worst_slack -max > $report
 report_tns >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 foreach line [split [exec grep -E {^(worst slack|tns)} $report] "\n"] {
   puts "place: estimated from global routes, $line"
 }
 puts "place: estimated from global routes, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+set overflow [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/place_congestion.rpt]]]
+puts "place: congestion report of the global routes lists $overflow grid cells"
+
+# Report the legs of the south head nets on the global routes: their
+# length, and the slew where each leg ends.
+proc worst_slew {pin} {
+  return [expr {1e12 * max([sta::Pin_slew $pin rise max], [sta::Pin_slew $pin fall max])}]
+}
+set report $build_dir/reports/south_heads.rpt
+report_wire_length -net $south_nets -global_route -file $report.lengths
+set lengths {}
+foreach line [lrange [split [string trim [exec cat $report.lengths]] "\n"] 1 end] {
+  dict set lengths [lindex $line 1] [lindex $line 2]
+}
+set listing [open $report w]
+puts $listing [format "%-24s %-24s %10s %10s" leg end length_um slew_ps]
+set figures {}
+foreach net $south_nets {
+  set name [get_full_name $net]
+  regexp {^south_([a-z]+)_leg} $name -> kind
+  set ends [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} { lappend ends [sta::get_port_pin $port] }
+  }
+  foreach end $ends {
+    set slew [worst_slew $end]
+    set length [dict get $lengths $name]
+    puts $listing [format "%-24s %-24s %10.1f %10.1f" $name [get_full_name $end] $length $slew]
+    dict lappend figures $kind [list $length $slew]
+  }
+}
+close $listing
+dict for {kind values} $figures {
+  set over [llength [lmap value $values {if {[lindex $value 1] > $slew_limit} {set value} else continue}]]
+  puts [format "place: south head %s legs, longest %.1f um, worst slew %.1f ps, %d over %.0f ps" $kind \
+    [tcl::mathfunc::max {*}[lmap value $values {lindex $value 0}]] [tcl::mathfunc::max {*}[lmap value $values {lindex $value 1}]] \
+    $over $slew_limit]
+}
+
+# Report the outputs of the far slices on the global routes, with the
+# slew at the slice pin and at the repeater behind its leg. The slice's
+# output drive sets both, since the legs are not buffered.
+set report [open $build_dir/reports/far_slice_outputs.rpt w]
+puts $report [format "%-28s %-24s %12s %14s" pin repeater pin_slew_ps repeater_slew_ps]
+set far_over 0
+foreach pin [get_pins far_repeater_*/A] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![string match u_slice_* [get_full_name $driver]]} { continue }
+  set slew [worst_slew $pin]
+  if {$slew > $slew_limit} { incr far_over }
+  puts $report [format "%-28s %-24s %12.1f %14.1f" [get_full_name $driver] [get_full_name $pin] [worst_slew $driver] $slew]
+}
+close $report
+puts "place: $far_over far slice outputs over $slew_limit ps at their repeaters"
+
+# report the worst paths from and to the south head ports
+set south_inputs {}
+set south_outputs {}
+foreach head [concat {*}$south_heads] {
+  lappend south_inputs ${head}_valid ${head}_record*
+  lappend south_outputs ${head}_ready
+}
+set report $build_dir/reports/south_heads_timing.rpt
+report_checks -path_delay max -from [get_ports $south_inputs] -fields {slew cap} -digits 1 > $report
+report_checks -path_delay max -to [get_ports $south_outputs] -fields {slew cap} -digits 1 >> $report
+lassign [regexp -all -inline {(-?[0-9.]+) +slack \(} [exec cat $report]] -> input_slack -> output_slack
+puts "place: south head inputs, worst slack $input_slack ps"
+puts "place: south head ready outputs, worst slack $output_slack ps"
+

@@ -84,21 +84,34 @@ set m6_pitch 4.32
 set m7_width 0.544
 set m7_pitch 8.64
 set m8_width 1.6
+set m8_spacing 1.0
 set m8_pitch 21.6
 set m9_width 1.6
 set m9_pitch 21.6
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
+# scan
+set scan_enable_port scan_en
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set tie_low_master TIELOx1_ASAP7_75t_R
+
 # placement
 set place_hook [expr {[info exists ::env(TOP_PLACE_HOOK)] ? $::env(TOP_PLACE_HOOK) : ""}]
 set place_density 0.55
 set far_repeater_master BUFx4f_ASAP7_75t_R
+set south_repeater_master BUFx4f_ASAP7_75t_R
+set south_repeater_pitch 0.864
 set place_seed 1
 set setup_margin 0
 
 # reports
 set path_count 10
+set slew_limit 320
 
 # Read the kit, the slice views and the libraries of one corner.
 proc read_libraries {} {
@@ -108,6 +121,32 @@ proc read_libraries {} {
   read_lef $slice_lef
   foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
   read_liberty $slice_lib
+}
+
+# Find where each channel between two south columns crosses the channel
+# between the two south tiers, west to east, as {x0 y0 x1 y1} in um.
+proc channel_crossings {} {
+  global slice_sites
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns {}
+  dict for {name site} $slice_sites {
+    lassign $site column side tier
+    if {$side ne "south"} { continue }
+    set box [[$block findInst $name] getBBox]
+    dict set columns $column $tier [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {$value / double($dbu)}}]
+  }
+  set order [lsort -integer [dict keys $columns]]
+  set crossings {}
+  foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
+    set x0 [lindex [dict get $columns $west 2] 2]
+    set y0 [lindex [dict get $columns $west 2] 3]
+    set x1 [lindex [dict get $columns $east 1] 0]
+    set y1 [lindex [dict get $columns $east 1] 1]
+    lappend crossings [list $x0 $y0 $x1 $y1]
+  }
+  return $crossings
 }
 
 # Write a stage's checkpoint, database and DEF.
