@@ -101,3 +101,18 @@ $(TOP_BUILD)/check.txt: $(TOP_BUILD)/check.stamp $(TOP_BUILD)/placed.odb
 	@rm -f $@
 	$(call run_router,$(TOP_FLOW)/check.tcl,$(TOP_LOGS)/check.log,$(TOP_VARIABLES) TOP_CHECK_DB=$(TOP_BUILD)/placed.odb $(TOP_PINNED))
 	@grep "^check:" $(TOP_LOGS)/check.log | tee $@.new && mv $@.new $@
+
+# small picture of the placed top for the README, committed with this rule
+.PHONY: readme-picture
+readme-picture: $(TOP_BUILD)/placed.odb
+	@mkdir -p doc/images
+	TOP_PICTURE_DEF=$(TOP_BUILD)/placed.def TOP_PICTURE=doc/images/restharrow_hat_placed.png PICTURE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen $(TOP_VARIABLES) $(TOP_PINNED) \
+	  openroad -threads $(THREADS) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/readme_picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/readme_picture.log; exit 1; }
+	@grep "^picture:" $(TOP_LOGS)/readme_picture.log
+
+# constraints and taps of the placed top, by the sign-off command
+.PHONY: top-early
+top-early: $(TOP_BUILD)/placed.def
+	$(TOP_PINNED) signoff run -j $(THREADS) signoff/$(TOP).toml --early $< --out $(BUILD)/signoff_early_top

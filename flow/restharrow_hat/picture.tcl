@@ -17,7 +17,13 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.15 {*}$options $picture
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 0}]
+# Draw the small picture with the supply grid, since cells vanish at that scale.
+if {$width > 0} {
+  save_image -width $width $picture
+} else {
+  save_image -resolution 0.15 {*}$options $picture
+}
 if {![file exists $picture]} {
   puts "picture: no image written"
   exit 1
