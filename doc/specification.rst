@@ -627,7 +627,9 @@ Beat merge
 
 Completion
    One engine handles completion, merge hints and release, for one line at a
-   time. Once both beats have merged, it waits until the eight write buffers
+   time. It takes the merged lines in turn, searching from the index after
+   the one it served last, so a stream of misses on low indices cannot hold a
+   line's hints and reservation back. Once both beats have merged, it waits until the eight write buffers
    are free and then loads the whole line into them in one cycle, with the S5
    write to a delta of that cycle included. The way becomes valid and dirty in
    that cycle. It stays reserved, so it can be neither evicted nor invalidated
@@ -636,9 +638,11 @@ Completion
 Merge hints
    The engine waits until every record classed as a pending hit on the line
    has left S5. It then visits the eight pages in turn and forms each page's
-   merge hint from its delta, as described under Hints from a slice. A visit
-   waits while S4 or S5 holds a write to that page or while the slice's hint
-   queue holds two or more hints.
+   merge hint from its delta, as described under Hints from a slice. A page
+   whose class equals its fetched class owes no hint, so it is visited in the
+   same cycle as the page before it, and a line without class changes takes
+   about six cycles. A visit waits while S4 or S5 holds a write to that page
+   or while the slice's hint queue holds two or more hints.
 
 Release
    The index is freed once all eight pages have been visited and no record

@@ -216,6 +216,8 @@ module attribution_slice
   logic [35:0]   visit_page;
   logic          complete_fire;
   logic          visit_start;
+  logic [3:0]    visit_stop;
+  logic [7:0]    page_visited;
   logic          release_fire;
 
   // flush
@@ -1170,7 +1172,7 @@ module attribution_slice
           end
           if (from_result) begin
             pending_unsent[i][k] <= 1'b1;
-          end else if (visit_start && (engine_index == 4'(i)) && (engine_page == 3'(k))) begin
+          end else if (page_visited[k] && (engine_index == 4'(i))) begin
             pending_unsent[i][k] <= 1'b0;
           end
         end
@@ -1229,18 +1231,31 @@ module attribution_slice
   logic             engine_drained;
   logic             engine_released;
   logic             visit_clear;
+  logic [7:0]       page_clear;
+  logic [7:0][1:0]  page_class;
+  logic [7:0]       page_was_quiet;
+  logic [7:0]       page_quiet;
   logic [1:0]       visit_class;
   logic [3:0]       visit_owner;
   logic [19:0]      visit_total;
 
+  // find the lines whose beats have both merged
+  always_comb begin
+    for (int i = 0; i < LINES; i++) begin
+      engine_ready[i] = pending_allocated[i] && (&pending_merged[i]) && !pending_completed[i];
+    end
+  end
+
+  // Search from the index after the line served last. With a fixed order,
+  // low indices that a run of misses keeps refilling would hold back a merged
+  // line, its merge hints and its reserved way for as long as the run lasts.
   always_comb begin
     engine_found = 1'b0;
     engine_next = 4'd0;
-    for (int i = LINES - 1; i >= 0; i--) begin
-      engine_ready[i] = pending_allocated[i] && (&pending_merged[i]) && !pending_completed[i];
-      if (engine_ready[i]) begin
+    for (int step = LINES; step >= 1; step--) begin
+      if (engine_ready[(32'(engine_index) + step) % LINES]) begin
         engine_found = 1'b1;
-        engine_next = 4'(i);
+        engine_next = 4'((32'(engine_index) + step) % LINES);
       end
     end
   end
@@ -1261,9 +1276,55 @@ module attribution_slice
 
   // A page is visited only when S4 and S5 hold no write to it, so the delta
   // read here already holds every update whose hint was folded in.
-  assign visit_clear = !((s4_valid && (s4_pending || s4_mirror) && (s4_index == engine_index) && (s4_offset == engine_page))
-                      || (s5_valid && (s5_pending || s5_mirror) && (s5_index == engine_index) && (s5_record[8:6] == engine_page)));
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      page_clear[k] = !((s4_valid && (s4_pending || s4_mirror) && (s4_index == engine_index) && (s4_offset == 3'(k)))
+                     || (s5_valid && (s5_pending || s5_mirror) && (s5_index == engine_index) && (s5_record[8:6] == 3'(k))));
+    end
+  end
+
+  // find the pages that would raise no merge hint
+  for (genvar k = 0; k < 8; k++) begin : g_page_class
+    entry_class u_page_class (
+      .entry       (line_read_entry[k]),
+      .entry_class (page_class[k])
+    );
+  end
+
+  // Classify the pages a cycle ahead of the visit to keep the class off the
+  // visit path. A page that S5 did not write in that cycle still holds the
+  // delta that was classified, and the visit checks S4 and S5 again.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      page_was_quiet[k] <= !response_valid && page_clear[k]
+                           && (page_class[k] == pending_fetched_class[32'(engine_index) % LINES][k]);
+    end
+  end
+
+  assign page_quiet = page_was_quiet & page_clear;
+
+  // Visit the quiet pages that follow the current one in the same cycle. A
+  // backlog of eight completed lines then drains in about six cycles per
+  // line instead of thirteen, which keeps its last merge hint inside the
+  // 64-cycle drain window.
+  always_comb begin
+    visit_stop = 4'd8;
+    for (int k = 7; k >= 0; k--) begin
+      if ((3'(k) > engine_page) && !page_quiet[k]) begin
+        visit_stop = 4'(k);
+      end
+    end
+  end
+
+  assign visit_clear = page_clear[engine_page];
   assign visit_start = (engine_state == ENGINE_VISIT) && !response_valid && visit_clear && (hint_count <= 1);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      page_visited[k] = visit_start && (4'(k) >= {1'b0, engine_page}) && (4'(k) < visit_stop);
+    end
+  end
+
   assign release_fire = (engine_state == ENGINE_RELEASE) && !visit_valid && engine_released;
 
   // The completion loads the line into the empty write buffers, which
@@ -1298,8 +1359,8 @@ module attribution_slice
         end
         ENGINE_VISIT: begin
           if (visit_start) begin
-            engine_page <= engine_page + 3'd1;
-            if (engine_page == 3'd7) begin
+            engine_page <= visit_stop[2:0];
+            if (visit_stop[3]) begin
               engine_state <= ENGINE_RELEASE;
             end
           end
@@ -1590,24 +1651,34 @@ module attribution_slice
   // ------------------------------------------------------------------
   // invariants
 
+  // Check only after a reset has set the state up, since a four-state run
+  // starts from unknown state and may see rst low before its first reset.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the queue, the indices and the beats
-  input_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  input_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     32'(waiting_count) <= INPUT_SLOTS);
 
-  request_index_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  request_index_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     req_valid |-> (32'(req_index) < LINES));
 
-  allocation_takes_free_index: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  allocation_takes_free_index: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     s1_allocate |-> !pending_allocated[32'(s1_free_index) % LINES]);
 
-  beat_merged_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  beat_merged_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     result_valid |-> !pending_merged[32'(result_index) % LINES][result_beat]);
 
   // A completed line marks its way dirty, and only an eviction or a flush
   // clears it, so a valid way is always dirty.
   for (genvar s = 0; s < SETS; s++) begin : g_set_check
     for (genvar w = 0; w < 2; w++) begin : g_way_check
-      valid_way_dirty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      valid_way_dirty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
         line_valid[s][w] |-> line_dirty[s][w]);
     end
   end
@@ -1620,17 +1691,17 @@ module attribution_slice
     assign check_set = pending_line[i][5:0];
     assign check_way = pending_way[i];
 
-    pending_way_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pending_way_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
       pending_allocated[i] |-> line_reserved[check_set][check_way]);
 
-    pending_way_invalid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pending_way_invalid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
       (pending_allocated[i] && !pending_completed[i]) |-> !line_valid[check_set][check_way]);
 
     for (genvar j = i + 1; j < LINES; j++) begin : g_pair_check
-      pending_lines_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      pending_lines_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
         (pending_allocated[i] && pending_allocated[j]) |-> (pending_line[i] != pending_line[j]));
 
-      pending_ways_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      pending_ways_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
         (pending_allocated[i] && pending_allocated[j]) |-> ((check_set != pending_line[j][5:0]) || (check_way != pending_way[j])));
     end
   end

@@ -99,10 +99,20 @@ module slice_hint_queue
   end
 
   // invariants
-  hint_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Check only after a reset has set the state up, since a four-state run
+  // starts from unknown state and may see rst low before its first reset.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  hint_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     32'(credits) <= HINT_CREDITS);
 
-  hint_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  hint_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     32'(count) <= DEPTH);
 
 endmodule

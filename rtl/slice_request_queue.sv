@@ -130,11 +130,21 @@ module slice_request_queue
 
   assign busy = (count != '0) || req_valid;
 
+  // Check only after a reset has set the state up, since a four-state run
+  // starts from unknown state and may see rst low before its first reset.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
-  request_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  request_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     32'(credits) <= REQ_CREDITS);
 
-  request_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  request_queue_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     32'(count) <= DEPTH);
 
 endmodule
