@@ -43,9 +43,15 @@ pin.
 The wire figures are those of M7 in the platform's RC table
 (12.5 Ohm/um, 0.147 fF/um), and the delay is 0.38 RC of a distributed line.
 The far site sets the late budgets and the near site the early ones. The
-lengths follow the planned outline of 96 x 126 um. A slice of 152 um, as the
-first RTL gives at eight pending lines, makes the far wire 276 um long
-(3.5 kOhm, 41 fF, 53 ps), and the budgets below still hold with margin.
+lengths follow the planned outline of 96 x 126 um. The slice as built at
+eight pending lines is 117.7 x 153.9 um, which makes the far wire about
+280 um long (3.5 kOhm, 41 fF, 53 ps), and the budgets below still hold with
+margin. On the first top placement the unbuffered leg over the near slice
+carried up to 58.3 fF to its repeater in the spine's first row, and the
+slice's output drivers, sized for 38 fF, gave up to 280 ps of slew at the
+pins and over 320 ps at the repeaters (the top's run with the scan swap).
+The output load is therefore 60 fF, so that the slice's repair sizes its
+output drivers for the far leg.
 
 Late budgets
 ------------
@@ -71,7 +77,8 @@ the 5% late derate added.
      - 44 ps wire, 40 ps setup of the spine register: 88 ps
      - 330 ps
      - 389 ps
-     - 144 ps (register and port buffer into 38 fF)
+     - 144 ps (register and port buffer into 38 fF, before the load
+       rose to 60 fF)
 
 The slice's part is 740.7 ps less the budget and the 22 ps setup
 uncertainty. Both sides keep more than 100 ps of margin, because the top's
@@ -152,8 +159,10 @@ Drivers and loads
      - a buffer at the spine end of the wire, as the top's repair places
        them; the wire's own delay and slew are in the budget
    * - outputs
-     - load 38 fF
-     - the far-site wire (37 fF) and the input of the spine register
+     - load 60 fF
+     - the far-site leg as the top's placement measures it (58.3 fF from
+       slice 5's ``hint_data`` pins to the spine repeater) and that
+       repeater's input
 
 The timing views are written without the drivers, because a driver on the
 clock port would be counted into every arc of the view. The views flow sets

@@ -38,4 +38,4 @@ name = "*"
 input_ns = [0.0, 0.330]
 output_ns = [-0.015, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 38
+load_ff = 60

@@ -21,8 +21,8 @@ if {![info exists ::sdc_no_drivers]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
 
-# far-site wire and spine register on every output
-set_load 38 [all_outputs]
+# far-site wire and spine repeater on every output, as the top measures it
+set_load 60 [all_outputs]
 
 # budgets against the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
