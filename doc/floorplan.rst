@@ -8,7 +8,7 @@ The DRAM controller's scheduler fills the notch at the northeast corner, a
 quarter of the bounding box. Every size below follows from the slice's LEF
 view, the channel width and the edge margins, so the flow recomputes the
 whole floorplan when the slice changes size. The figures are those of the
-slice view of 117.720 x 153.900 um. With the estimate of 96 x 126 um in the
+slice view of 118.368 x 154.710 um. With the estimate of 96 x 126 um in the
 *Restharrow-HAT specification*, section Floorplan, the same rules give a die
 of 324.1 x 668.0 um.
 
@@ -40,22 +40,22 @@ height.
      - 8.064 (x), 8.000 (y)
    * - channel
      - 10 um, at most 12 um
-     - 10.008 between columns, 10.000 between tiers
+     - 9.936 between columns, 10.000 between tiers
    * - column pitch
      - slice width and channel on the 0.144 um grid
-     - 127.728
+     - 128.304
    * - die width
      - two margins, two column pitches and one slice
-     - 389.304
+     - 391.104
    * - notch south edge
      - margin, two slices, channel and east spine
-     - 389.800
+     - 391.420
    * - die height
      - twice the notch south edge
-     - 779.600
+     - 782.840
    * - notch
      - northeast quarter of the bounding box
-     - x 194.652 to 389.304, y 389.800 to 779.600
+     - x 195.552 to 391.104, y 391.420 to 782.840
 
 The core is the die polygon less 7.5 um on every edge, half a micron more than
 the margins, so that the rows snapped to the site grid never cut into a slice
@@ -83,17 +83,17 @@ near partner and is reached over it.
      - 0
      - north, far
      - MX
-     - 8.064, 617.700
+     - 8.064, 620.130
    * - ``u_slice_1``
      - 0
      - north, near
      - MX
-     - 8.064, 453.800
+     - 8.064, 455.420
    * - ``u_slice_2``
      - 0
      - south, near
      - R0
-     - 8.064, 171.900
+     - 8.064, 172.710
    * - ``u_slice_3``
      - 0
      - south, far
@@ -103,22 +103,22 @@ near partner and is reached over it.
      - 1
      - south, near
      - R0
-     - 135.792, 171.900
+     - 136.368, 172.710
    * - ``u_slice_5``
      - 1
      - south, far
      - R0
-     - 135.792, 8.000
+     - 136.368, 8.000
    * - ``u_slice_6``
      - 2
      - south, near
      - R0
-     - 263.520, 171.900
+     - 264.672, 172.710
    * - ``u_slice_7``
      - 2
      - south, far
      - R0
-     - 263.520, 8.000
+     - 264.672, 8.000
 
 The north sites of slices 4 to 7 would fall in the branch and the notch, so
 those pairs stack two deep south of the spine.
@@ -137,7 +137,7 @@ M2, M4 and M6 give 64 tracks per micron. With half of them left for cell
 pins and the M6 straps, 1,400 wires need about 45 um.
 
 The east spine is set to 64 um, which puts the notch's south edge at
-389.8 um. The west spine is then 128 um tall, because slices 0 and 1 mirror
+391.4 um. The west spine is then 128 um tall, because slices 0 and 1 mirror
 slices 3 and 2, and it holds the heads' ingress, the request queues of column
 0 and the crossbar. The global route of the placed design (run
 ``top-place`` in the run records) measured these cuts. It overflowed in
@@ -174,7 +174,7 @@ local to them.
 
 The branch runs north from the west spine between the north slices and the
 notch. Its width is what is left between column 0 plus one channel and the
-notch, 58.9 um here and 48 um with the estimated slice. The 10 um between the
+notch, 59.1 um here and 48 um with the estimated slice. The 10 um between the
 north slices and the branch is a channel and holds no cells. Rows exist only
 in the spine, the branch and the two repeater fields at the channel
 crossings, so the rest of the channels and the ground under the slices need
@@ -193,7 +193,7 @@ Pins
    * - ``head0`` to ``head3``
      - west
      - M4, M6
-     - along the west spine, y 327.8 to 451.8 um
+     - along the west spine, y 329.4 to 453.4 um
    * - ``head4``, ``head5``
      - south
      - M5, M7
@@ -321,6 +321,17 @@ grid is cut out of the slice fields after it is built, so that the channels
 keep only the M8 and M9 mesh and no M5 or M6 strap of the top lies over a
 slice.
 
+There are two slice fields, the south half below the spine and the north
+half west of the branch. Each field reaches the die edge on its outer sides,
+because the straps next to the core edge overhang it by up to half their
+width, and a piece left outside the field there would be cut off from the
+grid. Every strap is cut by both fields in turn, because the straps of the
+west spine run on north into the channel beside the branch. The grid
+generator also runs a slice's M7 straps past the slice edge wherever an M8
+strap or an M6 strap of the cell grid straddles that edge, so an M7 strap
+keeps its part over a slice. Pieces narrower than the minimum width of
+their layer are dropped.
+
 The repeater fields at the channel crossings keep the pieces of the cell
 grid, M5 to M7 included, that lie inside their crossing and at least 1 um
 from its edges, and nothing of it reaches into the rest of the channels. For that grid to
@@ -328,9 +339,12 @@ reach the mesh, the M8 straps run in pairs, ground and supply 1.0 um apart
 (2.6 um between centres), and the pair is centred on the channel between
 the south tiers, so that both supplies cross every field. The M7 straps
 are shifted on their track pitch (0.064 um) until a strap of each supply
-lies in every field's box, which here puts them 1.088 um from the core
-edge. Both offsets follow from the slice positions, and the power grid
-stage stops when no M7 offset serves.
+lies in every field's box. With this slice the first strap lies on the
+core's west edge (an offset of 0), and with the slice of 117.720 x 153.900 um
+it lay 1.088 um inside it. Both offsets follow from the slice positions. The
+power grid stage stops when no M7 offset serves, and when either supply
+fails the connectivity check after the cut. Run ``top-grid-slice-growth``
+tried the cut with stand-in slice views from 96 x 126 um to 122.4 x 160 um.
 
 Note that the vias between M6 and M7 take a cut pitch of 0.34 by 0.08 um and
 those between M8 and M9 one of 0.114 um, because the default via arrays there
@@ -385,7 +399,7 @@ The placement holds the far slice and south head repeaters in place while
 the other cells are placed, repairs slew and setup on placement estimates,
 then routes globally and repairs setup again on the global routes, since
 the estimates time the long M7 wires with the platform's mean wire. Run
-``top-scan-place`` gave these figures at SS with ideal clocks:
+``top-grid-slice-growth`` gave these figures at SS with ideal clocks:
 
 .. list-table::
    :header-rows: 1
@@ -394,33 +408,33 @@ the estimates time the long M7 wires with the platform's mean wire. Run
      - Placement estimate
      - Global routes
    * - WNS (ps)
-     - -21.7
-     - 11.1
+     - -50.0
+     - 10.8
    * - TNS (ps)
-     - -85
+     - -173
      - 0
    * - hold (ps)
-     - -1.4
-     - -1.9
+     - -0.2
+     - -1.1
    * - slew violations
-     - 165
-     - 100
+     - 162
+     - 74
    * - overflow
      -
-     - 6 tracks on 6 edges
+     - 0
    * - cells, without slices and taps
-     - 61,625
+     - 62,302
      -
    * - cell area (um2)
-     - 9,690
+     - 9,729
      -
 
-The worst paths on placement estimates run from the hint port register up
-the branch to the hint pins, and on the global routes from a far slice's
-hint output to its hint queue (+11.1 ps from ``u_slice_5/hint_data[19]``).
-Of the slew violations on the global routes, 58 are at repeaters behind
-far slice outputs, which the slice's output drive decides, 36 at the fill
-inputs of the far slices and 6 at other slice inputs.
+The worst path on placement estimates runs from the hint port register up
+the branch to ``hint_valid``. On the global routes it runs from a head's
+port register to its queue counters (+10.8 ps, ``g_head[1]``). Of the slew
+violations on the global routes, 24 are at repeaters behind far slice
+outputs, which the slice's output drive decides, and 50 at inputs of far
+slices 3 and 5, most of them on the fill bus (``rsp_data``).
 
 Checks
 ------

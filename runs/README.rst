@@ -76,6 +76,15 @@ estimates. The area is the standard-cell area without macros and taps.
      -
      -
      -
+   * - top-grid-slice-growth
+     - placement
+     - -50.0 (global routes 10.8)
+     - -173 (global routes 0)
+     - -0.2
+     - 0
+     -
+     - 9729
+     - 62302
    * - top-first-synthesis
      - synthesis
      - -125.5
@@ -103,3 +112,12 @@ estimates. The area is the standard-cell area without macros and taps.
      -
      - 9436
      - 69294
+   * - slice-engine-turns
+     - placement
+     - 35.3
+     - 0
+     - 31.8
+     -
+     -
+     - 9528
+     - 70088

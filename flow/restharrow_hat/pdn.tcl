@@ -101,9 +101,14 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $north_y0} { set branch_x0 [expr {min($branch_x0, [$box xMin])}] }
 }
+
+# Bound the fields by the die on their outer sides. The straps next to a
+# core edge reach past it by up to half their width, and a sliver kept
+# outside a field there would be cut off from the rest of the grid.
+set die [$block getDieArea]
 set fields [list \
-  [list [$core xMin] [$core yMin] [$core xMax] $spine_y0] \
-  [list [$core xMin] $north_y0 $branch_x0 [$core yMax]]]
+  [list [$die xMin] [$die yMin] [$die xMax] $spine_y0] \
+  [list [$die xMin] $north_y0 $branch_x0 [$die yMax]]]
 
 set field_boxes [lmap box $grid_boxes {lmap value $box {expr {round($value * $dbu)}}}]
 
@@ -115,11 +120,47 @@ proc inside_any {boxes x0 y0 x1 y1} {
   return 0
 }
 
+proc overlaps_any {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} { return 1 }
+  }
+  return 0
+}
+
+# Cut a field out of a list of rectangles, keeping what lies outside it.
+proc cut_out {rects field} {
+  lassign $field fx0 fy0 fx1 fy1
+  set pieces {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {![overlaps_any [list $field] {*}$rect]} {
+      lappend pieces $rect
+      continue
+    }
+    if {$y0 < $fy0} { lappend pieces [list $x0 $y0 $x1 $fy0] }
+    if {$y1 > $fy1} { lappend pieces [list $x0 $fy1 $x1 $y1] }
+    set band0 [expr {max($y0, $fy0)}]
+    set band1 [expr {min($y1, $fy1)}]
+    if {$x0 < $fx0} { lappend pieces [list $x0 $band0 $fx0 $band1] }
+    if {$x1 > $fx1} { lappend pieces [list $fx1 $band0 $x1 $band1] }
+  }
+  return $pieces
+}
+
 # Clip the cell grid out of the fields. Its M5 and M6 straps would lie over
 # the slices' own M6 supply pins, and the channels must stay free of M7
 # straps for the south head nets. Over a slice only its own M7 straps and
 # the vias from M6 up stay, and in a channel only the M8 and M9 mesh. The
-# repeater fields keep the pieces of straps and the vias inside their boxes.
+# repeater fields keep the vias inside their boxes, and the pieces of the
+# straps that lie inside a box across their own direction.
+# A strap is cut by both fields in turn, because the straps of the west
+# spine run on north into the channel beside the branch.
+#
+# The grid generator runs a slice's M7 straps past its edge to an M8 strap
+# or core M6 strap that straddles the edge, so an M7 strap that overlaps a
+# slice keeps its part over the slice. Pieces narrower than their layer's
+# minimum width are dropped.
 set clipped 0
 foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
   foreach swire [$net getSWires] {
@@ -139,34 +180,36 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
       set over_slice [inside_any $slice_boxes $x0 $y0 $x1 $y1]
       if {$over_slice && ([$box isVia] ? $level >= 6 : $level == 7)} { continue }
       if {[$box isVia] && [inside_any $field_boxes $x0 $y0 $x1 $y1]} { continue }
-      foreach field $fields {
-        lassign $field fx0 fy0 fx1 fy1
-        if {$x1 <= $fx0 || $x0 >= $fx1 || $y1 <= $fy0 || $y0 >= $fy1} { continue }
-        if {![$box isVia]} {
-          set layer [$box getTechLayer]
-          set shape [$box getWireShapeType]
-          set pieces {}
-          if {$y0 < $fy0} { lappend pieces [list $x0 $y0 $x1 $fy0] }
-          if {$y1 > $fy1} { lappend pieces [list $x0 $fy1 $x1 $y1] }
-          set band0 [expr {max($y0, $fy0)}]
-          set band1 [expr {min($y1, $fy1)}]
-          if {$x0 < $fx0} { lappend pieces [list $x0 $band0 $fx0 $band1] }
-          if {$x1 > $fx1} { lappend pieces [list $fx1 $band0 $x1 $band1] }
-          foreach field_box $field_boxes {
-            lassign $field_box bx0 by0 bx1 by1
-            if {!($x0 >= $bx0 && $x1 <= $bx1) && !($y0 >= $by0 && $y1 <= $by1)} { continue }
-            set piece [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+      if {![overlaps_any $fields $x0 $y0 $x1 $y1]} { continue }
+      if {![$box isVia]} {
+        set pieces [list [list $x0 $y0 $x1 $y1]]
+        foreach field $fields { set pieces [cut_out $pieces $field] }
+        if {$level == 7} {
+          foreach slice_box $slice_boxes {
+            lassign $slice_box sx0 sy0 sx1 sy1
+            set piece [list [expr {max($x0, $sx0)}] [expr {max($y0, $sy0)}] [expr {min($x1, $sx1)}] [expr {min($y1, $sy1)}]]
             lassign $piece px0 py0 px1 py1
             if {$px1 > $px0 && $py1 > $py0} { lappend pieces $piece }
           }
-          foreach piece $pieces {
-            odb::dbSBox_create $swire $layer {*}$piece $shape
-          }
         }
-        odb::dbSBox_destroy $box
-        incr clipped
-        break
+        set layer [$box getTechLayer]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        foreach field_box $field_boxes {
+          lassign $field_box bx0 by0 bx1 by1
+          if {$vertical ? !($x0 >= $bx0 && $x1 <= $bx1) : !($y0 >= $by0 && $y1 <= $by1)} { continue }
+          set piece [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+          lassign $piece px0 py0 px1 py1
+          if {$px1 > $px0 && $py1 > $py0} { lappend pieces $piece }
+        }
+        set shape [$box getWireShapeType]
+        foreach piece $pieces {
+          lassign $piece px0 py0 px1 py1
+          if {min($px1 - $px0, $py1 - $py0) < [$layer getWidth]} { continue }
+          odb::dbSBox_create $swire $layer {*}$piece $shape
+        }
       }
+      odb::dbSBox_destroy $box
+      incr clipped
     }
   }
 }

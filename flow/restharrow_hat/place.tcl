@@ -231,7 +231,10 @@ puts "place: estimated from placement, [sta::max_slew_violation_count] slew and 
 puts "place: [llength [get_cells *]] instances"
 
 # Route globally for the congestion that the router will meet, and time
-# again on the global routes, whose layers the long nets keep.
+# again on the global routes, whose layers the long nets keep. The router
+# writes no congestion report when nothing overflows, so the last run's
+# report is deleted first.
+file delete $build_dir/reports/place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $build_dir/reports/place_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set report $build_dir/reports/place_timing_global_route.rpt
@@ -246,7 +249,10 @@ foreach line [split [exec grep -E {^(worst slack|tns)} $report] "\n"] {
   puts "place: estimated from global routes, $line"
 }
 puts "place: estimated from global routes, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-set overflow [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/place_congestion.rpt]]]
+set overflow 0
+if {[file exists $build_dir/reports/place_congestion.rpt]} {
+  set overflow [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/place_congestion.rpt]]]
+}
 puts "place: congestion report of the global routes lists $overflow grid cells"
 
 # Report the legs of the south head nets on the global routes: their
