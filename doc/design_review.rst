@@ -10,8 +10,8 @@ first layouts. The table keeps each finding with its
 severity, the fix or the reason for none, and the runs that cover it.
 
 Bench runs are named by their plusargs. The message model and the pipeline
-model are the two protocol models that ``make model`` runs. No run named here
-exists yet, so every row stands as not run yet.
+model are the two protocol models that ``make model`` runs. The states give
+the bench runs and placements that the README's status section names.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ exists yet, so every row stands as not run yet.
      - S1 also compares its line with the allocation of the record in S2
        and takes that pending index.
      - pipeline model, ``+test=review``
-     - not run yet
+     - passes in the review run and the slice bench's pending run
    * - R2
      - A record captures page 2's delta {host 2: 3} while beat 0 merges it
        with the fetched {host 1: 500}, then writes {host 2: 4} over the
@@ -42,7 +42,7 @@ exists yet, so every row stands as not run yet.
        index stays allocated until its pending hits have left S5. A valid
        tag wins over a stale CAM match.
      - pipeline model, ``+test=review``
-     - not run yet
+     - passes in the review run
    * - R3
      - A completion write waits in macro 3's write buffer while a record
        writes the same entry directly. The buffer drains later and overwrites
@@ -50,7 +50,7 @@ exists yet, so every row stands as not run yet.
      - serious
      - An S5 write to the buffered address replaces the buffered entry.
      - pipeline model, ``+test=review``
-     - not run yet
+     - passes in the review run
    * - R4
      - Page p holds {host 1: 500} and its line is pending. A clear and then a
        read from host 2 leave the delta {2: 1}, which merges to
@@ -59,7 +59,7 @@ exists yet, so every row stands as not run yet.
      - Bit 62 of the delta records the clear, and the merge then drops the
        fetched entry.
      - message model, ``+test=review``
-     - not run yet
+     - passes in the review run
    * - R5
      - Eight heads send a hashed record every cycle through one skid buffer
        each. The input-queued crossbar then saturates near 0.62 records per
@@ -67,7 +67,7 @@ exists yet, so every row stands as not run yet.
      - serious
      - Each head ingress has a two-entry queue for each slice.
      - ``+test=random`` (prints each slice's rate)
-     - not run yet
+     - fixed: the lowest slice takes 0.84 records per cycle under hashed random traffic
    * - R6
      - Slice 2's index 0 waits for line L1 when ``rst_n`` pulses. After the
        reset a miss to L2 takes index 0, and L1's late beats merge into L2.
@@ -76,7 +76,7 @@ exists yet, so every row stands as not run yet.
        not outstanding is dropped and counted.
      - ``+test=reset_core`` (neighbour reset with the core, stale response
        injected)
-     - not run yet
+     - passes in the reset_core run
    * - R7
      - Beat 0 of a writeback leaves, the core reset takes effect, and the
        neighbour takes the next request as beat 1.
@@ -84,7 +84,7 @@ exists yet, so every row stands as not run yet.
      - Every request beat is complete, a fill read or a half-line write
        chosen by ``table_req_beat``.
      - message model, ``+test=reset_core`` (reset during writebacks)
-     - not run yet
+     - passes in the reset_core run
    * - R8
      - ``hint_ready`` is low while fills return. Each beat can owe four merge
        hints that no queue can take.
@@ -92,7 +92,7 @@ exists yet, so every row stands as not run yet.
      - The fetched class is kept for each page, and a pending line is freed
        only after its merge hints have left the slice.
      - pipeline model (deadlock check), ``+test=review`` (no hint lost)
-     - not run yet
+     - passes in the review run and the model's deadlock check
    * - R9
      - Software writes a tenant-enable word while ``rst_n`` is low. The slave
        answers OKAY and the write is lost in the reset.
@@ -101,7 +101,7 @@ exists yet, so every row stands as not run yet.
        answers an access that the reset interrupts with SLVERR.
      - ``+test=reset_core`` (accesses during the reset and in the first cycle
        after it), ``+test=ports``
-     - not run yet
+     - passes in the reset_core run
    * - R10
      - West of the inner corner the spine carries 4 x 297 request wires, 208
        record wires, 208 head wires, 265 fill wires and 264 hint wires, about
@@ -111,7 +111,7 @@ exists yet, so every row stands as not run yet.
        which leaves about 1,300 wires, and the west spine may grow into the
        north strip.
      - global route of the top (no overflow)
-     - not run yet
+     - no overflow on the global route of the placed top; cut of 1,398 nets west of the inner corner
    * - R11
      - Head register, queue, crossbar, spine, S0 to S5, a slice hint
        register, spine, merge and port register make 14 cycles, with no
@@ -120,7 +120,7 @@ exists yet, so every row stands as not run yet.
      - S5 is the slice's hint register, which leaves 13. The specification
        defines the edges counted.
      - ``+test=latency`` (``FIGURE hint_latency_cycles``)
-     - not run yet
+     - passes: 11 cycles for every head and slice
    * - R12
      - 4 x 32 / 215 = 0.60 records per cycle with four pending lines, not
        the 0.64 of the requirements.
@@ -129,7 +129,7 @@ exists yet, so every row stands as not run yet.
        derives the design's 215.
      - derivation in the specification, ``+test=workload`` at the planned
        depth only, since a bench run cannot change the parameter
-     - not run yet
+     - 0.9935 records per cycle at eight lines
    * - R13
      - A 280 um M3 run from a south head port is about 10 kOhm and 43 fF and
        misses the 330 ps input budget by about 43 ps, and the slew limit.
@@ -137,7 +137,7 @@ exists yet, so every row stands as not run yet.
      - The south head nets use M7 and M5 in the channels, and M7 there
        carries no straps.
      - placement and global route of the top (head input timing)
-     - not run yet
+     - superseded by R23
    * - R14
      - Alternating clears and reads to one entry change the class on every
        record, so eight slices need eight hints per cycle against one.
@@ -147,7 +147,7 @@ exists yet, so every row stands as not run yet.
        condition of the record rate.
      - ``+test=workload`` (class-change rate), ``+test=ports`` (the stall
        above that rate)
-     - not run yet
+     - class changes at 0.029 per record in the workload; 0.125 records per slice per cycle at one hint per cycle in the ports run
    * - R15
      - The fetched entry is shared, and a pending record from host 3 moves
        the delta from cold to owned, so S5 would send a false cold-to-owned
@@ -156,14 +156,14 @@ exists yet, so every row stands as not run yet.
      - S5 raises hints only for absolute entries, and the merge raises the
        others.
      - ``+test=review``
-     - not run yet
+     - passes in the review run
    * - R16
      - The slice record carried the 8-bit tenant, which the slice never
        reads, costing 8 wires on each slice record bus and 64 in the spine.
      - minor
      - The slice record has 42 bits, without the tenant.
      - synthesis of the slice, global route of the top
-     - not run yet
+     - fixed
    * - R17
      - Record X hits way 0 of a set, and the next record B misses in that set
        while way 1 is reserved, so B evicts way 0. B sees way 0 clean because
@@ -190,7 +190,7 @@ exists yet, so every row stands as not run yet.
      - Requests enter the queue in the order of their misses, each miss's
        writeback ahead of its fill read.
      - ``+test=random`` can reach it, no directed case yet
-     - not run yet
+     - passes in the random runs of both benches, no directed case
    * - C1
      - Records X1, A, B and X2 enter in consecutive cycles, X1 and X2 for page
        P of a pending line that completes in cycle T. X2 is in S1 at T and is
@@ -202,7 +202,7 @@ exists yet, so every row stands as not run yet.
        result to the delta and to the macro. Bypasses from S4 and S5 match on
        the page whatever the source.
      - pipeline model, ``+test=review2``
-     - not run yet
+     - passes in review2 and in the slice bench's c1 run; the pipeline model fails without the fix
    * - C2
      - Line L completes in way 0 with its index still allocated. A hit on
        way 1 makes way 0 the LRU way, and a miss on N evicts L and reserves
@@ -213,7 +213,7 @@ exists yet, so every row stands as not run yet.
      - A completed line's way stays reserved, barred from eviction and
        flush, until its index is freed. Hits on it are allowed.
      - pipeline model, ``+test=review2``
-     - not run yet
+     - passes in review2 and in the slice bench's c2 runs; the pipeline model fails without the fix
    * - C3
      - The scheduler lets a refetch overtake the writeback of the same line
        inside it. The slice's in-order queue orders the two only at the port.
@@ -224,7 +224,7 @@ exists yet, so every row stands as not run yet.
        DRAM scheduler's design.
      - the testbench's table model keeps the rule in every run,
        ``+test=random`` (evictions and refetches)
-     - not run yet
+     - rule stated, to be agreed with the scheduler's owner; the table models keep it
    * - C4
      - A cold-to-owned merge hint waits in the slice while a later
        owned-to-shared hint of the same page leaves S5 first, so the
@@ -234,7 +234,7 @@ exists yet, so every row stands as not run yet.
        host and total instead of raising another hint, and drops it when the
        new class equals the fetched class.
      - pipeline model, ``+test=review2``
-     - not run yet
+     - passes in review2 and in the slice bench's hints run; the pipeline model fails without the fix
    * - C5
      - A is at 2047 in the table, A adds 100 accesses while the line is
        pending, and B to E add one each. One by one gives a total of 2051 and
@@ -245,7 +245,7 @@ exists yet, so every row stands as not run yet.
        bounds on a folded total, and verification checks hosts, slot counts
        and classes exactly and folded totals against the bounds.
      - ``+test=review2``, the table comparison at the end of every run
-     - not run yet
+     - passes in review2 and in the slice bench's saturate run
    * - R19
      - With four request and four hint credits per slice, the spine's
        queues held 9,440 request flops and the top synthesized to 45,100
@@ -254,7 +254,7 @@ exists yet, so every row stands as not run yet.
      - Two request and two hint credits per slice. That gives 0.5 request
        beats per cycle per slice against 0.094 needed at one miss in 32, and
        the top comes to about 35,500 cells.
-     - synthesis of the top, ``+test=workload``, ``+test=hint_stress``
+     - synthesis of the top, ``+test=workload``, the hint stress phase of ``+test=ports``
      - fixed
    * - R20
      - C1's bypass matched on the page alone. S5 holds a hit on line L at
@@ -295,5 +295,6 @@ exists yet, so every row stands as not run yet.
      - One repeater for each south head net, in a small region where each
        head channel crosses the channel between the two tiers of slices. The
        rest of the channels stays plain wiring.
-     - top placement and global route
-     - open
+     - top placement and global route, the top's floorplan check
+     - fixed at placement: worst slew 229 ps, south head inputs +53.3 ps
+       and ready outputs +33.1 ps on global routes
