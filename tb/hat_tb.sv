@@ -1925,15 +1925,170 @@ module hat_tb;
     $display("cycle %0d: R17 and R18 done", cycle);
   endtask
 
+  // A hit reads its entry macro in S2 while the record three ahead of it writes the same word in S5, so
+  // only the wrapper's forwarding carries that write. Slot 2 holds an odd count at each such read.
+  task automatic review_entry_forwarding();
+    logic [32:0] line [SLICES];
+    for (int slice = 0; slice < slice_count; slice++) begin
+      line[slice] = fresh_line(slice, 2);
+      for (int offset = 0; offset < 8; offset++) begin
+        offer(slice, make_record(make_page(line[slice], offset), 4'd1, 8'd0, OP_READ));
+        offer(slice, make_record(make_page(line[slice], offset), 4'd2, 8'd0, OP_READ));
+      end
+    end
+    wait_heads_idle();
+    wait_quiet(40);
+    @(negedge clk);
+    for (int between = 1; between < 4; between++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int slice = 0; slice < slice_count; slice++) begin
+          offer(slice, make_record(make_page(line[slice], offset), 4'd3, 8'd0, OP_READ));
+          for (int count = 0; count < between; count++) begin
+            offer(slice, make_record(make_page(line[slice], (offset + 1 + count) % 8), 4'd1, 8'd0, OP_READ));
+          end
+          offer(slice, make_record(make_page(line[slice], offset), 4'd3, 8'd0, OP_WRITE));
+        end
+      end
+    end
+    wait_heads_idle();
+    wait_quiet(40);
+    $display("cycle %0d: entry forwarding done", cycle);
+  endtask
+
+  // Both ways of every set hold lines at once. Then a hit makes the other line of the set the least
+  // recently used one, and a new line must replace exactly that one. The second round hits the other way.
+  task automatic review_set_ways();
+    logic [32:0] line [SLICES][64][4];
+    logic [32:0] kept;
+    logic [32:0] replaced;
+
+    // shorten the table round trip
+    round_trip = 40;
+    for (int set = 0; set < 64; set++) begin
+      for (int slice = 0; slice < slice_count; slice++) begin
+        for (int index = 0; index < 4; index++) begin
+          line[slice][set][index] = fresh_line(slice, set);
+        end
+      end
+    end
+
+    // fill both ways
+    for (int set = 0; set < 64; set++) begin
+      for (int slice = 0; slice < slice_count; slice++) begin
+        offer(slice, make_record(make_page(line[slice][set][0], 0), 4'd1, 8'd0, OP_READ));
+        offer(slice, make_record(make_page(line[slice][set][1], 0), 4'd1, 8'd0, OP_READ));
+      end
+    end
+    wait_heads_idle();
+    wait_quiet(40);
+    $display("cycle %0d: set ways filled", cycle);
+
+    for (int round = 0; round < 2; round++) begin
+      // hit the line to keep
+      for (int set = 0; set < 64; set++) begin
+        for (int slice = 0; slice < slice_count; slice++) begin
+          offer(slice, make_record(make_page(line[slice][set][2 * round], 1), 4'd1, 8'd0, OP_WRITE));
+        end
+      end
+      wait_heads_idle();
+      wait_quiet(40);
+
+      // Replace the least recently used line. The misses are spaced so that none waits for room in
+      // the request queue, because a miss that retries can repair a wrong victim choice.
+      for (int set = 0; set < 64; set++) begin
+        for (int slice = 0; slice < slice_count; slice++) begin
+          offer(slice, make_record(make_page(line[slice][set][round + 2], 0), 4'd1, 8'd0, OP_READ));
+        end
+        clocks(30);
+      end
+      wait_heads_idle();
+      wait_quiet(40);
+
+      // check the writebacks
+      for (int set = 0; set < 64; set++) begin
+        for (int slice = 0; slice < slice_count; slice++) begin
+          kept = line[slice][set][2 * round];
+          replaced = line[slice][set][1 - round];
+          if (line_write_beats.exists(kept)) begin
+            fail($sformatf("ways: slice %0d set %0d evicted the recently hit line %09h", slice, set, kept));
+          end
+          if (!line_write_beats.exists(replaced) || line_write_beats[replaced] != 2) begin
+            fail($sformatf("ways: slice %0d set %0d did not write back the least recently used line %09h once",
+                           slice, set, replaced));
+          end
+        end
+      end
+      $display("cycle %0d: set ways round %0d checked", cycle, round);
+    end
+    round_trip = ROUND_TRIP;
+
+    // check the fetches
+    for (int set = 0; set < 64; set++) begin
+      for (int slice = 0; slice < slice_count; slice++) begin
+        for (int index = 0; index < 4; index++) begin
+          if (!line_reads.exists(line[slice][set][index]) || line_reads[line[slice][set][index]] != 1) begin
+            fail($sformatf("ways: slice %0d set %0d line %0d (%09h) fetched %0d times, expected once", slice, set,
+                           index, line[slice][set][index],
+                           line_reads.exists(line[slice][set][index]) ? line_reads[line[slice][set][index]] : 0));
+          end
+        end
+      end
+    end
+    $display("cycle %0d: set ways done", cycle);
+  endtask
+
+  // A clear or an access reaches S3 and S4 while a fill beat merges. The slices run side by side, with
+  // their fills returned three cycles apart so that their beats never queue behind each other.
+  task automatic review_merge_window();
+    logic [32:0] line [SLICES];
+    longint accepted;
+    longint base;
+    for (int step = 0; step < 20; step++) begin
+      for (int slice = 0; slice < slice_count; slice++) begin
+        line[slice] = fresh_line(slice, 56 + step % 8);
+        preload[make_page(line[slice], 1)] = slot_entry(4'd6, 7, 4'd0, 0, 4'd0, 0, 4'd0, 0);
+        preload[make_page(line[slice], 5)] = slot_entry(4'd6, 7, 4'd9, 2, 4'd0, 0, 4'd0, 0);
+        fill_hold[line[slice]] = NEVER;
+        offer(slice, make_record(make_page(line[slice], 0), 4'd1, 8'd0, OP_READ));
+      end
+      for (int slice = 0; slice < slice_count; slice++) begin
+        wait_fill_accepted(line[slice], accepted);
+      end
+      @(negedge clk);
+      base = cycle + 10;
+      for (int slice = 0; slice < slice_count; slice++) begin
+        release_fill(line[slice], base + 3 * slice + 12, 0, 1);
+      end
+      until_cycle(base + step - 4);
+      for (int delay = 0; delay < 3 * SLICES; delay++) begin
+        for (int slice = 0; slice < slice_count; slice++) begin
+          if (delay == 3 * slice) begin
+            offer(slice, make_record(make_page(line[slice], 1), 4'd0, 8'd0, OP_CLEAR));
+            offer(slice, make_record(make_page(line[slice], 5), 4'd0, 8'd0, OP_CLEAR));
+            offer(slice, make_record(make_page(line[slice], 3), 4'd2, 8'd0, OP_READ));
+            offer(slice, make_record(make_page(line[slice], 7), 4'd2, 8'd0, OP_READ));
+          end
+        end
+        @(negedge clk);
+      end
+      wait_heads_idle();
+      wait_quiet(30);
+    end
+    $display("cycle %0d: merge window done", cycle);
+  endtask
+
   task automatic test_review();
     initial_pattern = PATTERN_COLD;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     review_r1();
     review_r2_r3();
     review_r4();
     review_r15();
     review_r17_r18();
     review_r8();
+    review_entry_forwarding();
+    review_merge_window();
+    review_set_ways();
   endtask
 
   // cases of the second design review

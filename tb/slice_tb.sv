@@ -1250,6 +1250,7 @@ module slice_tb;
     logic [32:0] hot;
     logic [32:0] lines [4];
     logic [35:0] page;
+    entry_t fetched;
 
     // many hosts and clears on pending lines
     profile = PROFILE_MIXED;
@@ -1381,6 +1382,37 @@ module slice_tb;
         send(page_of(line, 4), 4'd5, OP_READ);
       end
       wait_cycles(random_range(0, 12));
+    end
+    quiesce();
+
+    // Sweep single records across the two merge cycles of each beat. Pages 2 and 6 hold the
+    // record's host in the table, in each slot in turn, but not in the delta, and pages 1 and 5
+    // are cleared.
+    $display("pending: single records across the merge cycles");
+    for (int step = 0; step < 96; step++) begin
+      set_latency(12, 12, 1, 1, 1 + (step / 4) % 2);
+      line = fresh_line(6'(step));
+      fetched = '0;
+      for (int slot = 0; slot < step % 4; slot++) begin
+        fetched = set_slot(fetched, slot, 4'(9 + slot), 11'(4 - slot));
+      end
+      fetched = set_slot(fetched, step % 4, 4'd5, 11'd3);
+      preset_page(page_of(line, 1), set_slot('0, 0, 4'd6, 11'd7));
+      preset_page(page_of(line, 2), fetched);
+      preset_page(page_of(line, 3), '0);
+      preset_page(page_of(line, 5), set_slot(set_slot('0, 0, 4'd6, 11'd7), 1, 4'd9, 11'd2));
+      preset_page(page_of(line, 6), fetched);
+      preset_page(page_of(line, 7), '0);
+      send(page_of(line, 0), 4'd1, OP_READ);
+      wait_sent();
+      wait_cycles(6 + step / 4);
+      send(page_of(line, 2), 4'd5, OP_READ);
+      send(page_of(line, 1), 4'd0, OP_CLEAR);
+      send(page_of(line, 6), 4'd5, OP_WRITE);
+      send(page_of(line, 5), 4'd0, OP_CLEAR);
+      send(page_of(line, 3), 4'd2, OP_READ);
+      send(page_of(line, 7), 4'd2, OP_READ);
+      quiesce();
     end
   endtask
 
@@ -1570,6 +1602,37 @@ module slice_tb;
       end
       wait_cycles(100);
       hint_hold = 1'b0;
+      quiesce();
+      wait_hints_idle();
+    end
+
+    // A run of hits on page 0 keeps the completion engine from visiting it, so pages 1 to 7 still
+    // owe their merge hints when a new host hits them after the completion. Fills that return late
+    // hold the lower pending indices, so the line under test takes each index in turn.
+    $display("hints: hits on completed pages that still owe their merge hints");
+    for (int index = 0; index < PENDING_LINES; index++) begin
+      set_latency(300, 300, 1, 1, 0);
+      for (int k = 0; k < index; k++) begin
+        send(page_of(fresh_line(6'(8 * k + index)), 0), 4'd4, OP_READ);
+      end
+      wait_sent();
+      wait_cycles(40);
+      set_latency(20, 20, 1, 1, 1 + index % 2);
+      line = fresh_line(6'(8 * index + 7));
+      for (int offset = 0; offset < 8; offset++) begin
+        preset_page(page_of(line, offset), '0);
+      end
+      send(page_of(line, 0), 4'd1, OP_READ);
+      for (int offset = 1; offset < 8; offset++) begin
+        send(page_of(line, offset), 4'd3, OP_READ);
+      end
+      for (int k = 0; k < 80; k++) begin
+        if (k >= 40 && (k - 40) % 3 == 0 && (k - 40) / 3 < 7) begin
+          send(page_of(line, 1 + (k - 40) / 3), 4'd2, OP_READ);
+        end else begin
+          send(page_of(line, 0), 4'd1, OP_READ);
+        end
+      end
       quiesce();
       wait_hints_idle();
     end
