@@ -10,9 +10,12 @@ EQUIVALENCE_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF AO OA SIMPLE,$(fir
 
 # The checker refuses a path through a link and inputs in its working
 # folder, so it runs in the real build folder with the inputs one below.
-# equivalence LEVEL,DATABASE,SOURCES,REFERENCE_FLAGS,CLOCKS,CPUS
+# The inner stages of synthesis guide the search: without them the slice's
+# proof took 3 minutes on three threads and 17 on four, with them 18 s.
+# equivalence LEVEL,DATABASE,SOURCES,REFERENCE_FLAGS,CLOCKS,CPUS,STAGES
 define equivalence
 	@rm -rf $(BUILD)/equivalence/$(1) && mkdir -p $(BUILD)/equivalence/$(1)/in
+	cp -r $(7) $(BUILD)/equivalence/$(1)/in/stages
 	@echo "equivalence: netlist of $(2)"
 	$(call run_router,flow/netlist.tcl,$(BUILD)/equivalence/$(1)/netlist.log,DATABASE=$(2) NETLIST=$(BUILD)/equivalence/$(1)/in/net.v $(6))
 	@echo "equivalence: reference of $(1)"
@@ -23,7 +26,7 @@ define equivalence
 endef
 
 slice-equivalence: $(SLICE_BUILD)/placed.odb
-	$(call equivalence,attribution_slice,$(SLICE_BUILD)/placed.odb,$(SLICE_RTL),,clk,$(SLICE_PIN))
+	$(call equivalence,attribution_slice,$(SLICE_BUILD)/placed.odb,$(SLICE_RTL),,clk,$(SLICE_PIN),$(SLICE_BUILD)/synth/stages)
 
 top-equivalence: $(BUILD)/restharrow_hat/placed.odb
-	$(call equivalence,restharrow_hat,$(BUILD)/restharrow_hat/placed.odb,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),--blackbox attribution_slice,clk s_axi_aclk,$(TOP_PINNED))
+	$(call equivalence,restharrow_hat,$(BUILD)/restharrow_hat/placed.odb,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),--blackbox attribution_slice,clk s_axi_aclk,$(TOP_PINNED),$(BUILD)/restharrow_hat/synth/stages)

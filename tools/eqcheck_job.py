@@ -23,6 +23,7 @@ print(f"clock: [{clock_list}]")
 print("constants: {scan_en: 0}")
 if len(clocks.split()) > 1:
     print("control_rule: off")
+print("hints: ['in/stages']")
 print(f"threads: {threads}")
 print(f"budget_wall_s: {wall}")
 print("report_json: 'report.json'")
