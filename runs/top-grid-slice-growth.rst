@@ -207,8 +207,36 @@ estimates runs from the hint port register to ``hint_valid`` (-50.0 ps).
 Not checked
 -----------
 
-The checks of the flow still cannot see either of the two silent faults
-above: ``top-check`` looks only at the channels between slices, and the
-connectivity check passes a slice that has lost the M7 straps of one
-supply. Both were counted here by a scratch script on the grid database.
+When this run was made, the checks of the flow could not see either of the
+two silent faults above: ``top-check`` looked only at the channels between
+slices, and the connectivity check passes a slice that has lost the M7
+straps of one supply. Both were counted by a scratch script on the grid
+database, and ``top-check`` has since gained the checks described below.
 The static drop has not been analysed, and nothing was routed in detail.
+
+Two checks in ``flow/restharrow_hat/check.tcl`` now cover both faults.
+``branch_channel`` counts the cells and the grid shapes on M5 to M7 in the
+channel between the north slices and the first row of the branch, and
+``slice_straps`` counts the M7 straps of each supply over every slice and
+fails unless every slice has the same number, at least one, of each. On the
+placed design ``make top-check`` passes all 51 checks:
+
+::
+
+   check: PASS branch_channel 0 cells, 0 grid shapes on M5 to M7 in the channel from x 126.432 to 136.458 above y 455.420, 592 M4-M5 vias at its edge
+   check: PASS slice_straps VDD 13, VSS 14 M7 straps over the 8 slices
+
+In a copy of the placed database, five VSS M7 straps over ``u_slice_0``
+were deleted and a VDD M7 piece (130.000 to 130.544 um, y 500 to 540 um)
+was added in that channel. The check then stopped with exit status 1:
+
+::
+
+   check: FAIL branch_channel 0 cells, 1 grid shapes on M5 to M7 in the channel from x 126.432 to 136.458 above y 455.420, 592 M4-M5 vias at its edge
+   check: FAIL slice_straps VDD 13, VSS 9 to 14 M7 straps over the 8 slices (short: u_slice_0 VSS 9)
+
+The 592 M4-M5 vias are not counted as faults. They belong to the rail stacks
+on the first VSS M5 strap of the branch (x 136.386 to 136.506 um). The
+clipping leaves that strap only 0.048 um wide east of the row edge, while
+its vias reach 0.072 um into the channel. Whether this passes the design
+rules has not been checked.

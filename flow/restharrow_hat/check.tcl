@@ -227,6 +227,106 @@ foreach net [$block getNets] {
 verdict channel_straps [expr {$straps_in_channels == 0}] \
   "$straps_in_channels grid shapes on M5 to M7 in channels outside the crossings, $straps_in_crossings inside them"
 
+# Find the channel beside the branch, between the north slices and the
+# first row of the branch. The spine's cell grid runs on north into it if
+# the clipping misses a strap.
+set branch_x0 $die_width
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMin]] >= $north_y0} { set branch_x0 [expr {min($branch_x0, [um [$box xMin]])}] }
+}
+set branch_channel [list $north_x1 $north_y0 $branch_x0 $die_height]
+
+# count cells beside the branch
+set branch_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  if {[overlaps {*}[inst_box $inst] [list $branch_channel]]} { incr branch_cells }
+}
+
+# Count grid shapes on M5 to M7 beside the branch, vias among them. An M4-M5
+# via that straddles the first row's edge is counted apart, because the rail
+# stacks on the first M5 strap of the branch overhang that edge by 0.072 um.
+set branch_shapes 0
+set edge_vias 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+      }
+      if {$level < 4 || $level > 7} { continue }
+      if {![overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [list $branch_channel]]} { continue }
+      if {[$box isVia] && $level == 4 && [um [$box xMax]] > $branch_x0} { incr edge_vias } else { incr branch_shapes }
+    }
+  }
+}
+verdict branch_channel [expr {$branch_x0 > $north_x1 && $branch_cells == 0 && $branch_shapes == 0}] \
+  [format "%d cells, %d grid shapes on M5 to M7 in the channel from x %.3f to %.3f above y %.3f, %d M4-M5 vias at its edge" \
+    $branch_cells $branch_shapes $north_x1 $branch_x0 $north_y0 $edge_vias]
+
+# collect the M7 straps of both supplies
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set m7_straps [dict create $supply_net {} $ground_net {}]
+foreach net_name [list $supply_net $ground_net] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7_layer} { continue }
+      dict lappend m7_straps $net_name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+
+# Count the straps over each slice by their x span. A strap counts when its
+# pieces cover half the slice height, so a stub left at an edge does not
+# stand in for a lost strap.
+set strap_counts [dict create]
+dict for {name box} $slices {
+  lassign $box sx0 sy0 sx1 sy1
+  foreach net_name [list $supply_net $ground_net] {
+    set cover [dict create]
+    foreach rect [dict get $m7_straps $net_name] {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 < $sx0 - 0.001 || $x1 > $sx1 + 0.001} { continue }
+      set length [expr {min($y1, $sy1) - max($y0, $sy0)}]
+      if {$length <= 0} { continue }
+      set span [format "%.3f %.3f" $x0 $x1]
+      dict set cover $span [expr {[dict exists $cover $span] ? [dict get $cover $span] + $length : $length}]
+    }
+    set count 0
+    dict for {span length} $cover {
+      if {$length >= ($sy1 - $sy0) / 2} { incr count }
+    }
+    dict set strap_counts $name $net_name $count
+  }
+}
+
+# compare every slice with the most straps seen
+set same 1
+set summary {}
+set short {}
+foreach net_name [list $supply_net $ground_net] {
+  set counts [lmap name [dict keys $strap_counts] {dict get $strap_counts $name $net_name}]
+  if {[llength $counts] == 0} { set counts 0 }
+  set least [tcl::mathfunc::min {*}$counts]
+  set most [tcl::mathfunc::max {*}$counts]
+  if {$least != $most || $least < 1} { set same 0 }
+  lappend summary [expr {$least == $most ? "$net_name $most" : "$net_name $least to $most"}]
+  dict for {name supplies} $strap_counts {
+    set count [dict get $supplies $net_name]
+    if {$count < $most} { lappend short "$name $net_name $count" }
+  }
+}
+verdict slice_straps [expr {[dict size $strap_counts] > 0 && $same}] \
+  "[join $summary {, }] M7 straps over the [dict size $strap_counts] slices[expr {[llength $short] ? " (short: [join $short {, }])" : ""}]"
+
 # notch empty
 set notch [list $notch_x $notch_y $die_width $die_height]
 set in_notch 0
