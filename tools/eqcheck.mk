@@ -1,4 +1,4 @@
-# Equivalence of the placed netlists with the RTL
+# Equivalence of the final netlists with the RTL
 
 EQUIVALENCE_TOOL := eqcheck
 EQUIVALENCE_WALL := 1800
@@ -17,16 +17,16 @@ define equivalence
 	@rm -rf $(BUILD)/equivalence/$(1) && mkdir -p $(BUILD)/equivalence/$(1)/in
 	cp -r $(7) $(BUILD)/equivalence/$(1)/in/stages
 	@echo "equivalence: netlist of $(2)"
-	$(call run_router,flow/netlist.tcl,$(BUILD)/equivalence/$(1)/netlist.log,DATABASE=$(2) NETLIST=$(BUILD)/equivalence/$(1)/in/net.v $(6))
+	$(call run_router,flow/netlist.tcl,$(BUILD)/equivalence/$(1)/netlist.log,DATABASE=$(2) NETLIST=$(BUILD)/equivalence/$(1)/in/net.v REMOVE_PORTS='scan_out*' $(6))
 	@echo "equivalence: reference of $(1)"
-	$(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(4) -o $(BUILD)/equivalence/$(1)/in/ref.v --findings $(BUILD)/equivalence/$(1)/findings.txt $(3) > $(BUILD)/equivalence/$(1)/ref.log 2>&1 || { tail -20 $(BUILD)/equivalence/$(1)/ref.log; exit 1; }
+	$(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out $(4) -o $(BUILD)/equivalence/$(1)/in/ref.v --findings $(BUILD)/equivalence/$(1)/findings.txt $(3) > $(BUILD)/equivalence/$(1)/ref.log 2>&1 || { tail -20 $(BUILD)/equivalence/$(1)/ref.log; exit 1; }
 	python3 tools/eqcheck_job.py $(1) "$(5)" $(EQUIVALENCE_WALL) $(THREADS) $(EQUIVALENCE_LIBS) > $(BUILD)/equivalence/$(1)/job.yaml
 	@echo "equivalence: proving $(1)"
 	cd $$(realpath $(BUILD)/equivalence/$(1)) && $(6) $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; test $$status -eq 0 || { tail -20 run.log; exit 1; }
 endef
 
-slice-equivalence: $(SLICE_BUILD)/placed.odb
-	$(call equivalence,attribution_slice,$(SLICE_BUILD)/placed.odb,$(SLICE_RTL),,clk,$(SLICE_PIN),$(SLICE_BUILD)/synth/stages)
+slice-equivalence: $(SLICE_BUILD)/final.odb
+	$(call equivalence,attribution_slice,$(SLICE_BUILD)/final.odb,$(SLICE_RTL),,clk,$(SLICE_PIN),$(SLICE_BUILD)/synth/stages)
 
-top-equivalence: $(BUILD)/restharrow_hat/placed.odb
-	$(call equivalence,restharrow_hat,$(BUILD)/restharrow_hat/placed.odb,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),--blackbox attribution_slice,clk s_axi_aclk,$(TOP_PINNED),$(BUILD)/restharrow_hat/synth/stages)
+top-equivalence: $(BUILD)/restharrow_hat/final.odb
+	$(call equivalence,restharrow_hat,$(BUILD)/restharrow_hat/final.odb,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),--blackbox attribution_slice,clk s_axi_aclk,$(TOP_PINNED),$(BUILD)/restharrow_hat/synth/stages)

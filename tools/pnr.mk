@@ -12,3 +12,7 @@ run_router = $(3) $(ROUTER_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2
 
 # tool versions, for the stage stamps
 tool_versions = $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(ROUTER_TOOL) --version 2>&1 | head -1)
+
+# hooks with the router's own commands
+SLICE_ROUTE_HOOK := tools/slice_route_hook.tcl
+SLICE_ECO_HOOK := tools/slice_eco_hook.tcl

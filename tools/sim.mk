@@ -40,3 +40,6 @@ bench-top-poppy:
 bench-slice-poppy:
 	$(call poppy_list,$(POPPY_DIR)/slice.f,$(SLICE_BENCH_FILES))
 	$(call poppy_runs,slice_tb,$(POPPY_DIR)/slice.f,$(SLICE_RUNS),slice)
+
+# four-state reset check
+-include tools/xcheck.mk
