@@ -6,6 +6,8 @@ ROOT := $(CURDIR)
 BUILD := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+# Python with the layout database module, for the GDS merge
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 -include model/model.mk
@@ -13,8 +15,12 @@ include tools/tools.mk
 -include flow/attribution_slice.mk
 -include flow/restharrow_hat.mk
 include tools/eqcheck.mk
+-include flow/targets.mk
+-include flow/scan_shift.mk
+-include flow/flat.mk
+-include tb/coverage.mk
 
-.PHONY: help ci ci-model ci-function ci-flow ci-equivalence ci-early ci-check
+.PHONY: help ci ci-model ci-parallel ci-function ci-flow ci-equivalence ci-early ci-check ci-scan
 
 help:
 	@echo "make ci              the checks of every landing"
@@ -22,24 +28,32 @@ help:
 	@echo "make bench           both testbenches in the open simulator"
 	@echo "make slice-place     the slice through placement, then slice-views, slice-check"
 	@echo "make top-place       the top through placement, then top-check"
+	@echo "make slice-gds top-gds  both levels to GDS (slice-views for the top's slice views)"
+	@echo "make signoff         every level to GDS, the sign-off command and the own checks"
 
-# checks of every landing, in the order that fails soonest
-ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-check
+# checks of every landing, in the order that fails soonest; the sign-off
+# command's function checks run beside the flow, on CPUs of their own
+FUNCTION_CPUS ?= 0-3
+
+ci: ci-model ci-parallel ci-equivalence ci-early ci-check ci-scan
 	@echo "ci: every check passed"
 
 ci-model:
 	$(MAKE) model-test
 
-# lock, design description, bench and mutants at both levels
-ci-function:
-	signoff run -j $(THREADS) signoff/attribution_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_slice
-	signoff run -j $(THREADS) signoff/restharrow_hat.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+ci-parallel:
+	$(MAKE) -j2 ci-function ci-flow
 
-# the flow at full size, as far as it goes
+# lock, design description, bench, mutants and coverage at both levels
+ci-function:
+	taskset -c $(FUNCTION_CPUS) signoff run -j $(THREADS) signoff/attribution_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
+	taskset -c $(FUNCTION_CPUS) signoff run -j $(THREADS) signoff/restharrow_hat.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
+
+# the flow at full size through detailed routing, then its slack and markers
 ci-flow:
-	$(MAKE) slice-place slice-views
-	$(MAKE) top-place
-	python3 flow/slack_gate.py
+	$(MAKE) slice-final slice-views
+	$(MAKE) top-final
+	python3 flow/route_gate.py
 
 ci-equivalence:
 	$(MAKE) slice-equivalence top-equivalence
@@ -49,3 +63,21 @@ ci-early:
 
 ci-check:
 	$(MAKE) slice-check top-check
+
+ci-scan:
+	$(MAKE) scan-shift
+
+# Rebuild every level to GDS, run the sign-off command on the slice and then
+# on the top, one at a time, and the project's own checks. Every step runs,
+# and the target fails if any failed.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) slice-gds slice-views top-gds slice-picture top-picture || exit 1; \
+	signoff run -j $(THREADS) signoff/attribution_slice.toml --out $(BUILD)/signoff/attribution_slice || failed=1; \
+	signoff run -j $(THREADS) signoff/restharrow_hat.toml --out $(BUILD)/signoff/restharrow_hat || failed=1; \
+	for check in targets xcheck scan-shift flat-timing; do \
+		$(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
+	echo "signoff: the command and every own check ran; see the verdict lines above"

@@ -1,6 +1,28 @@
-# Netlist of a placed database
+# Netlist of a database for the equivalence check
 read_db $::env(DATABASE)
+set block [ord::get_db_block]
 
-# write the cells with logic, without taps and fill
-write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL] $::env(NETLIST)
+# Take off the ports that the reference leaves out, such as the scan
+# outputs, which the RTL ties low.
+if {[info exists ::env(REMOVE_PORTS)]} {
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[string match $::env(REMOVE_PORTS) [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+      incr removed
+    }
+  }
+  puts "netlist: $removed ports removed"
+}
+
+# write the cells with logic, without taps, fill and decaps
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)
 puts "netlist: $::env(NETLIST)"

@@ -4,7 +4,7 @@ TOP := restharrow_hat
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_FLOW := flow/$(TOP)
 TOP_LOGS := $(TOP_BUILD)/logs
-TOP_CPUS ?= 8-11
+TOP_CPUS ?= 4-11
 
 TOP_RTL ?= rtl/hat_pkg.sv $(filter-out rtl/hat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC_FILES := $(sort $(wildcard constraints/$(TOP)/*.sdc))
@@ -19,16 +19,23 @@ TOP_SLICE_LIB ?= $(BUILD)/attribution_slice/views/attribution_slice_SS.lib
 -include tools/$(TOP).mk
 
 TOP_VARIABLES = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK)
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK)
 TOP_PINNED = taskset -c $(TOP_CPUS)
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_SLICE_LEF)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-stitch top-cts top-route top-final top-gds top-check FORCE
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+top-stitch: $(TOP_BUILD)/stitched.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 top-check: $(TOP_BUILD)/check.txt
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
@@ -56,6 +63,24 @@ $(TOP_BUILD)/scan.stamp: $(TOP_BUILD)/pdn.stamp FORCE
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/scan.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
+
+$(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/place.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/stitch.tcl flow/scan_chains.tcl $(TOP_SETTINGS),)
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/stitch.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) $(TOP_SLICE_LIB:_SS.lib=_FF.lib),)
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
+
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/eco.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS),)
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/finish.stamp $(BUILD)/attribution_slice/final.gds FORCE
+	$(call top_stamp,$< flow/gds.py $(BUILD)/attribution_slice/final.gds,)
 
 $(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/place.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/picture.tcl $(TOP_SETTINGS),)
@@ -89,6 +114,37 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/scan.odb
 	$(call run_router,$(TOP_FLOW)/place.tcl,$(TOP_LOGS)/place.log,$(TOP_VARIABLES) $(TOP_PINNED))
 	@grep "^place:" $(TOP_LOGS)/place.log
 
+$(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/stitch.stamp $(TOP_BUILD)/placed.odb
+	$(call run_router,$(TOP_FLOW)/stitch.tcl,$(TOP_LOGS)/stitch.log,$(TOP_VARIABLES) $(TOP_PINNED))
+	@grep "^stitch:" $(TOP_LOGS)/stitch.log
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/stitched.odb
+	$(call run_router,$(TOP_FLOW)/cts.tcl,$(TOP_LOGS)/cts.log,$(TOP_VARIABLES) $(TOP_PINNED))
+	@grep "^cts:" $(TOP_LOGS)/cts.log
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/cts.odb
+	$(call run_router,$(TOP_FLOW)/route.tcl,$(TOP_LOGS)/route.log,$(TOP_VARIABLES) $(TOP_PINNED))
+	@grep "^route:" $(TOP_LOGS)/route.log
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/routed.odb
+	$(call run_router,$(TOP_FLOW)/eco.tcl,$(TOP_LOGS)/eco.log,$(TOP_VARIABLES) $(TOP_PINNED))
+	@grep "^eco:" $(TOP_LOGS)/eco.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.stamp $(TOP_BUILD)/eco.odb
+	$(call run_router,$(TOP_FLOW)/finish.tcl,$(TOP_LOGS)/finish.log,$(TOP_VARIABLES) $(TOP_PINNED))
+	@grep "^finish:" $(TOP_LOGS)/finish.log
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+
+# GDS with the cells' and the slices' layouts
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.odb $(BUILD)/attribution_slice/final.gds
+	$(LAYOUT_PYTHON) flow/gds.py --def $(TOP_BUILD)/final.def --top $(TOP) --out $@ \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+		$(foreach gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds) $(BUILD)/attribution_slice/final.gds,--cells $(gds)) \
+		--abstract fakeregfile_64x64 --abstract fakeregfile_128x64 > $(TOP_LOGS)/gds.log 2>&1 || { tail $(TOP_LOGS)/gds.log; exit 1; }
+	@grep "^gds:" $(TOP_LOGS)/gds.log
+
 # picture of the placed top, drawn from the DEF
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/picture.stamp $(TOP_BUILD)/placed.odb
 	TOP_PICTURE_DEF=$(TOP_BUILD)/placed.def TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(TOP_VARIABLES) $(TOP_PINNED) \
@@ -102,11 +158,11 @@ $(TOP_BUILD)/check.txt: $(TOP_BUILD)/check.stamp $(TOP_BUILD)/placed.odb
 	$(call run_router,$(TOP_FLOW)/check.tcl,$(TOP_LOGS)/check.log,$(TOP_VARIABLES) TOP_CHECK_DB=$(TOP_BUILD)/placed.odb $(TOP_PINNED))
 	@grep "^check:" $(TOP_LOGS)/check.log | tee $@.new && mv $@.new $@
 
-# small picture of the placed top for the README, committed with this rule
-.PHONY: readme-picture
-readme-picture: $(TOP_BUILD)/placed.odb
+# small picture of the final top for the README, committed with this rule
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/final.def
 	@mkdir -p doc/images
-	TOP_PICTURE_DEF=$(TOP_BUILD)/placed.def TOP_PICTURE=doc/images/restharrow_hat_placed.png PICTURE_WIDTH=700 \
+	TOP_PICTURE_DEF=$(TOP_BUILD)/final.def TOP_PICTURE=doc/images/restharrow_hat_final.png PICTURE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen $(TOP_VARIABLES) $(TOP_PINNED) \
 	  openroad -threads $(THREADS) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/readme_picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/readme_picture.log; exit 1; }

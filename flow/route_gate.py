@@ -1,20 +1,16 @@
 #!/usr/bin/env python3
-"""Placed slack of both levels against the open items of signoff/pending."""
+"""Routed slack and router markers of both levels against signoff/pending."""
 import re
 import sys
 from pathlib import Path
 
-# where each level's placement log leaves its figures
-PATTERNS = {
-    "attribution_slice": {
-        "setup": r"^place: wns (-?\d+(?:\.\d+)?) ps",
-        "hold": r"^place: wns -?[\d.]+ ps, tns -?[\d.]+ ps, hold (-?\d+(?:\.\d+)?) ps",
-    },
-    "restharrow_hat": {
-        "setup": r"^place: estimated from global routes, worst slack max (-?\d+(?:\.\d+)?)",
-        "hold": r"^place: estimated from global routes, worst slack min (-?\d+(?:\.\d+)?)",
-    },
+# where each level's logs leave their figures
+FIGURES = {
+    "setup": ("finish.log", r"^finish: extracted, wns (-?\d+(?:\.\d+)?) ps"),
+    "hold": ("finish.log", r"^finish: extracted, wns -?[\d.]+ ps, tns -?[\d.]+ ps, hold (-?\d+(?:\.\d+)?) ps"),
+    "markers": ("route.log", r"^route: (\d+) router markers after repair"),
 }
+LEVELS = ("attribution_slice", "restharrow_hat")
 
 
 def last_figure(text, pattern):
@@ -35,27 +31,29 @@ def main():
     build = Path(sys.argv[1] if len(sys.argv) > 1 else "build")
     pending = pending_keys(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
     failures = 0
-    for level, patterns in PATTERNS.items():
-        log = build / level / "logs" / "place.log"
-        if not log.exists():
-            print(f"slack: {level}: no placement log at {log}")
-            failures += 1
-            continue
-        text = log.read_text()
-        for kind, pattern in patterns.items():
-            figure = last_figure(text, pattern)
-            key = f"placed_{kind}_{level}"
+    for level in LEVELS:
+        for kind, (log_name, pattern) in FIGURES.items():
+            log = build / level / "logs" / log_name
+            key = f"routed_{kind}_{level}"
+            if not log.exists():
+                print(f"gate: {level}: no log at {log}")
+                failures += 1
+                continue
+            figure = last_figure(log.read_text(), pattern)
             if figure is None:
-                print(f"slack: {level}: no {kind} figure in {log}")
+                print(f"gate: {level}: no {kind} figure in {log}")
                 failures += 1
-            elif figure >= 0:
-                print(f"slack: {level}: {kind} {figure:.1f} ps, met")
+                continue
+            met = figure == 0 if kind == "markers" else figure >= 0
+            unit = "" if kind == "markers" else " ps"
+            if met:
+                print(f"gate: {level}: {kind} {figure:g}{unit}, met")
             elif key in pending:
-                print(f"slack: {level}: {kind} {figure:.1f} ps, listed as {key}")
+                print(f"gate: {level}: {kind} {figure:g}{unit}, listed as {key}")
             else:
-                print(f"slack: {level}: {kind} {figure:.1f} ps, negative and not listed as {key}")
+                print(f"gate: {level}: {kind} {figure:g}{unit}, not met and not listed as {key}")
                 failures += 1
-    print(f"slack: {failures} failed")
+    print(f"gate: {failures} failed")
     return 1 if failures else 0
 
 

@@ -34,9 +34,11 @@ set_load 10 $axi_outputs
 set core [at_mean_arrival clk]
 set configuration [at_mean_arrival s_axi_aclk]
 
-# asynchronous resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$configuration 0 [get_ports s_axi_aresetn]
+# Give the asynchronous resets their clock's edge alone, not the mean
+# arrival at the registers, since their bound below leaves the clock
+# latency out on the capture side and would otherwise count it at launch.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock s_axi_aclk 0 [get_ports s_axi_aresetn]
 
 # The resets are asynchronous at the pins and go to their synchronizers
 # only: bound their wires instead of timing them to a clock edge.

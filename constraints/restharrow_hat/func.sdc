@@ -16,3 +16,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/restharrow_hat/boundary.sdc
+
+# With scan_en held low the chains do not shift. The scan inputs then reach
+# no register that captures them, which the equivalence proof of the final
+# netlist with scan_en at 0 shows, and the scan outputs carry no data, as
+# the interface specification defines them in shift mode only. The shift
+# mode times both at its own period, so they are false paths here.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

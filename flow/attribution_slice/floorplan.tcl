@@ -91,14 +91,14 @@ set row_bottoms [list $core_margin [expr {$core_margin + $row_height * ceil(($ma
 foreach name $entries index {0 1 2 3 4 5 6 7} {
   lassign [lindex $columns [expr {$index % 4}]] x orientation
   set y [lindex $row_bottoms [expr {$index / 4}]]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   puts "floorplan: $name at [format %.3f $x] [format %.3f $y] $orientation"
 }
 
 # Place the tag macro flush with the west edge above the entry macros, its
 # pins facing the tag compare and the pending-line search in the west channel.
 set tag_bottom [expr {[lindex $row_bottoms 1] + $row_height * ceil(($macro_height + $macro_row_gap) / $row_height)}]
-place_macro -macro_name [lindex $tags 0] -location [list $core_margin $tag_bottom] -orientation MY -exact
+place_macro -macro_name [lindex $tags 0] -location [list $core_margin $tag_bottom] -orientation MY
 puts "floorplan: [lindex $tags 0] at [format %.3f $core_margin] [format %.3f $tag_bottom] MY"
 
 # cut the rows around the macros and place taps

@@ -4,7 +4,7 @@
 set design attribution_slice
 set build build/attribution_slice
 set platform $::env(PLATFORM_DIR)
-set threads 4
+set threads 8
 
 # libraries
 set corner SS
@@ -66,21 +66,87 @@ set scan_twins {
   DFFHQNx3 SDFHx3
 }
 set tie_low_master TIELOx1_ASAP7_75t_R
+set scan_chains 4
+set scan_band 4.32
 
 # placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Read the cell and macro views of one corner, the same in every stage.
-proc read_libraries {corner} {
-  global platform thresholds macro_masters
+# clock tree
+set clock_port clk
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 30
+set macro_clock_pins {rclk wclk}
+set clock_macro_buffer BUFx12_ASAP7_75t_SL
+set hold_margin 10
+set setup_margin 5
+
+# routing
+set layer_adjustment 0.25
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+set route_hook [expr {[info exists ::env(SLICE_ROUTE_HOOK)] ? $::env(SLICE_ROUTE_HOOK) : ""}]
+set eco_hook [expr {[info exists ::env(SLICE_ECO_HOOK)] ? $::env(SLICE_ECO_HOOK) : ""}]
+
+# Cell libraries by group, with the release of each that the kit pairs
+set library_releases {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123}
+
+# Return the cell and macro views of one corner.
+proc corner_libraries {corner} {
+  global platform thresholds macro_masters library_releases
+  set libraries {}
   foreach vt $thresholds {
-    foreach group {INVBUF AO OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
+    dict for {group release} $library_releases {
+      set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release.$suffix
     }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
   }
   foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+    lappend libraries $platform/lib/NLDM/$master.lib
   }
+  return $libraries
+}
+
+# Read the views of one corner, the same in every stage.
+proc read_libraries {corner} {
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+}
+
+# Read both corners and both modes, and time every mode at every corner,
+# so that the repairs see functional setup and the hold of both modes.
+proc read_scenes {} {
+  global design
+  foreach library [lsort -unique [concat [corner_libraries SS] [corner_libraries FF]]] {
+    read_liberty $library
+  }
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$design/$mode.sdc
+  }
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+}
+
+# Read both modes' constraints again once the tree is built, so that the
+# port budgets count from its mean arrival.
+proc read_modes {} {
+  global design
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$design/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
 }

@@ -5,7 +5,7 @@ set_thread_count $threads
 # One corner a session: with several loaded, every timing view would get
 # the slow corner's clock-to-output.
 read_libraries $corner
-read_db $build/placed.odb
+read_db $build/final.odb
 file mkdir $build/views
 
 if {$::env(VIEW) eq "lef"} {
@@ -15,9 +15,12 @@ if {$::env(VIEW) eq "lef"} {
   # Leave out the port drivers, as the view's arcs would hold that of the
   # clock port.
   set ::sdc_no_drivers 1
+  set ::clock_tree_built 1
   read_sdc constraints/$design/func.sdc
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/views/${design}_$corner.spef
+read_spef $build/views/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
   puts "views: $build/views/${design}_$corner.lib"
 }

@@ -7,6 +7,14 @@ read_libraries
 read_db $build_dir/scan.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+
+# The clock trees will reach the slices' clock pins earlier than the spine's
+# registers by the slices' own insertion delay, which their views put into
+# every arc. Model that with ideal clocks, so that placement weighs the paths
+# into and out of the slices as the balanced trees will time them.
+set insertion [slice_insertion $slice_lib]
+set_clock_latency [expr {-$insertion}] [get_pins u_slice_*/$slice_clock_pin]
+puts [format "place: slice clock pins %.1f ps early, by the slice view's insertion delay" $insertion]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/reports
@@ -83,6 +91,12 @@ foreach heads $south_heads {
     set channel_leg [odb::dbNet_create $block south_channel_leg_$number]
     $bterm disconnect
     $bterm connect $port_leg
+
+    # Give the port's name to the leg on the port, since a netlist written
+    # from the DEF joins a net of the port's name to the port.
+    set port_name [$bterm getName]
+    $net rename south_spine_leg_$number
+    $port_leg rename $port_name
     if {[$bterm getIoType] eq "INPUT"} {
       set stages [list $crossing $port_leg $channel_leg $mouth $channel_leg $net]
     } else {
@@ -271,6 +285,7 @@ puts $listing [format "%-24s %-24s %10s %10s" leg end length_um slew_ps]
 set figures {}
 foreach net $south_nets {
   set name [get_full_name $net]
+  set kind port
   regexp {^south_([a-z]+)_leg} $name -> kind
   set ends [get_pins -quiet -of_objects $net -filter "direction == input"]
   foreach port [get_ports -quiet -of_objects $net] {

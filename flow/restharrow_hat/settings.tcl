@@ -10,6 +10,10 @@ set slice_lef $::env(TOP_SLICE_LEF)
 set slice_lib $::env(TOP_SLICE_LIB)
 set slice_master attribution_slice
 
+# Pin the thread count, since results repeat only at a fixed count.
+set threads 8
+set_thread_count $threads
+
 # libraries, slow corner
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags {R L SL}
@@ -100,6 +104,14 @@ set scan_twins {
 }
 set tie_low_master TIELOx1_ASAP7_75t_R
 
+# The top's own chains, by clock, with the bits of scan_in and scan_out
+# that each takes; bits 31 to 0 run through the slices.
+set scan_ports {
+  clk {32 33 34 35}
+  s_axi_aclk {36}
+}
+set first_stage_pattern {_sync\.stage\\?\[0\\?\]}
+
 # placement
 set place_hook [expr {[info exists ::env(TOP_PLACE_HOOK)] ? $::env(TOP_PLACE_HOOK) : ""}]
 set place_density 0.55
@@ -108,6 +120,29 @@ set south_repeater_master BUFx4f_ASAP7_75t_R
 set south_repeater_pitch 0.864
 set place_seed 1
 set setup_margin 0
+
+# clock trees
+set slice_clock_pin clk
+set slice_clock_master BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_root_tolerance 10
+set hold_margin 10
+set route_setup_margin 5
+
+# routing
+set layer_adjustment 0.25
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+set route_hook [expr {[info exists ::env(TOP_ROUTE_HOOK)] ? $::env(TOP_ROUTE_HOOK) : ""}]
+set eco_hook [expr {[info exists ::env(TOP_ECO_HOOK)] ? $::env(TOP_ECO_HOOK) : ""}]
 
 # reports
 set path_count 10
@@ -155,4 +190,58 @@ proc write_stage {name} {
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
   puts "stage $name written"
+}
+
+# Return the cell, register file and slice views of one corner.
+proc corner_libraries {corner} {
+  global cell_libs macro_libs slice_lib
+  return [lmap lib [concat $cell_libs $macro_libs [list $slice_lib]] {string map [list _SS_ _${corner}_ _SS. _${corner}.] $lib}]
+}
+
+# Read the views of both corners into a loaded design, and time both modes
+# at both corners, so that the repairs see functional setup and the hold of both.
+proc read_scenes {} {
+  global design
+  foreach lib [lsort -unique [concat [corner_libraries SS] [corner_libraries FF]]] {
+    read_liberty $lib
+  }
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$design/$mode.sdc
+  }
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+}
+
+# Read both modes' constraints again once the trees are built, so that the
+# port budgets count from their mean arrival.
+proc read_modes {} {
+  global design
+  set ::clock_tree_built 1
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$design/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Return the mean of a slice view's largest clock insertion delays, from
+# the table of its max_clock_tree_path arc.
+proc slice_insertion {lib} {
+  set file [open $lib]
+  set found 0
+  while {[gets $file line] >= 0} {
+    if {[string match *max_clock_tree_path* $line]} {
+      set found 1
+    } elseif {$found && [regexp {values\("([^"]*)"\)} $line -> values]} {
+      close $file
+      set delays [split $values ,]
+      return [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+    }
+  }
+  close $file
+  error "no max_clock_tree_path arc in $lib"
 }

@@ -1,0 +1,23 @@
+# Slice layout picture
+
+source flow/attribution_slice/settings.tcl
+
+# read the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $thresholds {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# draw the layout with its wires
+set picture [file normalize $::env(PICTURE)]
+file delete $picture
+save_image -width $::env(PICTURE_WIDTH) $picture
+if {![file exists $picture]} {
+  puts "picture: no image written"
+  exit 1
+}
+puts "picture: wrote $::env(PICTURE)"

@@ -1,0 +1,117 @@
+# Top level clock trees
+
+source [file dirname [info script]]/settings.tcl
+
+read_db $build_dir/stitched.odb
+read_scenes
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build_dir/reports
+
+# Drive the clock pin of each outer slice, which faces a channel and not
+# the spine, from a buffer of its own at the nearest place with rows: a
+# repeater field for a south slice, the branch for the north one. From the
+# spine the pin is a slice's height away, too far for a sharp edge on one
+# wire. The tree reaches the buffer as a sink, with the time behind it.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach name [lsort [dict keys $slice_sites]] {
+  lassign [dict get $slice_sites $name] column side tier orient
+  if {$tier != 2} { continue }
+  set pin [[$block findInst $name] findITerm $slice_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach group [$block getGroups] {
+    if {![string match south_repeaters_* [$group getName]]} { continue }
+    set box [[lindex [[$group getRegion] getBoundaries] 0] getBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $slice_clock_master] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  if {$side eq "south"} {
+    $best addInst $buffer
+    set box [[lindex [[$best getRegion] getBoundaries] 0] getBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+  } else {
+    set best_x 0
+    set best_y 0
+    set best_distance ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 2000)}]
+      set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        lassign [list $x [$box yMin] $distance] best_x best_y best_distance
+      }
+    }
+    $buffer setLocation $best_x $best_y
+  }
+  $buffer setPlacementStatus PLACED
+  puts "cts: clock buffer for $name at [lmap value [$buffer getLocation] {format %.1f [expr {$value / double($dbu)}]}]"
+}
+global_connect
+detailed_placement
+
+# Keep the tree builder off the short nets from these buffers to the pins.
+set_dont_touch [get_nets u_slice_*_clock]
+
+# Estimate clock wires on the layer that the trees are routed on.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build both trees. The slices' views give their own insertion delay, which
+# the tree of clk balances against the spine's registers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the root of s_axi_aclk until its registers see the clock when those
+# of clk do, since the two are timed as one clock at the pins.
+set ::clock_tree_built 1
+set_mode func
+set core_arrival [mean_clock_arrival clk func_SS]
+set axi_arrival [mean_clock_arrival s_axi_aclk func_SS]
+puts "cts: mean arrival at SS, clk [format %.1f $core_arrival] ps, s_axi_aclk [format %.1f $axi_arrival] ps"
+set added 0
+while {$axi_arrival < $core_arrival - $clock_root_tolerance && $added < 64} {
+  insert_buffer -buffer_cell $clock_delay_buffer -net s_axi_aclk \
+    -buffer_name axi_clock_delay_$added -net_name axi_clock_delay_$added
+  incr added
+  estimate_parasitics -placement
+  set axi_arrival [mean_clock_arrival s_axi_aclk func_SS]
+}
+puts "cts: $added delay buffers at the s_axi_aclk root, mean arrival [format %.1f $axi_arrival] ps"
+
+# read the constraints against the trees
+read_modes
+estimate_parasitics -placement
+report_clock_skew -digits 1
+puts "cts: before repair, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/cts_paths.txt
+report_checks -path_delay min -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/cts_hold_paths.txt
+puts "cts: mean arrival at SS, clk [format %.1f [mean_clock_arrival clk func_SS]] ps, s_axi_aclk [format %.1f [mean_clock_arrival s_axi_aclk func_SS]] ps"
+puts "cts: wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+report_cell_usage
+
+write_stage cts

@@ -1,0 +1,44 @@
+# Top level fill and final views
+
+source [file dirname [info script]]/settings.tcl
+
+read_db $build_dir/eco.odb
+read_scenes
+read_modes
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+
+# fill the rows and join the supplies of the new cells
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# save the final design before extraction
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# time on extracted wires, which reach the timer through a SPEF file
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_paths.txt
+report_checks -path_delay min -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_hold_paths.txt
+report_clock_skew -digits 1
+puts "finish: extracted, wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# count cells and thresholds
+set cells 0
+set super 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr super
+  }
+}
+puts "finish: $cells cells, SLVT [format %.1f [expr {100.0 * $super / $cells}]]% of cells"
+puts "finish: done"

@@ -1,0 +1,54 @@
+# Top level routing
+
+source [file dirname [info script]]/settings.tcl
+
+read_db $build_dir/cts.odb
+read_scenes
+read_modes
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Keep the long nets of the south heads and the far slices on their layers.
+set south_nets [get_nets south_channel_leg_*]
+foreach inst [$block getInsts] {
+  if {![string match south_repeater_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      lappend south_nets [get_nets [$net getName]]
+    }
+  }
+}
+set far_legs [get_nets far_leg_*]
+if {$place_hook ne ""} {
+  source $place_hook
+}
+
+# route globally, then repair on the global routes
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+puts "route: global routes, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+puts "route: repaired global routes, wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# route in detail
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 0
+
+# repair on extracted wires
+if {$route_hook ne ""} {
+  source $route_hook
+}
+
+write_db $build_dir/routed.odb
+puts "route: done"
