@@ -77,7 +77,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=vectors",
-      "+test=random +random_sets +seed=7"
+      "+test=random +random_sets +seed=7",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

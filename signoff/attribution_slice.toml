@@ -4,7 +4,8 @@ design = "designs/attribution_slice.json"
 
 [files]
 synth = "build/attribution_slice/synth.v"
-def = "build/attribution_slice/placed.def"
+def = "build/attribution_slice/final.def"
+gds = "build/attribution_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +28,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "attribution_slice"
+text = ["default: begin"]
+reason = "The completion engine and the flush sequencer use five of the eight codes of their three-bit state, and the reset and every transition give a used code. The default arms only return an unused code to idle."
 
 # Slice pins: budgets derived from the far site's wire (see the slice budgets document)
 [[timing.port]]

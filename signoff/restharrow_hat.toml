@@ -5,7 +5,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/restharrow_hat/synth/restharrow_hat.v"
-def = "build/restharrow_hat/placed.def"
+def = "build/restharrow_hat/final.def"
+gds = "build/restharrow_hat/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +27,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "attribution_slice"
 lef = "build/attribution_slice/views/attribution_slice.lef"
+gds = "build/attribution_slice/final.gds"
 lib = { slow = "build/attribution_slice/views/attribution_slice_SS.lib", typical = "build/attribution_slice/views/attribution_slice_TT.lib", fast = "build/attribution_slice/views/attribution_slice_FF.lib" }
 
 [[inserted]]
@@ -33,6 +35,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "attribution_slice"
+text = ["default: begin"]
+reason = "The completion engine and the flush sequencer use five of the eight codes of their three-bit state, and the reset and every transition give a used code. The default arms only return an unused code to idle."
+
+[[coverage.exclude]]
+module = "attribution_slice"
+text = ["end else if (s4_counted) begin"]
+reason = "At the top the record link of a slice never carries op 3, because the head ingress drops op 3 records and the crossbar sends zero when it grants nothing. S4 therefore holds a read, a write or a clear even when it is empty. The slice bench reaches this arm with the data of idle cycles and dropped records."
 
 # Planned budgets beyond the locked ones, and drivers and loads
 [[timing.port]]

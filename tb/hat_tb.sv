@@ -801,6 +801,9 @@ module hat_tb;
   bit          axi_master_quiet = 1'b1;
   longint      axi_address_cycle = 0;
   longint      axi_data_cycle = 0;
+  longint      axi_read_cycle = 0;
+  longint      axi_write_answer_cycle = 0;
+  longint      axi_read_answer_cycle = 0;
   longint      axi_writes_open = 0;
   longint      axi_reads_open = 0;
   longint      axi_addresses_taken = 0;
@@ -892,14 +895,17 @@ module hat_tb;
       end
       axi_writes_open = (axi_addresses_taken < axi_data_taken) ? axi_addresses_taken : axi_data_taken;
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        axi_write_answer_cycle = cycle;
         axi_addresses_taken--;
         axi_data_taken--;
         axi_writes_open--;
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         axi_reads_open++;
+        axi_read_cycle = cycle;
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        axi_read_answer_cycle = cycle;
         axi_reads_open--;
       end
     end
@@ -2579,6 +2585,128 @@ module hat_tb;
     end
   endtask
 
+  // Kinds 0 to 2 are writes in the channel orders of axi_write, kind 3 is a read, and kind 4 a write and a
+  // read offered together. A negative offset offers the access that many cycles after rst_n falls.
+  task automatic core_reset_sweep();
+    logic [31:0] stored;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] write_answer;
+    logic [1:0] read_answer;
+    bit writing;
+    bit reading;
+    bit read_done;
+    int errors_seen;
+    int okays_seen;
+    longint start;
+    longint read_taken;
+    longint write_first;
+    int late_answers;
+    for (int kind = 0; kind < 5; kind++) begin
+      writing = kind != 3;
+      reading = kind >= 3;
+      errors_seen = 0;
+      okays_seen = 0;
+      late_answers = 0;
+      for (int offset = -12; offset <= 10; offset++) begin
+        stored = 32'h3C00_0000 + 32'(256 * kind + offset + 16);
+        data = 32'h0F0F_0000 + 32'(256 * kind + offset + 16);
+        if (reading) begin
+          write_tenant_word(6, stored);
+        end
+
+        // offer the access and reset the core around it
+        side_done = !writing;
+        read_done = !reading;
+        fork
+          begin
+            if (writing) begin
+              if (offset < 0) begin
+                clocks(-offset);
+              end
+              axi_write(REG_TENANT_ENABLE + 12'h14, data, 4'hF, write_answer, kind % 3);
+              side_done = 1;
+            end
+          end
+          begin
+            if (reading) begin
+              if (offset < 0) begin
+                clocks(-offset);
+              end
+              axi_read(REG_TENANT_ENABLE + 12'h18, value, read_answer);
+              read_done = 1;
+            end
+          end
+        join_none
+        if (offset > 0) begin
+          clocks(offset);
+        end
+        core_reset_pulse();
+        start = cycle;
+        while (!side_done || !read_done) begin
+          @(negedge clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("access of kind %0d at offset %0d never ended", kind, offset));
+            break;
+          end
+        end
+        read_taken = axi_read_cycle;
+        write_first = (axi_address_cycle < axi_data_cycle) ? axi_address_cycle : axi_data_cycle;
+
+        // An access with a handshake before the reset ended and its answer after it was interrupted by it.
+        if (writing && write_first < core_release_cycle && axi_write_answer_cycle > core_release_cycle) begin
+          late_answers++;
+          if (write_answer != RESP_SLVERR) begin
+            fail($sformatf("write taken at cycle %0d in the core reset and answered at %0d after it got %b",
+                           write_first, axi_write_answer_cycle, write_answer));
+          end
+        end
+        if (reading && read_taken < core_release_cycle && axi_read_answer_cycle > core_release_cycle) begin
+          late_answers++;
+          if (read_answer != RESP_SLVERR) begin
+            fail($sformatf("read taken at cycle %0d in the core reset and answered at %0d after it got %b",
+                           read_taken, axi_read_answer_cycle, read_answer));
+          end
+        end
+
+        // judge the answers against the reset values
+        if (writing) begin
+          if (write_answer == RESP_SLVERR) begin
+            errors_seen++;
+          end else begin
+            okays_seen++;
+          end
+          check_write_across_reset(5, data, write_answer);
+        end
+        if (reading) begin
+          if (read_answer == RESP_SLVERR) begin
+            errors_seen++;
+          end else begin
+            okays_seen++;
+          end
+          if (read_taken >= core_release_cycle) begin
+            if (read_answer != RESP_OKAY || value != 32'hFFFF_FFFF) begin
+              fail($sformatf("read taken after the core reset answered %b with %08h", read_answer, value));
+            end
+          end else if (read_answer == RESP_OKAY && value != stored && value != 32'hFFFF_FFFF) begin
+            fail($sformatf("read taken around the core reset gave %08h, neither %08h nor the reset value", value,
+                           stored));
+          end else if (read_answer != RESP_OKAY && read_answer != RESP_SLVERR) begin
+            fail($sformatf("read taken around the core reset ended with %b", read_answer));
+          end
+          expect_read(REG_TENANT_ENABLE + 12'h18, 32'hFFFF_FFFF, "TENANT_ENABLE[6] after the core reset");
+        end
+      end
+      $display("cycle %0d: core reset swept across accesses of kind %0d: %0d SLVERR, %0d OKAY, %0d answered after the reset",
+               cycle, kind, errors_seen, okays_seen, late_answers);
+      if (errors_seen == 0 || okays_seen == 0) begin
+        fail($sformatf("accesses of kind %0d around a core reset gave %0d SLVERR and %0d OKAY, expected both",
+                       kind, errors_seen, okays_seen));
+      end
+    end
+    write_tenant_word(5, 32'hFFFF_FFFF);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     logic [1:0] response;
@@ -2660,6 +2788,11 @@ module hat_tb;
     check_counters("after the reset between writeback beats");
     offer_random(50);
     wait_heads_idle();
+    wait_quiet(60);
+
+    // reset the core in each cycle of an AXI access
+    $display("cycle %0d: core resets across AXI accesses", cycle);
+    core_reset_sweep();
   endtask
 
   // AXI reset alone
@@ -2774,6 +2907,125 @@ module hat_tb;
     wait_heads_idle();
   endtask
 
+  // totals and counts at their limits
+  function automatic void limits_preload(logic [32:0] line);
+    preload[make_page(line, 0)] = folded_entry(16'h0421, HINT_TOTAL_MAX - 1);
+    preload[make_page(line, 1)] = folded_entry(16'h8421, HINT_TOTAL_MAX);
+    preload[make_page(line, 2)] = folded_entry(16'h0F00, HINT_TOTAL_MAX + 7);
+    preload[make_page(line, 3)] = folded_entry(16'h1111, TOTAL_MAX - 2);
+    preload[make_page(line, 4)] = folded_entry(16'h2222, TOTAL_MAX);
+    preload[make_page(line, 5)] = slot_entry(4'd1, 2047, 4'd2, 2046, 4'd3, 2000, 4'd4, 1);
+    preload[make_page(line, 6)] = slot_entry(4'd5, 2047, 4'd0, 0, 4'd0, 0, 4'd0, 0);
+    preload[make_page(line, 7)] = slot_entry(4'd6, 2044, 4'd7, 3, 4'd0, 0, 4'd0, 0);
+  endfunction
+
+  // Folded pages take hosts 0 to 3, page 5 a fifth host, and pages 6 and 7 the host of their full count.
+  function automatic logic [3:0] limits_host(int offset, int count);
+    case (offset)
+      5: return 4'd9;
+      6: return 4'd5;
+      7: return 4'd6;
+      default: return 4'(count % 4);
+    endcase
+  endfunction
+
+  function automatic void limits_records(int head, logic [32:0] line, int rounds);
+    for (int count = 0; count < rounds; count++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        offer(head, make_record(make_page(line, offset), limits_host(offset, count), 8'd0,
+                                (count % 2 == 0) ? OP_READ : OP_WRITE));
+      end
+    end
+  endfunction
+
+  task automatic expect_entry(logic [35:0] page, logic [63:0] expected, string what);
+    logic [63:0] entry;
+    entry = table_entry(page);
+    if (entry != expected) begin
+      fail($sformatf("%s: page %09h holds %s, expected %s", what, page, entry_text(entry), entry_text(expected)));
+    end
+  endtask
+
+  task automatic test_limits();
+    logic [32:0] lines [3];
+    page_state cleared;
+    page_state joined;
+    int cleared_hints;
+    int joined_hints;
+    int head;
+    longint accepted;
+    initial_pattern = PATTERN_COLD;
+    watchdog_cycles = 30000;
+    for (int round = 0; round < 3; round++) begin
+      head = 3 * round + 1;
+      lines[round] = fresh_line(2 * round + 1, 24 + round);
+      limits_preload(lines[round]);
+      if (round == 2) begin
+        fill_hold[lines[round]] = NEVER;
+      end
+      @(negedge clk);
+
+      // pending hits, merged into totals at the limits
+      $display("cycle %0d: limits: pending hits on line %09h", cycle, lines[round]);
+      limits_records(head, lines[round], 6);
+      if (round == 2) begin
+        wait_fill_accepted(lines[round], accepted);
+        wait_heads_idle();
+        release_fill(lines[round], cycle + 20, 1, 3);
+      end
+      wait_heads_idle();
+      wait_quiet(40);
+
+      // hits on the merged entries
+      $display("cycle %0d: limits: hits on line %09h", cycle, lines[round]);
+      limits_records(head, lines[round], 4);
+      wait_heads_idle();
+      wait_quiet(40);
+
+      // a clear of a folded page and a new owner, and a second host on a full count
+      cleared = pages[make_page(lines[round], 1)];
+      joined = pages[make_page(lines[round], 6)];
+      cleared_hints = cleared.hints;
+      joined_hints = joined.hints;
+      offer(head, make_record(cleared.page, 4'd0, 8'd0, OP_CLEAR));
+      offer(head, make_record(cleared.page, 4'd3, 8'd0, OP_READ));
+      offer(head, make_record(joined.page, 4'd8, 8'd0, OP_WRITE));
+      wait_heads_idle();
+      wait_quiet(40);
+      if (cleared.hints != cleared_hints + 2 ||
+          cleared.last_hint != make_hint(cleared.page, CLASS_COLD, CLASS_OWNED, 4'd3, 1)) begin
+        fail($sformatf("limits: cleared folded page %09h gave %0d hints, last %s", cleared.page,
+                       cleared.hints - cleared_hints, hint_text(cleared.last_hint)));
+      end
+      if (joined.hints != joined_hints + 1 ||
+          joined.last_hint != make_hint(joined.page, CLASS_OWNED, CLASS_SHARED, 4'd0, COUNT_MAX + 1)) begin
+        fail($sformatf("limits: second host on page %09h gave %0d hints, last %s", joined.page,
+                       joined.hints - joined_hints, hint_text(joined.last_hint)));
+      end
+    end
+
+    // check the saturated entries in the table
+    flush_table("limits");
+    wait_quiet(40);
+    for (int round = 0; round < 3; round++) begin
+      expect_entry(make_page(lines[round], 3), folded_entry(16'h111F, TOTAL_MAX), "total saturated in a merge");
+      expect_entry(make_page(lines[round], 4), folded_entry(16'h222F, TOTAL_MAX), "total held at its limit");
+      expect_entry(make_page(lines[round], 5), folded_entry(16'h021E, 2047 + 2046 + 2000 + 1 + 10),
+                   "fold of four full slots");
+      expect_entry(make_page(lines[round], 6), slot_entry(4'd5, COUNT_MAX, 4'd8, 1, 4'd0, 0, 4'd0, 0),
+                   "count held at 2047");
+      expect_entry(make_page(lines[round], 7), slot_entry(4'd6, COUNT_MAX, 4'd7, 3, 4'd0, 0, 4'd0, 0),
+                   "count saturated in a merge");
+    end
+    $display("cycle %0d: limits: saturated entries checked", cycle);
+
+    // merge again into the written-back entries
+    for (int round = 0; round < 3; round++) begin
+      limits_records(3 * round + 1, lines[round], 3);
+    end
+    wait_heads_idle();
+  endtask
+
   // records and expected table from the reference model
   logic [55:0] case_stream [0:65535];
   logic [99:0] case_table [0:16383];
@@ -2871,7 +3123,8 @@ module hat_tb;
     $finish;
   endtask
 
-  string test_names [] = '{"workload", "latency", "random", "review", "review2", "ports", "reset_core", "reset_axi", "reset_both", "vectors"};
+  string test_names [] = '{"workload", "latency", "random", "review", "review2", "ports", "reset_core", "reset_axi", "reset_both", "vectors",
+                          "limits"};
 
   // start, tests and verdict
   bit test_started = 1'b0;
@@ -3015,6 +3268,16 @@ module hat_tb;
         @(negedge clk);
       end
       test_vectors();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    if (selected("limits")) begin
+      while (!test_started) begin
+        @(negedge clk);
+      end
+      test_limits();
       test_done = 1;
     end
   end
