@@ -19,25 +19,21 @@ module port_buffer #(
   logic [WIDTH-1:0] spare_data;
   logic             main_load;
   logic             main_enable;
-  logic             main_clk;
   logic             spare_clk;
 
   // Upstream sees only the spare flag, so the ready input reaches no
-  // further than the clock enable of the port register and the two flags.
+  // further than the enable of the port register and the two flags.
   assign full = spare_valid;
   assign main_load = !out_valid || out_ready;
   assign main_enable = main_load && (spare_valid || push);
 
-  // load the port register
-  clock_gate u_main_gate (
-    .clk       (clk),
-    .enable    (main_enable),
-    .scan_en   (scan_en),
-    .gated_clk (main_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    out_data <= spare_valid ? spare_data : push_data;
+  // Load the port register through an enable, not a clock gate. The ready
+  // input arrives late, and a clock gate takes its enable before the
+  // registers' clock edge, by the depth of the tree below it.
+  always_ff @(posedge clk) begin
+    if (main_enable) begin
+      out_data <= spare_valid ? spare_data : push_data;
+    end
   end
 
   // load the spare entry on every push while it is free
