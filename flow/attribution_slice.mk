@@ -143,8 +143,8 @@ $(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/f
 	@grep "^views:" $(SLICE_LOGS)/views_$*.log
 
 # floorplan and scan targets of the placed design
-slice-check: $(SLICE_BUILD)/placed.odb
-	$(call run_router,$(SLICE_FLOW)/check.tcl,$(SLICE_LOGS)/check.log,$(SLICE_PIN))
+slice-check: $(SLICE_BUILD)/final.odb
+	$(call run_router,$(SLICE_FLOW)/check.tcl,$(SLICE_LOGS)/check.log,CHECK_DATABASE=$(SLICE_BUILD)/final.odb $(SLICE_PIN))
 	@grep "^check:" $(SLICE_LOGS)/check.log
 
 # constraints and taps of the placed design, by the sign-off command

@@ -85,8 +85,8 @@ $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/finish.stamp $(BUILD)/attribution_slice/fin
 $(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/place.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/picture.tcl $(TOP_SETTINGS),)
 
-$(TOP_BUILD)/check.stamp: $(TOP_BUILD)/place.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/check.tcl $(TOP_SETTINGS) signoff/$(TOP).limits.toml,)
+$(TOP_BUILD)/check.stamp: $(TOP_BUILD)/finish.stamp FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/check.tcl flow/scan_chains.tcl $(TOP_SETTINGS) signoff/$(TOP).limits.toml,)
 
 # synthesis, slices as black boxes, on the same CPUs as the layout
 $(TOP_NETLIST): SYNTHESIS_TOOL := $(TOP_PINNED) $(SYNTHESIS_TOOL)
@@ -152,10 +152,10 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/picture.stamp $(TOP_BUILD)/placed.odb
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@grep "^picture:" $(TOP_LOGS)/picture.log
 
-# floorplan targets held against the placed design
-$(TOP_BUILD)/check.txt: $(TOP_BUILD)/check.stamp $(TOP_BUILD)/placed.odb
+# floorplan and scan targets held against the final design
+$(TOP_BUILD)/check.txt: $(TOP_BUILD)/check.stamp $(TOP_BUILD)/final.odb
 	@rm -f $@
-	$(call run_router,$(TOP_FLOW)/check.tcl,$(TOP_LOGS)/check.log,$(TOP_VARIABLES) TOP_CHECK_DB=$(TOP_BUILD)/placed.odb $(TOP_PINNED))
+	$(call run_router,$(TOP_FLOW)/check.tcl,$(TOP_LOGS)/check.log,$(TOP_VARIABLES) TOP_CHECK_DB=$(TOP_BUILD)/final.odb $(TOP_PINNED))
 	@grep "^check:" $(TOP_LOGS)/check.log | tee $@.new && mv $@.new $@
 
 # small picture of the final top for the README, committed with this rule

@@ -168,3 +168,71 @@ proc flop_clock {inst} {
   }
   return ""
 }
+
+# Return the scan inputs and scan output ports that a net reaches through
+# buffers and inverters alone, as {{SI iterm} ...} and {{port name} ...}.
+proc chain_loads {net} {
+  set found {}
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list SI $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend front $output }
+      }
+    }
+  }
+  return $found
+}
+
+# Trace every chain from its scan input port and return {port flops end}
+# for each, where end is the scan output port that the chain reaches, or
+# a message that says where it broke.
+proc trace_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} { continue }
+    set flops {}
+    set end "no load"
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set loads [chain_loads $net]
+      set stages [lsearch -all -inline -index 0 $loads SI]
+      set ports [lsearch -all -inline -index 0 $loads port]
+      if {[llength $ports] == 1 && [llength $stages] == 0} {
+        set end [lindex $ports 0 1]
+        break
+      }
+      if {[llength $stages] != 1 || [llength $ports]} {
+        set end "[llength $stages] scan inputs and [llength $ports] ports after [llength $flops] flops"
+        break
+      }
+      set inst [[lindex $stages 0 1] getInst]
+      if {[lsearch -exact $flops [$inst getName]] >= 0} {
+        set end "a loop at [$inst getName]"
+        break
+      }
+      lappend flops [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend chains [list [$bterm getName] $flops $end]
+  }
+  return $chains
+}

@@ -39,3 +39,22 @@ utilization, the signal layers and the M6 straps.
 A script error, such as a missing platform variable, also ends the check
 with exit code 1. The keep-out, pin face and enable tree rules were not
 tried on a bad input.
+
+Broken scan chain
+-----------------
+
+Once the chains are stitched, the check traces every chain from its scan
+input through buffers and inverters to the next scan input, and it now runs
+on the final database. On a copy of the routed slice in which the scan input
+of ``absorb_next`` was moved to the output of ``merge_fetched[116]`` (a flop
+of another chain), it failed:
+
+::
+
+    check: FAIL chain from scan_in[2] ends at '2 scan inputs and 0 ports after 123 flops', not at scan_out[2]
+    check: FAIL chain from scan_in[3] ends at '0 scan inputs and 0 ports after 315 flops', not at scan_out[3]
+    check: 4 chains of 3001, 3001, 123, 315 flops
+    check: FAIL the chains take 6440 flops of 12004 scan flops
+    check: FAIL chain lengths differ by more than one
+
+On the final slice it passes with four chains of 3,001 flops.

@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# Bits 61 and 60 of each fetched entry are zero in the table's format, and
+# no merge or class reads them, so synthesis leaves their inputs unloaded.
+[[allow]]
+what = "unread_input"
+names = ["rsp_data[60]", "rsp_data[61]", "rsp_data[124]", "rsp_data[125]", "rsp_data[188]", "rsp_data[189]", "rsp_data[252]", "rsp_data[253]"]
+reason = "bits 61 and 60 of each entry are zero in the vector table's format and no merge or class reads them"
+
 # Code that no input reaches
 [[coverage.exclude]]
 module = "attribution_slice"

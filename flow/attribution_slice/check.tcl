@@ -60,6 +60,9 @@ close $source
 set placed_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [area_of $inst]}]
   if {[$inst isBlock]} {
     lappend macros $inst
@@ -281,6 +284,34 @@ foreach inst [$block getInsts] {
 }
 puts "check: $scan_flops of $flops flops are scan flops, $gates clock gates, enable tree of [dict size $enable_nets] nets"
 
+# Once stitched, check that every chain runs from its scan input to the
+# scan output of the same bit, that the chains take every scan flop once,
+# and that their lengths differ by one at most.
+if {[string match *stitched* $database] || [string match *final* $database]} {
+  source flow/scan_chains.tcl
+  set covered 0
+  set lengths {}
+  foreach chain [trace_chains] {
+    lassign $chain port flops end
+    set expected [string map {scan_in scan_out} $port]
+    if {$end ne $expected} {
+      fail "chain from $port ends at '$end', not at $expected"
+    }
+    lappend lengths [llength $flops]
+    incr covered [llength $flops]
+  }
+  puts "check: [llength $lengths] chains of [join $lengths {, }] flops"
+  if {[llength $lengths] != $scan_chains} {
+    fail "[llength $lengths] chains, not $scan_chains"
+  }
+  if {$covered != $scan_flops} {
+    fail "the chains take $covered flops of $scan_flops scan flops"
+  }
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "chain lengths differ by more than one"
+  }
+} else {
+
 # Check the scan inputs, which are tied low until the chains are stitched.
 set tied 0
 set stitched 0
@@ -306,6 +337,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "check: scan inputs: $tied tied low, $stitched on chains"
+}
 if {$flops == 0} {
   fail "no flops found"
 }

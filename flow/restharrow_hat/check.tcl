@@ -158,8 +158,10 @@ foreach inst [$block getInsts] {
   set index [inside {*}$box $crossings]
   if {$index < 0} {
     incr cells_in_channels
-  } elseif {[[$inst getMaster] getName] eq $tap_master} {
+  } elseif {[[$inst getMaster] getName] eq $tap_master || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     lset crossing_taps $index [expr {[lindex $crossing_taps $index] + 1}]
+  } elseif {[regexp {^u_slice_\d+_clock_(buffer|delay_\d+)$} [$inst getName]]} {
+    continue
   } else {
     lset crossing_cells $index [concat [lindex $crossing_cells $index] [list $inst]]
   }
@@ -203,7 +205,7 @@ foreach heads $south_heads {
     if {$inst in $repeaters} { continue } else { set inst }
   }]]
   verdict crossing_$channel [expr {[llength $wrong] == 0 && $others == 0 && [llength $repeaters] > 0}] \
-    [format "%d repeaters of %s, %d taps, %d other cells, %d nets off the plan%s" [llength $repeaters] [join $heads { and }] \
+    [format "%d repeaters of %s, %d taps and fill, %d other cells, %d nets off the plan%s" [llength $repeaters] [join $heads { and }] \
       [lindex $crossing_taps $channel] $others [llength $wrong] [expr {[llength $wrong] ? " (first [lindex $wrong 0])" : ""}]]
   incr channel
 }
@@ -439,6 +441,37 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
 }
 verdict supply_layers [expr {[info exists top_supply_layer] && "M$supply_top" eq $top_supply_layer}] \
   "grid up to M$supply_top, limit [expr {[info exists top_supply_layer] ? $top_supply_layer : {unread}}]"
+
+# Once stitched, check that each of the top's chains runs from its scan
+# input to the scan output of the same bit, on one clock, that the chains of
+# a clock take every scan flop of that clock once, and that no chain ends on
+# a synchronizer's first stage. The slice chains run inside the slices.
+if {[$block findNet scan_32_in] ne "NULL"} {
+  source flow/scan_chains.tcl
+  set flops_of_clock {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict incr flops_of_clock [flop_clock $inst]
+    }
+  }
+  set covered {}
+  foreach chain [trace_chains] {
+    lassign $chain port flops end
+    regexp {\[(\d+)\]} $port -> bit
+    if {$bit < 32} { continue }
+    set expected [string map {scan_in scan_out} $port]
+    set clocks [lsort -unique [lmap name $flops {flop_clock [$block findInst $name]}]]
+    verdict chain_$bit [expr {$end eq $expected && [llength $clocks] == 1 && ![regexp $first_stage_pattern [lindex $flops end]]}] \
+      "[llength $flops] flops on [join $clocks {, }], ends at $end"
+    if {[llength $clocks] == 1} {
+      dict incr covered [lindex $clocks 0] [llength $flops]
+    }
+  }
+  dict for {clock count} $flops_of_clock {
+    set taken [expr {[dict exists $covered $clock] ? [dict get $covered $clock] : 0}]
+    verdict chains_$clock [expr {$taken == $count}] "$taken of $count scan flops on chains"
+  }
+}
 
 if {$failures > 0} {
   puts "check: $failures checks failed"

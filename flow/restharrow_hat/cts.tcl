@@ -93,6 +93,39 @@ while {$axi_arrival < $core_arrival - $clock_root_tolerance && $added < 64} {
 }
 puts "cts: $added delay buffers at the s_axi_aclk root, mean arrival [format %.1f $axi_arrival] ps"
 
+# Delay the clock of each slice that sees its edge, after its own insertion
+# delay, before the spine's registers do. The tree counts the time behind
+# the outer slices' own buffers, but not their insertion delay behind it.
+set insertion [slice_insertion $slice_lib]
+set target [mean_clock_arrival clk func_SS]
+foreach name [lsort [dict keys $slice_sites]] {
+  set pin [get_pins $name/$slice_clock_pin]
+  set load $pin
+  set group ""
+  if {[llength [get_cells -quiet ${name}_clock_buffer]]} {
+    set load [get_pins ${name}_clock_buffer/A]
+    set group [[$block findInst ${name}_clock_buffer] getGroup]
+  }
+  set added 0
+  set arrival [get_property $pin arrival_max_rise]
+  while {$target - ($arrival + $insertion) > $clock_root_tolerance && $added < 16} {
+    set net [get_full_name [get_nets -of_objects $load]]
+    insert_buffer -buffer_cell $clock_delay_buffer -net $net -load_pins $load \
+      -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_$added
+    set buffer [$block findInst ${name}_clock_delay_$added]
+    if {$group ne "" && $group ne "NULL"} {
+      $group addInst $buffer
+    }
+    set load [get_pins ${name}_clock_delay_$added/A]
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+  }
+  puts [format "cts: %s clock %.1f ps after insertion against %.1f ps, %d delay buffers" $name \
+    [expr {$arrival + $insertion}] $target $added]
+}
+
 # read the constraints against the trees
 read_modes
 estimate_parasitics -placement

@@ -28,18 +28,21 @@ if {$place_hook ne ""} {
   source $place_hook
 }
 
-# route globally, then repair on the global routes
+# Route globally, then repair timing on the global routes. No slew repair
+# runs here: on the long nets to the outer slices it strung chains of small
+# buffers (ten BUFx2 on one fill bit) that cost 150 ps, and placement has
+# repaired slew already.
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 puts "route: global routes, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
-repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/global_route_paths.txt
 puts "route: repaired global routes, wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # route in detail
