@@ -12,10 +12,12 @@ foreach master $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# draw the layout with its wires
+# Draw the cells, macros and signal wires, without the supply grid, which
+# would cover the rest.
 set picture [file normalize $::env(PICTURE)]
 file delete $picture
-save_image -width $::env(PICTURE_WIDTH) $picture
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 if {![file exists $picture]} {
   puts "picture: no image written"
   exit 1

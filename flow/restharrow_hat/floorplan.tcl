@@ -212,7 +212,7 @@ foreach heads $south_heads {
 
 # hints and configuration above the branch, scan along the rest of the north edge
 set branch_ports [get_ports {hint_* s_axi_*}]
-set_io_pin_constraint -pin_names $branch_ports -region top:$branch_x0-$notch_x
+set_io_pin_constraint -pin_names $branch_ports -region top:$branch_x0-[expr {$notch_x - $pin_edge_clearance}]
 set_io_pin_constraint -pin_names [get_ports scan_*] -region top:$slice_x0-$north_x1
 
 place_pins -hor_layers $west_pin_layers -ver_layers [lsort -unique [concat $south_pin_layers $north_pin_layers]] \
