@@ -52,7 +52,7 @@ set top_routing_layer M6
 
 # power grid
 set rail_width 0.018
-set strap_m5_width 0.12
+set strap_m5_width 0.312
 set strap_m5_pitch 4.32
 set strap_m6_width 0.288
 set strap_m6_pitch 4.32
