@@ -5,7 +5,7 @@ Restharrow-HAT design review
 The plan of Restharrow-HAT was reviewed in two rounds, the first before any
 design work, and each finding came with a failing case worked through the
 plan. The first round gave R1 to R15 and the second C1 to C5. R16 to R18 come
-from later work on the specification, and R19 to R23 from the RTL and the
+from later work on the specification, and R19 to R25 from the RTL and the
 first layouts. The table keeps each finding with its
 severity, the fix or the reason for none, and the runs that cover it.
 
@@ -298,3 +298,25 @@ the bench runs and placements that the README's status section names.
      - top placement and global route, the top's floorplan check
      - fixed at placement: worst slew 229 ps, south head inputs +53.3 ps
        and ready outputs +33.1 ps on global routes
+   * - R24
+     - The clock pin of each slice of the outer tiers faces a channel, a
+       slice's height from the spine. With the pin on one wire from a leaf
+       in the spine, the first top tree gave it a 350 ps slew against 60 ps
+       at the typical corner for a clock pin.
+     - serious
+     - A clock buffer of its own for each outer slice, in the nearest
+       repeater field (south) or at the branch (north), which the tree
+       reaches as a sink and balances with the time behind it.
+     - top clock tree stage, ``runs/top-first-route``
+     - fixed in the tree: the outer slices' pins at about 100 ps slew on
+       placement estimates, measured after routing by the sign-off command
+   * - R25
+     - The ready inputs of the hint port and the table request port (370 and
+       260 ps after the clock) reached the enable of a clock gate, which
+       sees its edge 140 ps before the registers below it. The first routed
+       top missed by 112 ps there.
+     - serious
+     - The port register takes an enable in place of the clock gate, so
+       the ready input meets the registers' own edge.
+     - top bench (all runs), ``runs/top-first-route``
+     - fixed in the RTL before the freeze

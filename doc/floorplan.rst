@@ -61,6 +61,50 @@ The core is the die polygon less 7.5 um on every edge, half a micron more than
 the margins, so that the rows snapped to the site grid never cut into a slice
 site.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen, so the outlines below are final. They follow from the
+netlists of the frozen RTL and the rules of this section, and they stand as
+the goal on the die area of each level.
+
+The slice's core holds the synthesized cells, each flop counted as its scan
+twin, and the nine register files at 62% utilization. The core's aspect is
+that of the planned 96 x 126 um slice, and the core is rounded to whole
+sites and rows, then widened by a 1.08 um margin on every edge for the
+macros' halo and the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice quantity
+     - Value
+   * - cells with scan twins (synthesis)
+     - 8,509.4 um2
+   * - register files (9)
+     - 2,481.2 um2
+   * - core at 62%
+     - (8,509.4 + 2,481.2) / 0.62 = 17,726.8 um2, rounded to
+       116.208 x 152.550 um (17,727.5 um2)
+   * - slice outline
+     - 118.368 x 154.710 um, 18,312.7 um2
+
+The top's outline follows from the slice outline by the rules in the table
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top quantity
+     - Value
+   * - bounding box
+     - 391.104 x 782.840 um, 306,171.9 um2
+   * - notch (northeast corner)
+     - x 195.552 to 391.104 um, y 391.420 to 782.840 um,
+       195.552 x 391.420 um, 76,543.0 um2
+   * - die area of the L
+     - 229,628.9 um2
+
 Slice sites
 -----------
 

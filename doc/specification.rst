@@ -778,9 +778,9 @@ Floorplan
 
 The outline is an L, because the DRAM controller's scheduler fills a notch of
 a quarter of the bounding box at the northeast corner. The sizes are derived
-from the slice's abstract in the *Top-level floorplan* (sections Outline and
-Slice sites), and the slice's port budgets in the *Slice port budgets*. The
-figures below follow from the first layouts and change with the slice.
+from the slice's abstract in the *Top-level floorplan* (sections Outline,
+Slice sites and Outline at RTL freeze), and the slice's port budgets in the
+*Slice port budgets*. They are fixed with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -789,11 +789,13 @@ figures below follow from the first layouts and change with the slice.
    * - Quantity
      - Value
    * - slice outline
-     - 117.7 x 153.9 um at 62% utilization
+     - 118.368 x 154.710 um (core 116.208 x 152.550 um at 62.0% utilization)
    * - bounding box of the L
-     - 389.3 x 779.6 um
+     - 391.104 x 782.840 um
    * - notch
-     - x 194.652 to 389.304 um, y 389.8 to 779.6 um
+     - x 195.552 to 391.104 um, y 391.420 to 782.840 um
+   * - die area of the L
+     - 229,629 um2
    * - channels between slices
      - 10 um, at most 12 um
    * - edge margins
@@ -1085,3 +1087,18 @@ cached lines stand in for the records that would have filled them. The
 pipeline model's liveness property was replaced by the deadlock check to stay
 within five minutes. Slot order, folding and the entry format are covered by
 the Python reference model.
+
+RTL freeze
+==========
+
+The RTL in ``rtl/`` is frozen. The last change before the freeze moved the
+port register of the hint and table request ports from a clock gate to an
+enable, because the ready inputs reached the gate's enable too late for the
+early edge that a gate in the clock tree sees. The outlines in section
+Floorplan are fixed with it.
+
+After the freeze, you change the RTL only for a reason that a sign-off
+report, a review finding or a failing test gives, and you record the change
+and its reason in the *Restharrow-HAT design review*. A change asked for as
+an ECO leaves the RTL and the flow's scripts as they are and goes into a
+scripted ECO stage on the frozen design's database.
