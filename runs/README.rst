@@ -6,7 +6,11 @@ value of ``PENDING_LINES`` used the first slice RTL, and slice-draft-repair
 an earlier draft. Timing is at SS (0.63 V, 100 C) with the OCV derates and
 the uncertainty of the functional mode. Runs that stop at placement are
 timed with ideal clocks and placement parasitics, so their hold figure is no
-sign-off result, and they have no overflow or router DRC count yet. Figures
+sign-off result, and they have no overflow or router DRC count yet. Routed
+runs give the flow's own figures on extracted wires (setup at SS, hold at FF,
+both modes), and, where the stage reads "sign-off", the sign-off command's
+worst setup and hold and its cell area. Their overflow is that of the last
+global route, and the DRC column counts the router's markers. Figures
 that rest on the register files rest on their typical-only view and are
 estimates. The area is the standard-cell area without macros and taps.
 
@@ -121,3 +125,75 @@ estimates. The area is the standard-cell area without macros and taps.
      -
      - 9528
      - 70088
+   * - slice-first-route (first layout)
+     - GDS
+     - 18.0
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - not recorded
+     - 65495
+   * - slice-first-route (straps at half pitch)
+     - GDS, sign-off
+     - 21.9
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 9627.0
+     - 64932
+   * - slice-first-route (M5 straps 0.312 um)
+     - GDS, sign-off
+     - 10.3
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 9810.8
+     - 67213
+   * - top-first-route, run 1
+     - GDS
+     - -216.2
+     - -23826
+     - 10.1
+     - 0
+     - 1
+     - not recorded
+     - 56448
+   * - top-first-route, run 2
+     - GDS
+     - -37.7
+     - -1457
+     - 10.1
+     - 0
+     - 0
+     - not recorded
+     - 56184
+   * - top-first-route, run 3
+     - GDS
+     - 19.0
+     - 0
+     - 11.3
+     - 0
+     - 1
+     - not recorded
+     - 59188
+   * - top-first-route, run 4 (pins clear of the notch)
+     - GDS
+     - 5.5
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - not recorded
+     - 60955
+   * - top-first-route, run 5 (wider slice straps)
+     - GDS, sign-off
+     - TOPWNS
+     - 0
+     - TOPHOLD
+     - 0
+     - 0
+     - TOPAREA
+     - 63893

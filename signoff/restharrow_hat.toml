@@ -47,6 +47,24 @@ module = "attribution_slice"
 text = ["end else if (s4_counted) begin"]
 reason = "At the top the record link of a slice never carries op 3, because the head ingress drops op 3 records and the crossbar sends zero when it grants nothing. S4 therefore holds a read, a write or a clear even when it is empty. The slice bench reaches this arm with the data of idle cycles and dropped records."
 
+# Asynchronous inputs: the two reset pins, each into its synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, asynchronous at the pin, into the core reset synchronizer and the bit synchronizer that tells the AXI side"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+reason = "AXI reset pin, asynchronous at the pin, into the AXI reset synchronizer and the bit synchronizer that tells the core side"
+
+# The scan inputs carry no data in functional mode, where scan_en is held
+# low and the constraints give them false paths; the shift mode times them.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "held by the tester while scan_en is low; the chains shift only in the shift mode, which times these inputs against the shift clock"
+
 # Planned budgets beyond the locked ones, and drivers and loads
 [[timing.port]]
 name = "clk"
