@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--cells", action="append", default=[], help="GDS files of the cells and blocks")
     parser.add_argument("--abstract", action="append", default=[],
                         help="cells that have no layout and keep their LEF abstract")
+    parser.add_argument("--block", action="append", default=[],
+                        help="hardened blocks, placed at their DEF location in every orientation")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -38,6 +40,24 @@ def main():
     for path in args.cells:
         layout.read(path, merge)
         print(f"gds: merged {path}")
+
+    # The DEF reader puts a mirrored block's reference point at its DEF
+    # location, where DEF means the corner of the placed outline. Move each
+    # block so that its outline's lower left corner lies there.
+    moved = 0
+    for name in args.block:
+        cell = layout.cell(name)
+        if cell is None:
+            sys.exit(f"gds: FAIL no block {name} in the layout")
+        for instance in list(top.each_inst()):
+            if instance.cell_index != cell.cell_index():
+                continue
+            corner = instance.bbox().p1
+            shift = instance.trans.disp - db.Vector(corner.x, corner.y)
+            if shift != db.Vector(0, 0):
+                instance.transform(db.Trans(shift))
+                moved += 1
+    print(f"gds: {moved} block instances moved to their DEF location")
 
     # Every cell below the top needs a layout, but for the listed abstracts.
     missing = []

@@ -142,7 +142,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.odb $(BUILD)/a
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 		$(foreach gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds) $(BUILD)/attribution_slice/final.gds,--cells $(gds)) \
-		--abstract fakeregfile_64x64 --abstract fakeregfile_128x64 > $(TOP_LOGS)/gds.log 2>&1 || { tail $(TOP_LOGS)/gds.log; exit 1; }
+		--abstract fakeregfile_64x64 --abstract fakeregfile_128x64 --block attribution_slice \
+		> $(TOP_LOGS)/gds.log 2>&1 || { tail $(TOP_LOGS)/gds.log; exit 1; }
 	@grep "^gds:" $(TOP_LOGS)/gds.log
 
 # picture of the placed top, drawn from the DEF

@@ -27,7 +27,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan adds the scan flops (swapped in after the floorplan), four chains stitched by location in vertical strips after placement, a buffer on each scan port and hold buffers on the shift paths"
 
 # Bits 61 and 60 of each fetched entry are zero in the table's format, and
 # no merge or class reads them, so synthesis leaves their inputs unloaded.

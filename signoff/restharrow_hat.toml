@@ -34,7 +34,7 @@ lib = { slow = "build/attribution_slice/views/attribution_slice_SS.lib", typical
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan adds the scan flops (swapped in after the floorplan), the top's own chains stitched along the die after placement (four on clk, one on s_axi_aclk, none ending on a synchronizer's first stage), a buffer on each scan port and hold buffers on the shift paths; bits 31 to 0 run through the slices' own chains"
 
 # Code that no input reaches
 [[coverage.exclude]]

@@ -199,6 +199,30 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach inst [concat $repeaters $south_repeaters] { $inst setPlacementStatus PLACED }
 puts "place: global placement done"
 
+# Give each signal port that meets logic a buffer of its own beside its pin.
+source flow/scan_chains.tcl
+# The south head ports have their repeaters already, and a clock port meets
+# the root of its tree.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { continue }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} { continue }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_$buffered -net_name port_net_$buffered
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match port_buffer_$buffered* [[$iterm getInst] getName]]} {
+      place_near [$iterm getInst] $bterm
+    }
+  }
+  incr buffered
+}
+puts "place: $buffered ports buffered"
+
 # Repair slew, capacitance and fanout. Buffer scan_en too, which the case
 # analysis of the functional mode would leave with every scan flop on it.
 estimate_parasitics -placement

@@ -116,6 +116,7 @@ set first_stage_pattern {_sync\.stage\\?\[0\\?\]}
 set place_hook [expr {[info exists ::env(TOP_PLACE_HOOK)] ? $::env(TOP_PLACE_HOOK) : ""}]
 set place_density 0.55
 set far_repeater_master BUFx4f_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
 set south_repeater_master BUFx4f_ASAP7_75t_R
 set south_repeater_pitch 0.864
 set place_seed 1
