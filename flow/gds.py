@@ -75,7 +75,10 @@ def main():
     for index in [cell.cell_index() for cell in layout.each_cell()]:
         if index not in used:
             layout.delete_cell(index)
-    layout.write(args.out)
+    # Write no time stamps, so that the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out}, {len(used)} cells")
 
 
