@@ -189,11 +189,20 @@ estimates. The area is the standard-cell area without macros and taps.
      - not recorded
      - 60955
    * - top-first-route, run 5 (wider slice straps)
-     - GDS, sign-off
-     - TOPWNS
+     - GDS
+     - 9.3
      - 0
-     - TOPHOLD
+     - 12.0
      - 0
      - 0
-     - TOPAREA
+     - not recorded
      - 63893
+   * - top-first-route, run 6 (port buffers), signoff-top
+     - GDS, sign-off
+     - -31.0
+     - -92.4
+     - 12.2
+     - 0
+     - 0 (406 deck markers)
+     - 11054.1
+     - 67199

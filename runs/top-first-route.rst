@@ -35,10 +35,28 @@ Runs
      - 0
    * - 3
      - no slew repair on global routes
-     - see the run table
-     -
-     -
-     -
+     - 19.0
+     - 0
+     - 11.3
+     - 1
+   * - 4
+     - north pins clear of the notch corner
+     - 5.5
+     - 0
+     - 12.0
+     - 0
+   * - 5
+     - the slice with wider M5 straps
+     - 9.3
+     - 0
+     - 12.0
+     - 0
+   * - 6
+     - a buffer beside every port pin
+     - 4.9
+     - 0
+     - 12.4
+     - 0
 
 All figures are the flow's own, on extracted parasitics at SS for setup and
 at FF for hold, in both modes.
@@ -100,4 +118,16 @@ Slew repair on global routes
 The routing stage's repair on global routes made the worst slack worse, from
 -47.7 to -155.9 ps in run 2 and from -18.1 to -191.3 ps in the next try. The
 slew repair strung ten BUFx2 along one fill bit to slice 3, 500 ps in all.
-Run 3 drops the slew repair there.
+Run 3 drops the slew repair there, and the repair on global routes then
+gains (-18.1 to -11.2 ps) instead of losing.
+
+The last marker
+---------------
+
+Run 3 left one router marker, a spacing between the pin of ``hint_data[13]``
+and the notch's obstruction at the north edge's corner. The branch's pins
+now stop 0.2 um short of the notch, and runs 4 to 6 route with none.
+
+Run 6 is the layout of the top's sign-off run (run record *signoff-top*),
+where the command's extraction reads the south head inputs 36 ps worse than
+the flow's own.
