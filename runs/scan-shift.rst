@@ -89,3 +89,14 @@ The top has not been run on a routed netlist, since none exists yet. The
 run feeds ``clk`` and ``s_axi_aclk`` from one source, so a chain that the
 listing puts on the wrong one of the two clocks would still pass. Capture
 and the functional mode are outside this check.
+
+Final netlists
+--------------
+
+On the final netlists of commit ``fa5a46f`` (the routed slice and the routed
+top with its eight slices), ``make scan-shift`` passed every chain:
+
+::
+
+    scan-shift attribution_slice: PASS (4 of 4 chains, 12004 flops, 0 other faults, 3 s)
+    scan-shift restharrow_hat: PASS (37 of 37 chains, 112459 flops, 0 other faults, 12 s)

@@ -85,3 +85,11 @@ windows, and 63,728 markers lie in 11 rules that stock blocks break too,
 which the command does not judge. The RTL check is not a full proof: 91 of
 37,689 compare points rest on 20,000 random cycles. The mutant check passed
 with the survivors that the *mutants-first* record lists.
+
+Second run
+----------
+
+The GDS merge was changed to write no time stamps, and the slice's GDS was
+streamed again from the same layout, so the whole run was repeated on it
+for the top's levels check. It gave ``SIGNOFF PASS`` again with the same
+figures (setup +10.3 ps, hold +10.5 ps), in 16 minutes on ten jobs.

@@ -108,8 +108,13 @@ Causes and what follows
   vias, the case that the floorplan check reported as not known until the
   deck ran. The deck ran on 632 of the die's 3,160 windows.
 * levels: the slice's GDS had been streamed again, with a new time stamp,
-  after the slice's run. The GDS is now written without time stamps, and the
-  slice's run is repeated on it.
+  after the slice's run. The GDS is now written without time stamps; the
+  slice's whole run on it gave ``SIGNOFF PASS`` again, and the top's levels
+  check, run alone afterwards, passed:
+
+  ::
+
+      PASS  levels       1 of 1 items passed, 9 s
 
 Figures
 -------

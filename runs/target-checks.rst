@@ -211,3 +211,20 @@ the clock tree, the repairs after it and the routing are not in them. The
 four-state check runs on the RTL only. On a stitched netlist ``scan_out``
 comes from the last flop of each chain, which has no reset, so the check
 would not hold there in the functional mode.
+
+Final layouts
+-------------
+
+On the final DEFs of commit ``fa5a46f`` every target is met:
+
+::
+
+    targets: PASS slice outline utilization 62.41% (...), target 62.0 +- 1.0%
+    targets: PASS slice final utilization 69.76% (cells 9810.8, taps 73.9, macros 2481.2 um2, fill and decap 4883.1 um2 left out), limit 75.0%
+    targets: PASS slice SLVT share 22.07% (14836 of 67213 cells), limit 32%
+    targets: PASS channels: 9, widest 10.026 um, limit 12.0 um
+    targets: PASS top SLVT share 14.18% (9532 of 67199 cells, slices left out), limit 32%
+    targets: PASS assembled SLVT share 21.20% (128220 of 604903 cells, top and 8 slices), limit 32%
+
+The four-state reset check passes at both levels on the frozen RTL
+(``XCHECK PASS``).
