@@ -60,7 +60,10 @@ clock arrival at the registers, and in the flat session that mean takes in
 the 112,000 slice registers, while the top's own sign-off run, which times
 the slices by their views, takes only the spine's registers. The flat
 budgets therefore sit at another reference, and these figures are not the
-ports' sign-off figures. No register-to-register path misses.
+ports' sign-off figures. The sessions list the 20 worst paths of each clock,
+and at func SS all 20 of ``clk`` are port paths, down to -46.3 ps, so a path
+inside a slice with a slack between -46.3 and +9.0 ps would not show here;
+the paths across the slice boundary are listed apart and meet.
 
 The worst paths across the slice boundary:
 
