@@ -5,9 +5,10 @@ Restharrow-HAT design review
 The plan of Restharrow-HAT was reviewed in two rounds, the first before any
 design work, and each finding came with a failing case worked through the
 plan. The first round gave R1 to R15 and the second C1 to C5. R16 to R18 come
-from later work on the specification, and R19 to R25 from the RTL and the
-first layouts. The table keeps each finding with its
-severity, the fix or the reason for none, and the runs that cover it.
+from later work on the specification, R19 to R25 from the RTL and the
+first layouts, and R26 from the top's gate-level runs after the RTL freeze.
+The table keeps each finding with its severity, the fix or the reason for
+none, and the runs that cover it.
 
 Bench runs are named by their plusargs. The message model and the pipeline
 model are the two protocol models that ``make model`` runs. The states give
@@ -320,3 +321,22 @@ the bench runs and placements that the README's status section names.
        the ready input meets the registers' own edge.
      - top bench (all runs), ``runs/top-first-route``
      - fixed in the RTL before the freeze
+   * - R26
+     - The top's gate-level runs failed every bench run from two of the
+       three random starts, at time 0, in the slice RTL that the top
+       simulates beside its own netlist:
+       ``fail synth/test=workload: fails from seed2, seed3: %Error:
+       slice_request_queue.sv:144: Assertion failed in
+       hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded``,
+       and on the final netlist from seed1 and seed3. The checks armed from a
+       flag without reset, which a random start can set while the slice's
+       reset stage, a flop of the top's netlist, is still low.
+     - minor
+     - The arming flag of the checks in the slice, its request queue and
+       its hint queue starts at zero from its declaration, and only a clock
+       edge with the slice's reset asserted sets it. The synthesized slice
+       netlist is unchanged.
+     - gate-level runs of both levels from every start, and a deliberate
+       credit overflow that fails ``request_credits_bounded`` (run record
+       *gatesim-reset-arming*)
+     - fixed in the RTL after the freeze, checks only

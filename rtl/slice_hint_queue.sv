@@ -99,9 +99,10 @@ module slice_hint_queue
   end
 
   // invariants
-  // Check only after a reset has set the state up, since a four-state run
-  // starts from unknown state and may see rst low before its first reset.
-  logic checks_armed;
+  // Judge only after the first reset edge, since the state is random before
+  // it. The flag takes its zero from the declaration, which a random start
+  // state does not overwrite.
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -206,3 +206,12 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0 (406 deck markers)
      - 11054.1
      - 67199
+   * - gatesim-reset-arming (slice RTL checks, layouts of signoff-top)
+     - gate-level runs, both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - 52207 (slice synthesis, unchanged)
