@@ -31,3 +31,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# outline at RTL freeze: 118.368 x 154.710 um, the core at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18313

@@ -102,3 +102,8 @@ min = 0.98
 [[goal]]
 figure = "bench_max_hint_latency_cycles"
 max = 14
+
+# outline at RTL freeze: bounding box 391.104 x 782.840 um, notch a quarter of it
+[[goal]]
+figure = "die_area_um2"
+max = 306172
