@@ -40,11 +40,11 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=random +seed=2",
+      "+test=r18",
       "+test=pending",
       "+test=c1",
       "+test=c2",
-      "+test=c2 +seed=4",
+      "+test=flush_done",
       "+test=hints",
       "+test=saturate",
       "+test=flush",

@@ -190,8 +190,11 @@ the bench runs and placements that the README's status section names.
      - serious
      - Requests enter the queue in the order of their misses, each miss's
        writeback ahead of its fill read.
-     - ``+test=random`` can reach it, no directed case yet
-     - passes in the random runs of both benches, no directed case
+     - ``+test=r18`` of the slice bench, which checks the order of each
+       writeback and fill read at the table port over 24 rounds, with the
+       port free, held and with both credits taken; ``+test=random`` can
+       reach it too
+     - passes (run record *slice-directed-cases*)
    * - C1
      - Records X1, A, B and X2 enter in consecutive cycles, X1 and X2 for page
        P of a pending line that completes in cycle T. X2 is in S1 at T and is

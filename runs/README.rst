@@ -215,3 +215,12 @@ estimates. The area is the standard-cell area without macros and taps.
      -
      -
      - 52207 (slice synthesis, unchanged)
+   * - slice-directed-cases (slice bench, RTL)
+     - RTL simulation, slice
+     -
+     -
+     -
+     -
+     -
+     -
+     -

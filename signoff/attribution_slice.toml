@@ -15,6 +15,13 @@ sdc = ["constraints/attribution_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/attribution_slice/shift.sdc"]
 
+# Seed repeats beyond the twelve runs that the design description allows
+[[extra_bench]]
+top = "slice_tb"
+files = ["tb/slice_tb_pkg.sv", "tb/slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=2", "+test=c2 +seed=4"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]

@@ -15,7 +15,7 @@ TOP_BENCH_FILES := tb/hat_tb_pkg.sv tb/hat_tb.sv
 TOP_RUNS := workload latency random review review2 ports reset_core reset_axi reset_both vectors random+random_sets+seed=7 limits
 
 SLICE_BENCH_FILES := $(sort $(wildcard tb/slice_tb_*.sv)) tb/slice_tb.sv
-SLICE_RUNS ?= workload random random+seed=2 pending c1 c2 c2+seed=4 hints saturate flush reset stalls
+SLICE_RUNS ?= workload random random+seed=2 pending c1 c2 c2+seed=4 hints saturate flush reset stalls r18 flush_done
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	-Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD -Irtl -j $(BENCH_THREADS) \

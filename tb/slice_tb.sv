@@ -16,6 +16,9 @@ module slice_tb;
   localparam int RULE_FILL = 2;
 
   localparam int FLUSH_CREDIT_CYCLES = 8;
+  localparam int FLUSH_DONE_WAIT = 1000;
+  localparam int PORT_HOLD_CYCLES = 60;
+  localparam int PORT_DRAIN_CYCLES = 100;
   localparam int HINT_LATENCY_CYCLES = 6;
   localparam real RATE_FLOOR = 0.98;
 
@@ -189,6 +192,13 @@ module slice_tb;
   int              beat_order;
   int              max_outstanding;
 
+  // spine request slots and the table port behind them
+  port_beat_t      port_waiting [$];
+  port_beat_t      port_log [$];
+  bit              port_logging;
+  int              req_release;
+  longint unsigned last_request_cycle;
+
   // credits returned to the slice
   longint unsigned req_credit_due [$];
   longint unsigned hint_credit_due [$];
@@ -205,6 +215,9 @@ module slice_tb;
   bit              flush_request;
   bit              flushing;
   int              flush_count;
+  int              flush_beats;
+  int              flush_done_waiting;
+  longint unsigned flush_done_cycle;
   int              reset_left;
   int              reset_count;
   bit              reset_on_write_beat;
@@ -716,6 +729,11 @@ module slice_tb;
         fail("request beat sent without a credit");
       end
       req_credit_due.push_back(cycle + longint'(random_range(req_delay_min, req_delay_max)));
+      port_waiting.push_back('{sent: cycle, left: 0, write: req_write, line: req_line, index: req_index, beat: req_beat});
+      last_request_cycle = cycle;
+      if (flushing && req_write) begin
+        flush_beats++;
+      end
       if (next_rule == RULE_BEAT1 && !(req_write && req_beat && req_line == next_line && req_index == next_index)) begin
         fail($sformatf("request (write %0d, line %h, index %0d, beat %0d) between the two write beats of line %h",
                        req_write, req_line, req_index, req_beat, next_line));
@@ -762,6 +780,8 @@ module slice_tb;
       end
       flushing = 1'b0;
       flush_count++;
+      flush_done_cycle = cycle;
+      flush_done_waiting = port_waiting.size();
       if (resident.size() != 0) begin
         foreach (resident[line]) begin
           fail($sformatf("flush_done while line %h is still allocated (filled %0d, written %b)",
@@ -798,6 +818,7 @@ module slice_tb;
     rec_outstanding = 0;
     rec_returning = 0;
     req_credit_due.delete();
+    port_waiting.delete();
     hint_credit_due.delete();
     response_queue.delete();
     resident.delete();
@@ -841,6 +862,7 @@ module slice_tb;
   task automatic drive_inputs();
     int pick;
     logic [41:0] record;
+    port_beat_t departing;
 
     rec_valid = 1'b0;
     rec_data = {10'(random32()), random32()};
@@ -901,10 +923,18 @@ module slice_tb;
       end
     end
 
-    // request credits
-    if (!req_hold && req_credit_due.size() > 0 && req_credit_due[0] <= cycle) begin
+    // request credits, one for each beat that leaves the table port
+    if ((!req_hold || req_release > 0) && req_credit_due.size() > 0 && req_credit_due[0] <= cycle) begin
       void'(req_credit_due.pop_front());
       req_credit = 1'b1;
+      if (req_hold) begin
+        req_release--;
+      end
+      departing = port_waiting.pop_front();
+      departing.left = cycle;
+      if (port_logging) begin
+        port_log.push_back(departing);
+      end
     end
 
     // fill beats
@@ -962,6 +992,7 @@ module slice_tb;
       flushing = 1'b1;
       flush_start = 1'b1;
       flush_start_cycle = cycle;
+      flush_beats = 0;
     end
   endtask
 
@@ -1052,6 +1083,12 @@ module slice_tb;
       end else begin
         quiet = 0;
       end
+    end
+  endtask
+
+  task automatic wait_port_empty();
+    while (port_waiting.size() > 0) begin
+      @(posedge clk);
     end
   endtask
 
@@ -1989,6 +2026,375 @@ module slice_tb;
     hint_hold = 1'b0;
   endtask
 
+  task automatic test_r18();
+    logic [32:0] victim;
+    logic [32:0] other;
+    logic [32:0] line;
+    logic [32:0] ahead [$];
+    logic [5:0] set;
+    int gap;
+    bit held;
+    profile = PROFILE_MIXED;
+    set_credit_delays(1, 3, 1, 3);
+    $display("r18: a miss evicts a dirty line and the next record fetches that line again");
+    for (int round = 0; round < 24; round++) begin
+      gap = round % 8;
+      held = (round >= 8);
+      set = 6'(round * 5 + 3);
+      victim = fresh_line(set);
+      other = fresh_line(set);
+      line = fresh_line(set);
+      for (int offset = 0; offset < 8; offset++) begin
+        preset_page(page_of(victim, offset), set_slot('0, 0, 4'(8 + offset), 11'(20 + round)));
+        preset_page(page_of(other, offset), '0);
+        preset_page(page_of(line, offset), '0);
+      end
+
+      // fill both ways, the victim first, so it is the least recently used
+      set_latency(6, 10, 0, 2, 0);
+      invalid_way_expected[victim] = 1'b1;
+      invalid_way_expected[other] = 1'b1;
+      send(page_of(victim, round % 8), 4'd1, OP_WRITE);
+      quiesce();
+      send(page_of(other, 0), 4'd2, OP_READ);
+      quiesce();
+      send(page_of(other, 1), 4'd2, OP_READ);
+      quiesce();
+      wait_port_empty();
+
+      // miss on a third line, then a record for the evicted line
+      set_latency(30 + 7 * (round % 4), 40 + 7 * (round % 4), 0, 2, 1 + round % 2);
+      port_log.delete();
+      port_logging = 1'b1;
+      req_hold = held;
+
+      // From round 16 two fill reads of other sets take both request credits
+      // first, so both misses wait in the slice before either request leaves.
+      ahead.delete();
+      if (round >= 16) begin
+        for (int k = 0; k < REQ_CREDITS; k++) begin
+          ahead.push_back(fresh_line(6'(5 * (round - 16))));
+          send(page_of(ahead[k], 0), 4'd6, OP_READ);
+        end
+        while (port_waiting.size() < REQ_CREDITS) begin
+          @(posedge clk);
+        end
+      end
+      victim_expected[line] = victim;
+      victim_expected[victim] = other;
+      send(page_of(line, 2), 4'd3, OP_READ);
+      if (gap > 0) begin
+        wait_sent();
+        wait_cycles(gap);
+      end
+      send(page_of(victim, (round + 3) % 8), 4'd4, OP_WRITE);
+      send(page_of(victim, round % 8), 4'd5, OP_READ);
+      if (held) begin
+        wait_cycles(40);
+        req_hold = 1'b0;
+      end
+      quiesce();
+      wait_port_empty();
+      port_logging = 1'b0;
+      check_refetch_order(round, gap, held, ahead, victim, other, line);
+    end
+    if (victim_expected.size() != 0 || invalid_way_expected.size() != 0) begin
+      fail($sformatf("%0d expected victims never seen", victim_expected.size() + invalid_way_expected.size()));
+    end
+
+    // the refetched entries must hold the counts of both sides of the eviction
+    flush_and_wait();
+    wait_hints_idle();
+    compare_table("r18");
+  endtask
+
+  // judge the table port order of one evict-and-refetch round
+  function automatic void check_refetch_order(int round, int gap, bit held, logic [32:0] ahead [$], logic [32:0] victim,
+                                              logic [32:0] other, logic [32:0] line);
+    int victim_write [2];
+    int other_write [2];
+    int victim_fill;
+    int line_fill;
+    int skipped;
+    string order;
+    string listed;
+    string port_state;
+    port_beat_t item;
+    victim_write = '{-1, -1};
+    other_write = '{-1, -1};
+    victim_fill = -1;
+    line_fill = -1;
+    skipped = 0;
+    order = "";
+
+    // drop the fill reads sent ahead, which leave first
+    foreach (port_log[k]) begin
+      item = port_log[k];
+      if (skipped < ahead.size() && !item.write && item.line == ahead[skipped]) begin
+        skipped++;
+        order = {order, " fillA"};
+        continue;
+      end
+      if (item.write && item.line == victim && victim_write[item.beat] < 0) begin
+        victim_write[item.beat] = k;
+        order = {order, $sformatf(" V%0d/%0d", item.beat, item.index)};
+      end else if (item.write && item.line == other && other_write[item.beat] < 0) begin
+        other_write[item.beat] = k;
+        order = {order, $sformatf(" W%0d/%0d", item.beat, item.index)};
+      end else if (!item.write && item.line == victim && victim_fill < 0) begin
+        victim_fill = k;
+        order = {order, $sformatf(" fillV/%0d", item.index)};
+      end else if (!item.write && item.line == line && line_fill < 0) begin
+        line_fill = k;
+        order = {order, $sformatf(" fillB/%0d", item.index)};
+      end else begin
+        fail($sformatf("r18 round %0d: unexpected request at the table port (write %0d, line %h, index %0d, beat %0d)",
+                       round, item.write, item.line, item.index, item.beat));
+      end
+    end
+    if (skipped != ahead.size()) begin
+      fail($sformatf("r18 round %0d: %0d of the %0d fill reads sent ahead left the port first", round, skipped, ahead.size()));
+    end
+    if (held) begin
+      port_state = "held";
+    end else begin
+      port_state = "ready";
+    end
+    listed = (order.len() > 0) ? order.substr(1, order.len() - 1) : "nothing";
+    $display("r18 round %0d: gap %0d, port %s, order %s", round, gap, port_state, listed);
+    if (victim_write[0] < 0 || victim_write[1] < 0 || other_write[0] < 0 || other_write[1] < 0 ||
+        victim_fill < 0 || line_fill < 0) begin
+      fail($sformatf("r18 round %0d: the port saw %s, not two writebacks and two fill reads", round, listed));
+      return;
+    end
+
+    // rules of the interface
+    if (victim_write[0] > victim_write[1] || other_write[0] > other_write[1]) begin
+      fail($sformatf("r18 round %0d: a writeback left as beat 1 before beat 0 (%s)", round, listed));
+    end
+    if (victim_write[1] > line_fill) begin
+      fail($sformatf("r18 round %0d: the fill read of the evicting miss left ahead of the victim's writeback (%s)",
+                     round, listed));
+    end
+    if (port_log[victim_write[0]].index != port_log[line_fill].index ||
+        port_log[victim_write[1]].index != port_log[line_fill].index) begin
+      fail($sformatf("r18 round %0d: the victim's writeback carries indices %0d and %0d, not %0d of the miss that evicted it",
+                     round, port_log[victim_write[0]].index, port_log[victim_write[1]].index, port_log[line_fill].index));
+    end
+    if (victim_write[1] > victim_fill) begin
+      fail($sformatf("r18 round %0d: the refetch of line %h left ahead of its writeback (%s)", round, victim, listed));
+    end
+    if (other_write[1] > victim_fill) begin
+      fail($sformatf("r18 round %0d: the refetch left ahead of the writeback of the line it evicted (%s)", round, listed));
+    end
+    if (port_log[other_write[0]].index != port_log[victim_fill].index ||
+        port_log[other_write[1]].index != port_log[victim_fill].index) begin
+      fail($sformatf("r18 round %0d: the second writeback carries indices %0d and %0d, not %0d of the refetch",
+                     round, port_log[other_write[0]].index, port_log[other_write[1]].index, port_log[victim_fill].index));
+    end
+
+    // queue order of the specification: the misses in turn, each writeback just ahead of its fill read
+    if (victim_write[0] != skipped || victim_write[1] != skipped + 1 || line_fill != skipped + 2 ||
+        other_write[0] != skipped + 3 || other_write[1] != skipped + 4 || victim_fill != skipped + 5) begin
+      fail($sformatf("r18 round %0d: requests left as %s, not in the order of their misses", round, listed));
+    end
+  endfunction
+
+  task automatic test_flush_done();
+    profile = PROFILE_MIXED;
+    set_credit_delays(1, 3, 1, 3);
+    set_latency(6, 12, 0, 2, 0);
+    flush_case("empty flush, port held", 0, 0, 0, 0, 1'b0, 1'b0);
+    flush_case("one line in the last set, both beats held at the port", 1, 63, 2, 0, 1'b0, 1'b0);
+    flush_case("sixteen lines, last two beats held, a record offered during the flush", 16, 48, 2, 0, 1'b0, 1'b1);
+    flush_case("sixteen more lines, last beat held", 16, 56, 1, 0, 1'b0, 1'b0);
+    flush_case("sixteen lines, port ready", 16, 32, -1, 1, 1'b0, 1'b0);
+    set_latency(250, 300, 0, 4, 0);
+    flush_case("fills outstanding at flush_start, last two beats held", 6, 16, 2, 0, 1'b1, 1'b0);
+    set_latency(6, 12, 0, 2, 0);
+    flush_case("every line, last two beats held", 128, 0, 2, 1, 1'b0, 1'b0);
+  endtask
+
+  // One flush with the table port held after all but the last beats of the
+  // flush (waiting below 0 leaves the port ready).
+  task automatic flush_case(string label, int count, int set_base, int waiting, bit refetch, bit fills_in_flight,
+                            bit record_in_flush);
+    logic [32:0] flushed [$];
+    bit is_flushed [logic [32:0]];
+    int first_write [logic [32:0]];
+    int second_write [logic [32:0]];
+    logic [32:0] late_line;
+    port_beat_t item;
+    int beats;
+    int flushes;
+    int last_write;
+    int late_fill;
+    int left_after;
+    longint unsigned last_beat_cycle;
+    longint unsigned start;
+    longint unsigned since;
+    bit held;
+    $display("cycle %0d: flush_done: %s", cycle, label);
+
+    // make the lines resident
+    for (int k = 0; k < count; k++) begin
+      send(page_of(fresh_line(6'(set_base + k / 2)), k % 8), 4'(k % 16), OP_WRITE);
+    end
+    if (fills_in_flight) begin
+      wait_sent();
+      while (rec_outstanding > 0 || fills_outstanding() < count) begin
+        @(posedge clk);
+      end
+    end else begin
+      quiesce();
+    end
+    wait_port_empty();
+
+    // start the flush with the port held once all but the last beats have left
+    foreach (resident[line]) begin
+      flushed.push_back(line);
+      is_flushed[line] = 1'b1;
+    end
+    beats = 2 * flushed.size();
+    held = (waiting >= 0);
+    port_log.delete();
+    port_logging = 1'b1;
+    req_hold = held;
+    req_release = (held && beats > waiting) ? beats - waiting : 0;
+    flushes = flush_count;
+    start = cycle;
+    flush_request = 1'b1;
+    if (record_in_flush) begin
+      while (!flushing) begin
+        @(posedge clk);
+      end
+      late_line = fresh_line(6'd40);
+      send(page_of(late_line, 1), 4'd7, OP_READ);
+    end
+
+    // flush_done must not wait for the held port
+    while (flush_count == flushes) begin
+      @(posedge clk);
+      since = (last_request_cycle > start) ? last_request_cycle : start;
+      if (held && req_release == 0 && cycle - since > FLUSH_DONE_WAIT) begin
+        fail($sformatf("%s: no flush_done %0d cycles after the last beat left the slice, with %0d beats at the table port",
+                       label, FLUSH_DONE_WAIT, port_waiting.size()));
+        held = 1'b0;
+        req_hold = 1'b0;
+      end
+    end
+    $display("cycle %0d: flush_done after %0d of %0d write beats, beats waiting at the table port: %0d",
+             cycle, flush_beats, beats, flush_done_waiting);
+    if (flush_beats != beats) begin
+      fail($sformatf("%s: flush_done after %0d write beats, but the %0d resident lines need %0d",
+                     label, flush_beats, flushed.size(), beats));
+    end
+    if (held && waiting > 0 && flush_done_waiting < waiting) begin
+      fail($sformatf("%s: only %0d beats waited at the table port when flush_done pulsed, the case holds %0d",
+                     label, flush_done_waiting, waiting));
+    end
+
+    // keep the port held for a while, then let every waiting beat leave
+    if (held) begin
+      wait_cycles(PORT_HOLD_CYCLES);
+    end
+    if (record_in_flush && rec_outstanding != 0) begin
+      fail($sformatf("%s: the record offered during the flush was not taken after flush_done", label));
+    end
+    req_hold = 1'b0;
+    req_release = 0;
+    since = cycle;
+    while (port_waiting.size() > 0 && cycle - since < PORT_DRAIN_CYCLES) begin
+      @(posedge clk);
+    end
+    if (port_waiting.size() > 0) begin
+      fail($sformatf("%s: %0d beats still at the table port %0d cycles after it became ready",
+                     label, port_waiting.size(), PORT_DRAIN_CYCLES));
+    end
+    if (record_in_flush) begin
+      quiesce();
+      wait_port_empty();
+    end
+    port_logging = 1'b0;
+
+    // every beat of the flush left the port, beat 0 then beat 1, with index 0
+    last_write = -1;
+    late_fill = -1;
+    left_after = 0;
+    last_beat_cycle = 0;
+    foreach (port_log[k]) begin
+      item = port_log[k];
+      if (item.write) begin
+        last_write = k;
+        if (item.sent > last_beat_cycle) begin
+          last_beat_cycle = item.sent;
+        end
+        if (item.left > flush_done_cycle) begin
+          left_after++;
+        end
+        if (item.index != 0) begin
+          fail($sformatf("%s: flush write beat for line %h carries index %0d", label, item.line, item.index));
+        end
+        if (!is_flushed.exists(item.line)) begin
+          fail($sformatf("%s: write beat for line %h, which was not resident at the flush", label, item.line));
+        end else if (item.beat == 1'b0) begin
+          if (first_write.exists(item.line)) begin
+            fail($sformatf("%s: beat 0 of line %h left the port twice", label, item.line));
+          end
+          first_write[item.line] = k;
+        end else begin
+          if (second_write.exists(item.line)) begin
+            fail($sformatf("%s: beat 1 of line %h left the port twice", label, item.line));
+          end
+          if (!first_write.exists(item.line)) begin
+            fail($sformatf("%s: beat 1 of line %h left the port ahead of its beat 0", label, item.line));
+          end
+          second_write[item.line] = k;
+        end
+      end else if (record_in_flush && item.line == late_line && late_fill < 0) begin
+        late_fill = k;
+      end else begin
+        fail($sformatf("%s: fill read for line %h at the table port during the flush", label, item.line));
+      end
+    end
+    foreach (flushed[i]) begin
+      if (!first_write.exists(flushed[i]) || !second_write.exists(flushed[i])) begin
+        fail($sformatf("%s: line %h was resident at the flush, and its writeback did not leave the port",
+                       label, flushed[i]));
+      end
+    end
+    if (record_in_flush && late_fill < 0) begin
+      fail($sformatf("%s: the record offered during the flush sent no fill read", label));
+    end else if (record_in_flush && late_fill < last_write) begin
+      fail($sformatf("%s: the fill read of the record offered during the flush left ahead of a flush beat", label));
+    end
+    $display("cycle %0d: flush_done: lines flushed %0d, write beats at the port %0d, of them after flush_done %0d",
+             cycle, flushed.size(), first_write.size() + second_write.size(), left_after);
+    if (last_write >= 0) begin
+      $display("cycle %0d: flush_done came %0d cycles after the last write beat left the slice", cycle, flush_done_cycle - last_beat_cycle);
+    end
+    if (held && waiting > 0 && left_after < waiting) begin
+      fail($sformatf("%s: %0d beats left the port after flush_done, the case holds %0d", label, left_after, waiting));
+    end
+
+    // the table holds every count, and every line is invalid
+    if (!record_in_flush) begin
+      wait_hints_idle();
+      compare_table(label);
+    end
+    if (refetch) begin
+      foreach (flushed[i]) begin
+        invalid_way_expected[flushed[i]] = 1'b1;
+        send(page_of(flushed[i], i % 8), 4'(i % 16), OP_READ);
+      end
+      quiesce();
+      if (invalid_way_expected.size() != 0) begin
+        fail($sformatf("%s: %0d flushed lines were not fetched again", label, invalid_way_expected.size()));
+        invalid_way_expected.delete();
+      end
+    end
+  endtask
+
   // run
 
   initial begin
@@ -2036,10 +2442,17 @@ module slice_tb;
     tag_counter = 0;
     max_outstanding = 0;
     req_hold = 1'b0;
+    req_release = 0;
+    port_logging = 1'b0;
+    port_log.delete();
+    last_request_cycle = 0;
     hint_hold = 1'b0;
     hint_release = 0;
     last_hint_page = '0;
     flush_count = 0;
+    flush_beats = 0;
+    flush_done_waiting = 0;
+    flush_done_cycle = 0;
     reset_count = 0;
     reset_on_write_beat = 1'b0;
     duplicate_percent = 0;
@@ -2086,6 +2499,8 @@ module slice_tb;
       "flush": test_flush();
       "reset": test_reset();
       "stalls": test_stalls();
+      "r18": test_r18();
+      "flush_done": test_flush_done();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

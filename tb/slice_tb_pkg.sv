@@ -21,6 +21,16 @@ package slice_tb_pkg;
 
   typedef logic [63:0] entry_t;
 
+  // one request beat on its way through the spine to the table port
+  typedef struct packed {
+    longint unsigned sent;
+    longint unsigned left;
+    logic            write;
+    logic [32:0]     line;
+    logic [3:0]      index;
+    logic            beat;
+  } port_beat_t;
+
   // slot fields
   function automatic logic [3:0] slot_host(entry_t entry, int slot);
     return entry[15*slot+11 +: 4];
