@@ -442,6 +442,46 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
 verdict supply_layers [expr {[info exists top_supply_layer] && "M$supply_top" eq $top_supply_layer}] \
   "grid up to M$supply_top, limit [expr {[info exists top_supply_layer] ? $top_supply_layer : {unread}}]"
 
+# Check that no strap piece on M5 to M7 is narrower than its strap. A
+# sliver that the clipping leaves at a field edge breaks the deck's rules
+# there (M5.AUX.3 on the branch's first M5 strap).
+set strap_widths [dict create M5 $m5_width M6 $m6_width M7 $m7_width]
+set slivers {}
+foreach net_name [list $supply_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      set layer [$box getTechLayer]
+      if {![dict exists $strap_widths [$layer getName]]} { continue }
+      set across [um [expr {[$layer getDirection] eq "VERTICAL" ? [$box getDX] : [$box getDY]}]]
+      if {$across < [dict get $strap_widths [$layer getName]] - 0.0005} {
+        lappend slivers [format "%s %s %.3f um wide at (%.3f, %.3f)" $net_name [$layer getName] $across [um [$box xMin]] [um [$box yMin]]]
+      }
+    }
+  }
+}
+verdict grid_slivers [expr {[llength $slivers] == 0}] \
+  "[llength $slivers] strap pieces narrower than their strap[expr {[llength $slivers] ? ": [join [lrange $slivers 0 3] {; }]" : ""}]"
+
+# Check that every input port meets only buffers or inverters (a port
+# buffer, a south head repeater or a clock tree's root), and that a buffer
+# or an inverter drives every output port.
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} { continue }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      lappend bare "[$bterm getName] at [[$iterm getInst] getName]"
+      break
+    }
+  }
+}
+verdict port_buffers [expr {[llength $bare] == 0}] \
+  "[llength $bare] ports meet logic with no buffer[expr {[llength $bare] ? ": [join [lrange $bare 0 3] {; }]" : ""}]"
+
 # Once stitched, check that each of the top's chains runs from its scan
 # input to the scan output of the same bit, on one clock, that the chains of
 # a clock take every scan flop of that clock once, and that no chain ends on

@@ -215,6 +215,47 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
 }
 puts "pdn: $clipped grid shapes clipped out of the slice fields"
 
+# Drop every strap piece that the clipping left narrower than its strap,
+# with the vias and the M3 and M4 via pads on it. The branch's first VSS M5 strap
+# straddles the branch edge, and the 0.048 um left of it under the rail
+# vias broke M5.AUX.3 (M5 may not bend). The next strap feeds those rails.
+set strap_widths [dict create M5 $m5_width M6 $m6_width M7 $m7_width]
+set slivers {}
+foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      set layer [$box getTechLayer]
+      if {![dict exists $strap_widths [$layer getName]]} { continue }
+      set across [expr {[$layer getDirection] eq "VERTICAL" ? [$box getDX] : [$box getDY]}]
+      if {$across >= round([dict get $strap_widths [$layer getName]] * $dbu)} { continue }
+      lappend slivers [list $net [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+set dropped_vias 0
+foreach sliver $slivers {
+  lassign $sliver net level x0 y0 x1 y1
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set stack [expr {$level == 5 ? {2 3 4 5} : [list [expr {$level - 1}] $level]}]
+        if {$bottom ni $stack} { continue }
+      } elseif {$level != 5 || [[$box getTechLayer] getRoutingLevel] ni {3 4}} {
+        continue
+      }
+      if {![overlaps_any [list [list $x0 $y0 $x1 $y1]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { continue }
+      odb::dbSBox_destroy $box
+      incr dropped_vias
+    }
+  }
+}
+puts "pdn: [llength $slivers] strap slivers dropped, with $dropped_vias vias and pads on them"
+
 # stop on a grid that the clipping left in pieces
 foreach net [list $supply_net $ground_net] {
   if {![check_power_grid -net $net]} {
