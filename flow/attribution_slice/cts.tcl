@@ -23,6 +23,11 @@ puts "cts: [llength $macro_pins] register file clock pins detached"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# Stitch the chains again leaf by leaf, now that the leaves are known,
+# before the hold repair pads every link between two leaves.
+source flow/scan_chains.tcl
+restitch_by_leaf $build/scan_chains.txt {}
+
 # Give each register file a clock buffer beside the nearest leaf of the
 # register tree, and legalize it.
 attach_macro_clocks $clock_port $macro_pins $clock_macro_buffer
