@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed slack and router markers of both levels against signoff/pending."""
+"""Routed slack, router markers and limits of both levels against signoff/pending."""
 import re
 import sys
 from pathlib import Path
@@ -9,7 +9,12 @@ FIGURES = {
     "setup": ("finish.log", r"^finish: extracted, wns (-?\d+(?:\.\d+)?) ps"),
     "hold": ("finish.log", r"^finish: extracted, wns -?[\d.]+ ps, tns -?[\d.]+ ps, hold (-?\d+(?:\.\d+)?) ps"),
     "markers": ("route.log", r"^route: (\d+) router markers after repair"),
+    "eco_markers": ("eco.log", r"^eco: (\d+) router markers after repair"),
+    "slew": ("finish.log", r"^finish: limits, (\d+) slew, \d+ capacitance and \d+ fanout violations"),
+    "capacitance": ("finish.log", r"^finish: limits, \d+ slew, (\d+) capacitance and \d+ fanout violations"),
+    "fanout": ("finish.log", r"^finish: limits, \d+ slew, \d+ capacitance and (\d+) fanout violations"),
 }
+COUNTS = ("markers", "eco_markers", "slew", "capacitance", "fanout")
 LEVELS = ("attribution_slice", "restharrow_hat")
 
 
@@ -44,8 +49,8 @@ def main():
                 print(f"gate: {level}: no {kind} figure in {log}")
                 failures += 1
                 continue
-            met = figure == 0 if kind == "markers" else figure >= 0
-            unit = "" if kind == "markers" else " ps"
+            met = figure == 0 if kind in COUNTS else figure >= 0
+            unit = "" if kind in COUNTS else " ps"
             if met:
                 print(f"gate: {level}: {kind} {figure:g}{unit}, met")
             elif key in pending:

@@ -29,6 +29,17 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 report_clock_skew -digits 1
 puts "finish: extracted, wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
+# Count slew, capacitance and fanout violations in both modes with scan_en
+# free, because the case analysis of either mode would hide its tree.
+set violations {0 0 0}
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  set violations [lmap total $violations count $counts {expr {$total + $count}}]
+  puts "finish: $mode mode with $scan_enable_port free, [lindex $counts 0] slew, [lindex $counts 1] capacitance and [lindex $counts 2] fanout violations"
+}
+
 # count cells and thresholds
 set cells 0
 set super 0
@@ -43,4 +54,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "finish: $cells cells, SLVT [format %.1f [expr {100.0 * $super / $cells}]]% of cells"
+puts "finish: limits, [lindex $violations 0] slew, [lindex $violations 1] capacitance and [lindex $violations 2] fanout violations"
 puts "finish: done"

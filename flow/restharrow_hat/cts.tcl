@@ -76,6 +76,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stitch the chains again leaf by leaf, now that the leaves are known,
+# before the hold repair pads every link between two leaves.
+source flow/scan_chains.tcl
+restitch_by_leaf $build_dir/scan_chains.txt $first_stage_pattern
+
 # Delay the root of s_axi_aclk until its registers see the clock when those
 # of clk do, since the two are timed as one clock at the pins.
 set ::clock_tree_built 1
@@ -125,6 +130,64 @@ foreach name [lsort [dict keys $slice_sites]] {
   puts [format "cts: %s clock %.1f ps after insertion against %.1f ps, %d delay buffers" $name \
     [expr {$arrival + $insertion}] $target $added]
 }
+
+# Delay the clock of each head's port registers, behind the head's port
+# clock gate, until its late arrival is the mean late arrival of the clk
+# registers, which the port budgets count from. The tree builder balances
+# this shallow gated branch coarsely, and at sign-off the south head
+# inputs were captured 69 ps before the mean arrival.
+proc late_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+set registers {}
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} { continue }
+  lappend registers $pin
+}
+set target [late_arrival $registers]
+foreach gate [$block getInsts] {
+  if {![string match {g_head*.u_ingress.u_port_gate.u_icg} [$gate getName]]} { continue }
+  set pins [gated_registers $gate]
+  set added 0
+  set arrival [late_arrival $pins]
+  while {$target - $arrival > $clock_root_tolerance && $added < 8} {
+    set net [[$gate findITerm GCLK] getNet]
+    set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    insert_buffer -buffer_cell $clock_delay_buffer -net [$net getName] \
+      -buffer_name ${name}_delay_$added -net_name ${name}_delay_$added
+    incr added
+    estimate_parasitics -placement
+    set arrival [late_arrival $pins]
+  }
+  puts [format "cts: %s, %d registers at %.1f ps against %.1f ps, %d delay buffers" [$gate getName] \
+    [llength $pins] $arrival $target $added]
+}
+detailed_placement
 
 # read the constraints against the trees
 read_modes

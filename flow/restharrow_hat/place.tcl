@@ -125,6 +125,13 @@ foreach heads $south_heads {
 lappend south_nets {*}$channel_legs
 global_connect
 
+# Give both legs their wider spacing.
+create_ndr -name $south_leg_rule -spacing [list [string map {- :} $south_leg_layers] $south_leg_spacing]
+foreach net $south_nets {
+  assign_ndr -ndr $south_leg_rule -net [get_full_name $net]
+}
+puts "place: [llength $south_nets] south head legs on rule $south_leg_rule"
+
 # Find the nets between the spine and the far slices. Nets that reach
 # slices on both sides of the spine, the west column's fill bus, and nets to
 # ports, such as the scan chains, are left to the repair.
@@ -188,6 +195,65 @@ global_connect
 set far_legs [get_nets far_leg_*]
 puts "place: $count repeaters at the spine edge for the far slices"
 
+# Build the scan enable tree by hand, since both modes hold scan_en
+# constant and the repairs then leave its loads on one net. Each slice pin
+# gets a buffer in the first spine row of its column, beyond the near slice
+# for a far one, with its leg kept as drawn, and the spine's scan enable
+# pins get a buffer for each cluster of neighbours.
+set scan_net [[$block findBTerm $scan_enable_port] getNet]
+set slice_buffer_master [$db findMaster $scan_enable_slice_master]
+set cluster_master [$db findMaster $scan_enable_cluster_master]
+set spine_sinks {}
+set scan_enable_kept {}
+set slice_buffers 0
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {![dict exists $slice_sites $name]} {
+    lappend spine_sinks $iterm
+    continue
+  }
+  lassign [dict get $slice_sites $name] column side
+  dict for {near site} $slice_sites {
+    if {[lindex $site 0] == $column && [lindex $site 1] eq $side && [lindex $site 2] == 1} { break }
+  }
+  set near_box [[$block findInst $near] getBBox]
+  set y [expr {$side eq "south" ? [$near_box yMax] + round($slice_halo * $dbu) : [$near_box yMin] - round($slice_halo * $dbu) - $row_height}]
+  set pin_box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block $slice_buffer_master ${name}_scan_enable_buffer]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y
+  $buffer setPlacementStatus FIRM
+  lappend repeaters $buffer
+  set leg [odb::dbNet_create $block ${name}_scan_enable]
+  $iterm disconnect
+  $iterm connect $leg
+  [$buffer findITerm A] connect $scan_net
+  [$buffer findITerm Y] connect $leg
+  lappend scan_enable_kept $buffer
+  $leg setDoNotTouch 1
+  lappend far_legs [get_nets [$leg getName]]
+  incr slice_buffers
+}
+global_connect
+puts "place: $slice_buffers scan enable buffers at the slices' columns"
+
+# Keep the registers of the hint port next to the hint pins at the north
+# end of the branch. Its input and output budgets leave no time for the
+# 400 um of branch between the pins and the spine, which the full cycle
+# from the hint merge to the port covers instead.
+set hint_box [lmap value $hint_port_box {expr {round($value * $dbu)}}]
+set hint_region [odb::dbRegion_create $block hint_port]
+odb::dbBox_create $hint_region {*}$hint_box
+set hint_group [odb::dbGroup_create $hint_region hint_port]
+set hint_cells 0
+foreach inst [$block getInsts] {
+  if {[string match $hint_port_pattern [$inst getName]]} {
+    $hint_group addInst $inst
+    incr hint_cells
+  }
+}
+puts "place: $hint_cells hint port registers in [join $hint_port_box { }]"
+
 # Give the long nets their layers before the estimates see them.
 if {$place_hook ne ""} {
   source $place_hook
@@ -199,29 +265,115 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach inst [concat $repeaters $south_repeaters] { $inst setPlacementStatus PLACED }
 puts "place: global placement done"
 
-# Give each signal port that meets logic a buffer of its own beside its pin.
+# Cluster the spine's scan enable pins, now placed, in squares of the
+# cluster pitch, and split a square into runs of at most the cluster size
+# along its rows. Each cluster gets a buffer at its centre.
+set pitch [expr {round($scan_enable_cluster_pitch * $dbu)}]
+set squares [dict create]
+foreach iterm $spine_sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  dict lappend squares [list [expr {$x / $pitch}] [expr {$y / $pitch}]] [list $x $y $iterm]
+}
+set clusters 0
+foreach key [lsort [dict keys $squares]] {
+  set sinks [lsort -integer -index 0 [lsort -integer -index 1 [dict get $squares $key]]]
+  for {set first 0} {$first < [llength $sinks]} {incr first $scan_enable_cluster_size} {
+    set members [lrange $sinks $first [expr {$first + $scan_enable_cluster_size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set buffer [odb::dbInst_create $block $cluster_master scan_enable_cluster_$clusters]
+    set net [odb::dbNet_create $block scan_enable_cluster_$clusters]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $scan_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr clusters
+  }
+}
+
+# Drive the cluster buffers from a buffer for each square of the region
+# pitch, in runs of at most the region size, so that the trunk that the
+# repair builds from the port meets few and strong loads. The buffers and
+# nets of the tree below the trunk are kept as built, since the repairs
+# had resized them down and strung clusters behind each other.
+set pitch [expr {round($scan_enable_region_pitch * $dbu)}]
+set squares [dict create]
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match scan_enable_cluster_* [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  dict lappend squares [list [expr {[$box xCenter] / $pitch}] [expr {[$box yCenter] / $pitch}]] \
+    [list [$box xCenter] [$box yCenter] $iterm]
+}
+set region_master [$db findMaster $scan_enable_region_master]
+set regions 0
+foreach key [lsort [dict keys $squares]] {
+  set sinks [lsort -integer -index 0 [lsort -integer -index 1 [dict get $squares $key]]]
+  for {set first 0} {$first < [llength $sinks]} {incr first $scan_enable_region_size} {
+    set members [lrange $sinks $first [expr {$first + $scan_enable_region_size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set buffer [odb::dbInst_create $block $region_master scan_enable_region_$regions]
+    set net [odb::dbNet_create $block scan_enable_region_$regions]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $net
+      lappend scan_enable_kept [$iterm getInst] [[[$iterm getInst] findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $scan_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend scan_enable_kept $buffer $net
+    incr regions
+  }
+}
+global_connect
+puts "place: scan enable tree, $slice_buffers slice buffers, $regions region buffers and $clusters cluster buffers for [llength $spine_sinks] spine pins"
+
+# Give each signal port a buffer of its own beside its pin, also where the
+# timing-driven placement put a buffer or an inverter there, which later
+# repairs may take out. The buffer and the net between it and the pin are
+# kept, since later repairs took out buffers and hung logic on port nets.
+# The south head ports have their repeaters already, and a clock port
+# meets the root buffer of its tree, which a port buffer would only delay.
 source flow/scan_chains.tcl
-# The south head ports have their repeaters already, and a clock port meets
-# the root of its tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { continue }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-  }
-  if {!$logic} { continue }
+  if {[$bterm getName] in $clock_ports || ![llength [$net getITerms]]} { continue }
   insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -buffer_name port_buffer_$buffered -net_name port_net_$buffered
   foreach iterm [[$bterm getNet] getITerms] {
     if {[string match port_buffer_$buffered* [[$iterm getInst] getName]]} {
       place_near [$iterm getInst] $bterm
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
     }
   }
+  [$bterm getNet] setDoNotTouch 1
   incr buffered
 }
 puts "place: $buffered ports buffered"
+
+# Keep the scan enable tree below its trunk as built.
+foreach object $scan_enable_kept {
+  $object setDoNotTouch 1
+}
 
 # Repair slew, capacitance and fanout. Buffer scan_en too, which the case
 # analysis of the functional mode would leave with every scan flop on it.

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set far_legs [get_nets far_leg_*]
+set far_legs [concat [get_nets far_leg_*] [get_nets u_slice_*_scan_enable]]
 if {$place_hook ne ""} {
   source $place_hook
 }

@@ -119,7 +119,29 @@ set far_repeater_master BUFx4f_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_R
 set south_repeater_master BUFx4f_ASAP7_75t_R
 set south_repeater_pitch 0.864
+# The south head legs keep three times the spacing from their neighbours.
+# Sign-off's extraction puts the coupling of a leg at the far end of its
+# resistance, and read them up to 61 ps slower than the flow's own
+# extraction did, with M7 alone as with M5 to M7; with twice the spacing
+# the gap fell to 16 ps. The width table of M5 to M7 allows no wider wire
+# below 0.12 um.
+set south_leg_layers M5-M7
+set south_leg_rule south_leg
+set south_leg_spacing *3
+# The legs to the far slices cross the near slice on M7, the layer that
+# the slices leave free, with M6 for their jogs: on M5 to M7 the outputs of
+# the far slices reached their repeaters over the slew limit in some runs.
+set far_leg_layers M6-M7
+set scan_enable_slice_master BUFx16f_ASAP7_75t_R
+set scan_enable_cluster_master BUFx4f_ASAP7_75t_R
+set scan_enable_cluster_pitch 20.0
+set scan_enable_cluster_size 24
+set scan_enable_region_master BUFx12f_ASAP7_75t_R
+set scan_enable_region_pitch 80.0
+set scan_enable_region_size 16
 set place_seed 1
+set hint_port_pattern {u_hint_merge.u_hint_port.*}
+set hint_port_box {140.0 740.0 192.0 776.0}
 set setup_margin 0
 
 # clock trees
@@ -132,7 +154,10 @@ set clock_max_skew 40
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_root_tolerance 10
 set hold_margin 10
-set route_setup_margin 5
+# Repair routed setup to a margin of the largest gap measured between the
+# flow's extraction and sign-off's on the worst paths (16.3 ps at a south
+# head input, make correlation on the layout with twice the leg spacing).
+set route_setup_margin 16
 
 # routing
 set layer_adjustment 0.25
