@@ -4,14 +4,74 @@ Restharrow-HAT integration notes
 
 Restharrow-HAT sits between the eight heads of the memory expander, the DRAM
 controller's scheduler, which serves its vector-table port, the placement
-engine, which takes its hints, and the configuration bus. Its outline is an L
-whose northeast notch holds the scheduler, so the vector-table ports are on
-the notch edges next to it. From the first layouts the L is 389.3 x 779.6 um,
-with the notch at x 194.652 to 389.304 um and y 389.8 to 779.6 um, as derived
-in the *Top-level floorplan*, section Outline. The heads connect on the west
-and south edges, and the hint, AXI4-Lite and scan ports on the north edge. The
-ports, their timing and the outcomes at each of them are given in the
-*Restharrow-HAT interface specification*.
+engine, which takes its hints, and the configuration bus. Its outline is the
+L that the RTL freeze fixed. The bounding box is 391.104 x 782.840 um, and
+the northeast notch at x 195.552 to 391.104 um and y 391.420 to 782.840 um
+is left out of it, which leaves 229,629 um2. The scheduler fills the notch,
+so the vector-table port is on the notch edges next to it. The sizes are derived in the *Top-level
+floorplan*, section Outline at RTL freeze. The ports, their timing and the
+outcome at each of them are given in the *Restharrow-HAT interface
+specification*.
+
+The figures below come from the layouts of run *signoff-top* (commit
+``fa5a46f``), whose slice layout is that of run *signoff-slice*, and from the
+runs named beside them. The block is not signed off, and the open items
+stand in ``signoff/pending``.
+
+Outline and pins
+================
+
+Every signal pin lies on an edge of the L, on the layers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Place (um)
+   * - ``head0`` to ``head3``
+     - west
+     - M4, M6
+     - y 354.0 to 440.0, the four heads interleaved
+   * - ``head4``, ``head5``
+     - south
+     - M5, M7
+     - x 126.6 to 133.9, in the channel between the first two slice columns
+   * - ``head6``, ``head7``
+     - south
+     - M5, M7
+     - x 255.0 to 260.7, in the channel between the second and third columns
+   * - ``table_req_*``, ``table_req_ready``
+     - notch south edge, y 391.420
+     - M5
+     - x 196.6 to 239.7, every third track from the inner corner east
+   * - ``clk``, ``rst_n``, ``table_rsp_*``, ``table_rsp_ready``
+     - notch west edge, x 195.552
+     - M4
+     - y 392.5 to 431.0, ``clk`` first from the inner corner north
+   * - ``hint_*``, ``s_axi_*``
+     - north
+     - M5, M7
+     - x 136.5 to 168.8, above the branch
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - north
+     - M5, M7 (``scan_en`` on M7)
+     - x 8.1 to 126.4, above the north slices
+
+The notch pins stand 0.1 um inside the notch edges, because the router
+counts the notch as an obstruction. Connect them from the notch side on
+their own layer, with a wire that crosses the edge. The scheduler's pins
+should face them, so that the port's wires stay short enough for its 260 ps
+budget.
+
+The block keeps its cells and rows 7.5 um and its supply straps at least
+7.2 um inside every edge of the L. Only the pins and the wires that leave
+them reach the edge, so the chip needs no keep-out of its own outside the
+outline. Inside the outline the block uses M1 to M9, and the chip must place
+no shape there except the wires that meet the pins and its connections to
+the M9 supply straps. Note that the block's DRC ran on the block alone, so
+the spacing between its edge pins and the chip's shapes is not checked.
 
 Clocks
 ======
@@ -19,29 +79,95 @@ Clocks
 Drive ``s_axi_aclk`` from ``clk`` divided by two outside the block, with the
 rising edges of both clocks aligned at the pins. The block times every path
 between the two clocks as synchronous and has no synchronizer on its data
-paths between them, so the clocks must never drift apart. The skew across
-both clock trees and both levels of the hierarchy is at most 120 ps, and the
-top balances the slices' insertion delay and both clock roots to meet it.
+paths between them, so the clocks must never drift apart. The table gives
+the slack of the worst register paths between the two clocks at each corner
+and the skew that they allow at the pins, in ps. It comes from the timer
+sessions of the *Slice port budgets* (section Regenerating the tables) on the
+top's final database.
 
-In scan shift, both clocks run at 100 MHz, and ``scan_en`` also drives SE of
-every clock gate. Hold ``scan_en`` low in functional mode.
+.. site legs table: clock pins, run signoff-top (commit fa5a46f)
+
+======  ================  ===============  ================  ===============  ================  ==================
+Corner  clk to AXI setup  clk to AXI hold  AXI to clk setup  AXI to clk hold  AXI pin later by  AXI pin earlier by
+======  ================  ===============  ================  ===============  ================  ==================
+SS      91.0              131.0            16.1              105.9            16.1              91.0
+FF      393.6             50.6             302.7             48.9             50.6              48.9
+======  ================  ===============  ================  ===============  ================  ==================
+
+The rising edge of ``s_axi_aclk`` may therefore reach its pin at most 16 ps
+after and at most 48 ps before the rising edge of ``clk`` at its pin. The lag
+is bounded at SS by a path from the AXI slave's address register to the read
+data register of the register map, and the earlier edge at FF by hold paths in
+both directions.
+
+The block's own insertion delay, from each clock pin to the mean clock arrival
+at the spine's registers, is below (run *signoff-top*). The slices' registers
+see ``clk`` between 485.4 and 503.4 ps at SS (run *flat-timing*). The skew
+across both trees and both levels is 101.7 ps at SS and 89.5 ps at FF, against
+the 120 ps that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 554.5
+     - 420.2
+     - 345.9
+   * - ``s_axi_aclk``
+     - 544.1
+     - 419.9
+     - 349.3
+
+The slice's timing view has a minimum period of 735.3 ps at SS, so the top's
+sign-off leaves only 5.4 ps of period margin at the slice clock pins.
+
+In scan shift, drive both clocks from one 100 MHz source, and hold
+``scan_en`` high. ``scan_en`` also drives SE of every clock gate. Hold
+``scan_en`` low in functional mode.
 
 Resets
 ======
 
-Both resets are asynchronous at the pins and active low, and they can be
-asserted and released in any order. Hold ``rst_n`` low for at least 16
-``clk`` cycles and ``s_axi_aresetn`` low for at least 16 ``s_axi_aclk``
-cycles, with the clock running. The derivation of these lengths is given in
-the *Restharrow-HAT specification*, section Minimum lengths.
+Both resets are active low and asynchronous at the pins, and each passes a
+two-stage synchronizer in its own domain. The synchronizers take both edges
+of the pin, because the kit's scan flops have no asynchronous reset, so a
+reset acts only while its clock runs. The derivation of the lengths below is
+given in the *Restharrow-HAT specification*, section Minimum lengths.
 
-A core reset loses the counts cached in the slices that have not been written
-back. If you need them in the vector table, stop the records, write
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles, clock running
+     - the spine, every slice and the registers
+   * - ``s_axi_aresetn``
+     - 16 ``s_axi_aclk`` cycles, clock running
+     - the AXI slave
+
+At power-up, start both clocks with both resets low, hold each low for at
+least its minimum length of running clock, and release them in any order.
+Both resets may also be asserted and released later in any order.
+
+A core reset alone returns the register map to its reset values, invalidates
+every cached line without writing it back and drops the records, requests
+and hints that had not left the block. The vector table keeps what was last
+written to it. If you need the cached counts there, stop the records, write
 ``CONTROL.FLUSH``, and wait for the end of the flush before you assert
 ``rst_n``. Note that the last write beats of a flush can still wait at the
-table port when ``CONTROL.FLUSH`` reads 0. The *Restharrow-HAT interface
-specification*, section Where requests meet, says when the table holds every
-count.
+table port when ``CONTROL.FLUSH`` reads 0. During a core reset the AXI slave
+keeps running, holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low and answers with SLVERR an access that the reset
+interrupts.
+
+An AXI reset alone returns the slave to idle and drops an access in progress
+without a response. The core domain carries on unchanged.
 
 Reset the table port's neighbour with ``rst_n``, so that no response to a
 request from before a core reset arrives after it. The block reuses its tags
@@ -49,11 +175,16 @@ after a reset, and a late response would otherwise merge into a new line. As a
 second guard, a response whose tag is not outstanding is dropped and counted
 in ``STALE_RESPONSES``.
 
+Both reset pins reach their synchronizers with no port buffer, because a
+repair after placement removed the buffers, and their wires are bounded to
+370 ps. This is open in ``signoff/pending``.
+
 Vector-table port and the DRAM scheduler
 ========================================
 
-The neighbour is adjacent to the notch edges, and the port's budget is
-260 ps of input and output delay on both channels.
+The neighbour in the notch serves the port, and the port's budget is 260 ps
+of input and output delay on both channels. The block's outputs are timed
+into 4 fF and its inputs from a BUFx4 driver.
 
 ``table_req_line`` is the line number. A line holds the eight 64-bit entries
 of eight consecutive pages, 64 bytes in all, and the neighbour maps it into
@@ -68,17 +199,18 @@ know. Every request beat is complete in itself.
   ``table_req_beat``, and gets no response. Never answer a write, because its
   tag can equal the tag of an outstanding read.
 
-The block relies on one ordering rule at this port. A read must return every
-write to its line that the port accepted earlier, and this must be agreed with
-the DRAM scheduler's design. The block sends a line's writeback before any
+The block relies on one ordering rule at this port (finding C3 of the
+*Restharrow-HAT design review*). A read must return every write to its line
+that the port accepted earlier. The block sends a line's writeback before any
 later fill read of that line, but the order at the port is not enough if the
 scheduler can let a read overtake an older write to the same line inside it.
-A re-fill would then read stale entries, and the counts of the writeback would
-be lost when the line is next written back.
+A re-fill would then read stale entries, and the counts of the writeback
+would be lost when the line is next written back. This rule must be agreed
+with the DRAM scheduler's design, and it has not been agreed yet.
 
 The block takes response beats in every cycle outside reset. At the
-workload's rate the request channel is about 75% busy and the response channel
-carries 0.5 beats per cycle.
+workload's rate the request channel is about 75% busy and the response
+channel carries 0.5 beats per cycle.
 
 Heads
 =====
@@ -95,6 +227,10 @@ while class changes stay below one in eight records. At a higher rate of class
 changes the hint queues fill, the slices hold their records, and the heads
 see ``headK_ready`` low. The workload keeps class changes below one in 16
 records.
+
+The head ports have a budget of 330 ps. Eight inputs of the south heads
+miss it by up to 31.0 ps at SS (run *signoff-top*), which is open in
+``signoff/pending``.
 
 Placement engine
 ================
@@ -118,8 +254,132 @@ value.
 Power
 =====
 
-The block takes its supply from an M8 and M9 mesh fed by a bump array, with M7
-straps over the slices. It is designed for at most 3% static IR drop per rail,
-2.0% of it at the top and 1.0% inside the slices, assuming 2 mW for each of the
-72 SRAM macros. That figure is an estimate because the macros have no
-characterized power.
+The block's supply pins are the straps of its M9 mesh. The top's cells get
+M1 and M2 rails and M5 and M6 straps, M7 straps of 0.544 um at an 8.64 um
+pitch cover the spine, the branch and every slice, where they join the
+slice's M6 supply straps, and an M8 and M9 mesh of 1.6 um straps at a
+21.6 um pitch covers the die. The M9 straps run north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
+     - Centres (um)
+   * - ``VDD``
+     - 17
+     - x = 22.306 + 21.6 k, k = 0 to 16
+   * - ``VSS``
+     - 18
+     - x = 11.506 + 21.6 k, k = 0 to 17
+
+Every strap starts at y 7.55 um. Those west of x 185 um run to y 775.18 um,
+and the others end at y 390.42 um, under the notch. Connect the chip's bumps
+or upper grid to every strap. The drop figures below treat each strap as an
+ideal supply along its whole length, so they hold only for a chip grid that
+contacts every strap at short intervals.
+
+The static drop is shared out as 1.0% of the supply inside the slice and
+2.0% at the top, 3% in all, because the drops of the two levels add. The
+sign-off runs analysed it at 0.7 V with each level's power on its workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - slice
+     - 1.0%
+     - 0.702% (4.92 mV)
+     - 0.978% (6.85 mV)
+     - *signoff-slice*
+   * - top
+     - 2.0%
+     - 0.456% (3.19 mV)
+     - 0.545% (3.81 mV)
+     - *signoff-top*
+
+Note that the top's analysis gave the eight slice instances no power, so its
+figure counts only the top's own cells. The current of the slices through
+the top's M7 to M9 grid has not been analysed, and the top's share is not
+shown for it.
+
+The power on the workload at TT, from each level's own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Of it in the register files
+   * - slice (one of eight), slice bench workload
+     - 108.1 mW
+     - 84.7 mW
+   * - top's own cells, top bench workload
+     - 20.8 mW
+     -
+
+The sum for the block is about 886 mW (eight slices and the top). It is an
+estimate made of two runs, not a measurement of the assembled design.
+
+The requirements assume 2 mW for each of the 72 register files, since the
+macros have no characterized power. The sign-off adds those 2 mW to the
+7.4 mW that each file's typical-only view gives on the workload, so the
+slice's power and its drop rest on 9.4 mW for each register file. Both
+figures are estimates.
+
+Scan
+====
+
+Every flop is a scan flop, and no chain mixes clocks. The chains of slice k
+are on ``scan_in[4k+c]`` and ``scan_out[4k+c]`` for chain c. Every stage is
+a flop with only an inverted output, so a chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Length
+     - Clock
+   * - 0 to 31
+     - four in each slice
+     - 3,001, inverting
+     - ``clk``
+   * - 32 to 35
+     - the top's own
+     - 4,066
+     - ``clk``
+   * - 36
+     - the top's own
+     - 163, inverting
+     - ``s_axi_aclk``
+
+The 37 chains hold 112,459 flops, and the scan shift simulation passed every
+chain on the final netlists (run *scan-shift*). ``scan_en`` is one pin that
+drives SE of every scan flop and clock gate. Shift at 100 MHz. In the shift
+mode the scan ports have 330 ps of input and output delay against the shift
+clock. The scan enable pin of slice 7 has 348.8 ps of slew at SS against the
+320 ps limit (run *signoff-top*), which is open in ``signoff/pending``.
+
+What the views rest on
+======================
+
+The register files have a typical view only. Every figure that rests on
+them is an estimate: the tag word's 218 ps after the clock, the slice paths
+through the macros (timed with 10% derate in place of 5%), the slice's
+timing views that the top is timed with, the slice's power and its static
+drop.
+
+Not yet measured
+================
+
+* The static drop at the top with the slices' current.
+* The power of the assembled design on one workload.
+* The arrival of ``scan_en`` at the slices, which the modes' case analysis
+  leaves untimed.
+* Spacing between the block's edge and the chip's shapes.
+* The order rule of the vector-table port inside the scheduler.

@@ -18,8 +18,11 @@ copies of one hardened slice (``attribution_slice``, nine SRAM macros each)
 and a top level (``restharrow_hat``), 72 macros in all. The plan estimated
 36,000 cells per slice and 28,000 at the top. The first synthesis gave about
 51,500 cells per slice at eight pending lines and about 35,500 at the top
-(findings R22 and R19 of the *Restharrow-HAT design review*). The macros have
-only a typical view, so their clock-to-output time and power are estimates.
+(findings R22 and R19 of the *Restharrow-HAT design review*). As built, the
+slice has 52,198 synthesized and 67,213 placed cells, and the top 35,281
+synthesized and 67,199 placed cells of its own (runs *signoff-slice* and
+*signoff-top*). The macros have only a typical view, so their
+clock-to-output time and power are estimates.
 
 The ports, the register map and every outcome that you can observe when
 requests meet are given in the *Restharrow-HAT interface specification*. What
@@ -777,10 +780,11 @@ Floorplan
 =========
 
 The outline is an L, because the DRAM controller's scheduler fills a notch of
-a quarter of the bounding box at the northeast corner. The sizes are derived
-from the slice's abstract in the *Top-level floorplan* (sections Outline,
-Slice sites and Outline at RTL freeze), and the slice's port budgets in the
-*Slice port budgets*. They are fixed with the RTL.
+a quarter of the bounding box at the northeast corner. The sizes follow from
+the slice's outline by the rules of the *Top-level floorplan* (sections
+Outline, Slice sites and Outline at RTL freeze), and they are fixed with the
+RTL. The slice's port budgets and the legs that the top gives them at each
+site are in the *Slice port budgets*.
 
 .. list-table::
    :header-rows: 1
@@ -796,65 +800,141 @@ Slice sites and Outline at RTL freeze), and the slice's port budgets in the
      - x 195.552 to 391.104 um, y 391.420 to 782.840 um
    * - die area of the L
      - 229,629 um2
+   * - core
+     - the L less 7.5 um on every edge
    * - channels between slices
-     - 10 um, at most 12 um
+     - 9.936 um between columns, 10.000 um between tiers (at most 12 um)
    * - edge margins
-     - at least 8 um
+     - 8.064 um in x and 8.000 um in y
+   * - spine
+     - 128 um tall west of the inner corner, 64 um east of it
+   * - branch
+     - 59.1 um wide, between the north slices' channel and the notch
 
 The plan's first estimate was a slice of 96 x 126 um and a box of
 324 x 668 um, with the notch at x 162 to 324 um and y 334 to 668 um. The first
 synthesis made the slice larger (finding R22), and the same rules then give
 the figures above.
 
-The slices stand in three columns. Slices 1 and 2, and slices 0 and 3, are
-mirrored pairs across the south edge of the notch, with slices 0 and 1 (MX)
-north of the spine in column 0. The north sites of the pairs (4, 5) and
-(6, 7) would fall in the branch and the notch, so those pairs stack two deep
-south of the spine (R0). Every slice's pin edge faces the spine, and a far
-slice is reached on M7 over its near partner. The spine runs east and west
-under the notch, 64 um tall east of the inner corner and 128 um west of it.
-It carries the crossbar, the table port and the hint merge, and the branch
-runs north beside the notch to the hint and AXI4-Lite ports. The sites, the
-cut widths of the spine and the pin places are given in the *Top-level
-floorplan*.
+Slice sites
+-----------
+
+The slices stand in three columns at a pitch of 128.304 um. Slices 1 and 2,
+and slices 0 and 3, are mirrored pairs across the notch's south edge, with
+slices 0 and 1 (MX) north of the spine in column 0. The north sites of the
+pairs (4, 5) and (6, 7) would fall in the branch and the notch, so those
+pairs stack two deep south of the spine (R0). Every slice's pin edge faces
+its partner or the spine, and a far slice is reached on M7 over its near
+partner. The lower left corner of each site is given in the *Top-level
+floorplan*, section Slice sites.
+
+The spine runs east and west under the notch. It carries the head ingress,
+the crossbar, the table port and the hint merge, and the branch runs north
+beside the notch to the hint and AXI4-Lite ports. The cut widths of the
+spine and the pin places are given in the *Top-level floorplan*, and the pins
+by edge in the *Restharrow-HAT integration notes*.
 
 The slice has a single pin edge, its north edge in R0, with 684 pins on M3 and
-M5. Its eight entry macros stand in two rows at the south edge, away from the
-pins, and the tag macro stands above them at the west edge.
+M5. Its eight entry macros stand in two rows of four at the south edge, away
+from the pins, and the tag macro stands above them at the west edge. The
+slice routes on M2 to M6 and the top on M2 to M7.
 
-The channels between slices are plain wiring. The south head nets run up the
-channels on M7 and M5, and the channels carry no straps on M5 to M7, because
-a run of that length on M3 misses the 330 ps input budget (finding R13). Even
-on M7 these runs exceed the slew limit at the slice height as built, which is
-open as finding R23.
+Channels and long wires
+-----------------------
 
-The slice power grid runs on M1 to M6 with M6 straps as its supply pins. The
-top adds M7 straps over the slices and an M8 and M9 mesh fed from a bump
-array. Static IR drop is held to 3% per rail in total, divided as 1.0% inside
-the slice and 2.0% at the top, assuming 2 mW for each macro because the macros
-have no characterized power. SLVT cells are held to 32% of all cells.
+The channels between slices are plain wiring and hold no cells, except two
+repeater fields of 6 x 6 um where each south head channel crosses the
+channel between the tiers. Each of the 208 nets of heads 4 to 7 runs from
+its pin up its channel in two legs of about 165 um, with one repeater in the
+field and a second one in the first spine rows at the channel's mouth
+(finding R23). The legs are routed on M5 to M7 at twice the wire width and
+kept as drawn. Eight of their inputs still miss the budget at SS, and some
+of their repeaters exceed the slew limit (run *signoff-top*).
 
-The 256-bit fill fanout to eight slices and the pending-line CAM search are
+Every pin of a far slice has its own repeater (BUFx4f before sizing) in the
+first spine row beyond the near slice, in line with the pin, and the leg over
+the near slice carries no buffer. The fill bus of column 0, which reaches
+slices on both sides of the west spine, and the nets to ports are buffered by
+the repair.
+
+Every port except ``rst_n`` and ``s_axi_aresetn`` meets a buffer beside its
+pin before any logic. The placement puts a BUFx4 there, and the repairs size
+some of them down, so the final netlist holds 788 port buffers, most of them
+BUFx4 or BUFx2. The two reset pins lost theirs in a repair after placement,
+which is open.
+
+Power grid
+----------
+
+The slice's grid runs on M1 to M6, with M6 straps as its supply pins. The top
+gives its own cells M1 and M2 rails, M5 straps of 0.12 um at a 2.16 um pitch
+and M6 straps of 0.288 um at a 4.32 um pitch, which are cut out over the
+slices and the channels. M7 straps of 0.544 um at an 8.64 um pitch run over
+the spine, the branch and every slice, where they join the slice's M6
+straps. An M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch covers the
+die. The M8 straps run in pairs across the repeater fields, so that the
+fields' grid reaches the mesh. The 17 VDD and 18 VSS straps on M9 are the
+block's supply pins, and their positions are given in the *Restharrow-HAT
+integration notes*.
+
+Static IR drop is held to 3% per rail in total, 1.0% inside the slice and
+2.0% at the top, because the drops of the two levels add. The drop rests on
+power figures for the register files that are estimates, and the measured
+drops are given in the *Restharrow-HAT integration notes*. SLVT cells are
+held to 32% of all cells.
+
+The 256-bit fill fanout to eight slices and the pending-line CAM search were
 expected to be the hardest paths, followed by the tag compare after the
-macro's clock-to-output, the crossbar and the unbuffered channel runs from the
-south head ports.
+macro's clock-to-output, the crossbar and the channel runs from the south
+head ports. As built, the south head inputs are the paths that miss, and
+the fill fanout arrives at the slices of column 0 up to 145 ps after their
+budget, which the slices' own short pin paths absorb (*Slice port budgets*,
+section What the margins show).
 
 Clocking
 ========
 
 ``clk`` clocks every slice and the spine. ``s_axi_aclk`` is ``clk`` divided by
 two outside the block, with its rising edges aligned with those of ``clk`` at
-the pins, and it clocks only the AXI slave and one scan chain. There is no
-asynchronous clock domain. Paths between the two clocks are timed as
-synchronous. A path from ``clk`` to ``s_axi_aclk`` can be launched on the
-``clk`` edge between two ``s_axi_aclk`` edges, so both directions get one
-``clk`` period in the worst case.
+the pins. It clocks the AXI slave, the synchronizer of its own reset and the
+synchronizer that brings ``rst_n`` into its domain, 163 flops in one scan
+chain. There is no asynchronous clock domain. Paths between the two clocks
+are timed as synchronous. A path from ``clk`` to ``s_axi_aclk`` can be
+launched on the ``clk`` edge between two ``s_axi_aclk`` edges, so both
+directions get one ``clk`` period in the worst case. The skew that the
+paths between them allow at the pins is given in the *Restharrow-HAT
+integration notes*.
 
-The clock root is at the inner corner of the L. Both trees together must meet
-120 ps of skew across both levels, so the top balances the slices' own
-insertion delay against its own tree and against the ``s_axi_aclk`` root.
 Timing uses 22 ps of setup and 8 ps of hold uncertainty, with setup at SS,
-0.63 V and 100 C with 5% OCV, and hold also at FF.
+0.63 V and 100 C with 5% OCV, and hold also at FF. Both trees together must
+meet 120 ps of skew across both levels.
+
+Clock trees
+-----------
+
+The clock root is at the inner corner of the L, where the ``clk`` pin is
+the first pin of the notch's west edge. The pin drives a root buffer and
+the port buffer, and the tree of ``clk`` starts behind them. It has 1,496
+buffers (BUFx4, BUFx8 and BUFx12, SLVT) in 20 levels, through the spine's
+216 clock gates, to 16,272 sinks: the spine's 16,264 flops on ``clk`` and
+the eight slices' clock pins or their own buffers.
+
+Each outer slice (``u_slice_0``, ``u_slice_3``, ``u_slice_5`` and
+``u_slice_7``) has its clock pin a slice's height from the spine, facing a
+channel. It gets a clock buffer of its own (BUFx16f, SLVT) at the nearest
+place with rows, a repeater field for a south slice and the branch for the
+north one, and the tree reaches that buffer as a sink (finding R24). The tree
+balances each slice by the insertion delay of its timing view, and no slice
+needed a delay buffer. That insertion is the latest register's, so the slices'
+registers see the clock 50 to 68 ps before the spine's at SS. The *Slice
+port budgets* give that offset at each site (section Clock reference at each
+site) and what it takes from the budgets.
+
+``s_axi_aclk`` enters on the north edge above the branch. Its tree has 20
+buffers in six levels over its 163 flops, and 13 delay buffers (BUFx4,
+SLVT) at its root bring its registers' mean arrival to that of ``clk``. The
+insertion delays of both trees and the skew across both levels are given
+in the *Restharrow-HAT integration notes*.
 
 Clock gates are ICGs behind ``clock_gate``, with SE on ``scan_en``. In the
 ``shift`` mode both clocks run at 100 MHz.
@@ -999,11 +1079,21 @@ content after reset is never used before it is written.
 Scan
 ====
 
-Every flop is a scan flop. Each slice has four chains, and the top has four
-chains of its own on ``clk`` and one on ``s_axi_aclk``. No chain mixes clocks.
-The chains of slice k are on ``scan_in[4k+c]`` and ``scan_out[4k+c]`` for
-chain c, the top's ``clk`` chains on bits 32 to 35 and its ``s_axi_aclk``
-chain on bit 36.
+Every flop is a scan flop, and no chain mixes clocks. Each slice has four
+chains of 3,001 flops, which take their flops by location in vertical strips
+after placement. The top has four chains of 4,066 flops of its own on
+``clk`` and one of 163 on ``s_axi_aclk``, which take their flops along the
+die, and no chain ends on the first stage of a synchronizer. Once the clock
+tree is built, each chain is stitched again leaf by leaf of the tree, with
+its flops, ports and length kept, so that few shift paths cross between two
+leaves and need hold buffers. The chains of slice k are on
+``scan_in[4k+c]`` and ``scan_out[4k+c]`` for chain c, the top's ``clk``
+chains on bits 32 to 35 and its ``s_axi_aclk`` chain on bit 36. Each scan
+port has a buffer. ``scan_en`` drives SE of every scan flop and every clock
+gate, and the chains shift at 100 MHz. At the top, ``scan_en`` has a tree of
+its own: a buffer at the spine edge of each slice's column for the slice
+pin, with its leg kept on M6 and M7, and a buffer for each cluster of up to
+24 spine pins within 20 um, driven by a buffer for each 80 um square.
 
 Protocol models
 ===============
