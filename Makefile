@@ -18,6 +18,9 @@ include tools/eqcheck.mk
 -include flow/targets.mk
 -include flow/scan_shift.mk
 -include flow/flat.mk
+-include flow/correlation.mk
+-include flow/handoff.mk
+-include flow/cells.mk
 -include tb/coverage.mk
 
 .PHONY: help ci ci-model ci-parallel ci-function ci-flow ci-equivalence ci-early ci-check ci-scan
@@ -30,6 +33,8 @@ help:
 	@echo "make top-place       the top through placement, then top-check"
 	@echo "make slice-gds top-gds  both levels to GDS (slice-views for the top's slice views)"
 	@echo "make signoff         every level to GDS, the sign-off command and the own checks"
+	@echo "make handoff         the hand-off views of both levels, read back, with a manifest"
+	@echo "make correlation     the flow's extraction against the open extractor on the final layouts"
 
 # checks of every landing, in the order that fails soonest; the sign-off
 # command's function checks run beside the flow, on CPUs of their own
@@ -69,14 +74,16 @@ ci-scan:
 
 # Rebuild every level to GDS, run the sign-off command on the slice and then
 # on the top, one at a time, and the project's own checks. Every step runs,
-# and the target fails if any failed.
+# and the target fails if any failed. SIGNOFF_FLAGS passes --release or
+# --record to both runs.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) slice-gds slice-views top-gds slice-picture top-picture || exit 1; \
-	signoff run -j $(THREADS) signoff/attribution_slice.toml --out $(BUILD)/signoff/attribution_slice || failed=1; \
-	signoff run -j $(THREADS) signoff/restharrow_hat.toml --out $(BUILD)/signoff/restharrow_hat || failed=1; \
-	for check in targets xcheck scan-shift flat-timing; do \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/attribution_slice.toml --out $(BUILD)/signoff/attribution_slice || failed=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/restharrow_hat.toml --out $(BUILD)/signoff/restharrow_hat || failed=1; \
+	for check in targets xcheck scan-shift flat-timing correlation cell-classes; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
