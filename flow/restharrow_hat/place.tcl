@@ -343,8 +343,10 @@ puts "place: scan enable tree, $slice_buffers slice buffers, $regions region buf
 # timing-driven placement put a buffer or an inverter there, which later
 # repairs may take out. The buffer and the net between it and the pin are
 # kept, since later repairs took out buffers and hung logic on port nets.
-# The south head ports have their repeaters already, and a clock port
-# meets the root buffer of its tree, which a port buffer would only delay.
+# The south head ports have their repeaters already, the ports of the
+# top's own chains get theirs when the chains are stitched, and a clock
+# port meets the root buffer of its tree, which a port buffer would only
+# delay.
 source flow/scan_chains.tcl
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -352,11 +354,17 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set chain_ports {}
+dict for {clock bits} $scan_ports {
+  foreach bit $bits {
+    lappend chain_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+}
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { continue }
-  if {[$bterm getName] in $clock_ports || ![llength [$net getITerms]]} { continue }
+  if {[$bterm getName] in [concat $clock_ports $chain_ports] || ![llength [$net getITerms]]} { continue }
   insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -buffer_name port_buffer_$buffered -net_name port_net_$buffered
   foreach iterm [[$bterm getNet] getITerms] {
