@@ -74,8 +74,9 @@ ci-scan:
 
 # Rebuild every level to GDS, run the sign-off command on the slice and then
 # on the top, one at a time, and the project's own checks. Every step runs,
-# and the target fails if any failed. SIGNOFF_FLAGS passes --release or
-# --record to both runs.
+# and the target fails if any failed. SIGNOFF_FLAGS passes --record, or
+# --release in a later run, since a release compares with the record, to
+# both runs.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:

@@ -66,6 +66,9 @@ set inserted {
   port_buffer_*           port     {port buffers, placement stage}
   scan_*_in_buffer        port     {scan input buffers, stitching}
   scan_enable_buffer*     port     {scan enable buffer, placement stage}
+  u_slice_*_scan_enable_buffer repeater {scan enable buffers of the slice pins, placement stage}
+  scan_enable_region_*    repeater {scan enable region buffers, placement stage}
+  scan_enable_cluster_*   repeater {scan enable cluster buffers, placement stage}
   far_repeater_*          repeater {far slice repeaters, placement stage}
   south_repeater_*        repeater {south head crossing repeaters, placement stage}
   south_mouth_*           repeater {south head mouth repeaters, placement stage}
