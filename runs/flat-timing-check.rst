@@ -1,6 +1,68 @@
 flat-timing-check
 =================
 
+This record holds the checks of the flat timing scripts on bad inputs. The
+version that times by group in OpenSTA was checked on copies of the
+sign-off runs' files of run record *flat-timing*, and the first version on
+stand-ins, before either level was routed.
+
+Timing by group
+---------------
+
+With no slice SPEF, make stops before the first session, and a session run
+on its own stops at its input check. Both end with a non-zero exit code::
+
+   make: *** No rule to make target '.../none/SS.spef', needed by '.../missing/func_SS/figures.txt'.  Stop.
+   flat: missing input .../none/SS.spef
+
+One func SS session was run with the core clock at 700.0 ps in a copy of the
+functional SDC, and with the slice's SPEF cut after its first 1,000 nets.
+The three other sessions of the good run were put beside it, and the
+summary exited with 1::
+
+   flat-summary: FAIL func at SS: setup of group input ports at -71.7 ps, 109 endpoints, worst g_head[7].u_ingress.port_record[5]$_DFF_P_/D
+   flat-summary: FAIL func at SS: setup of group output ports at -30.6 ps, 8 endpoints, worst head6_ready
+   flat-summary: FAIL func at SS: setup of group spine at -710.4 ps, 423 endpoints, worst u_config_registers.response_data[22]$_DFFE_PP_/D
+   flat-summary: FAIL func at SS: setup of group top to slice at -80.3 ps, 44 endpoints, worst u_slice_3/response_data[66]$_DFF_P_/D
+   flat-summary: FAIL func at SS: hold of group slice to top at -120.4 ps, 1850 endpoints, worst u_table_port.g_request[4].u_queue.g_entry[0].stored[110]$_DFF_P_/D
+   flat-summary: FAIL func at SS: 540000 drivers with loads lack parasitics
+   flat-summary: FAIL skew over 120 ps in func at SS
+
+The groups inside the slices kept +0.9 ps of setup there, because the cut
+SPEF took most of the slices' wire away. The spine misses by 710.4 ps on a
+path from ``s_axi_aclk`` into ``clk``, whose edges come within 14.2 ps of
+each other once the core clock is no longer half the configuration
+clock's period.
+
+The first shift sessions read the kit's sequential libraries unchanged, and
+66,503 registers behind clock gates had no clock. The summary refused the
+session (see run record *flat-timing*)::
+
+   flat-summary: FAIL .../shift_SS/arrivals.txt:5: no clock arrival at g_head[0].u_ingress.g_queue[0].g_entry[0].stored[0]$_DFF_P_/CLK ('---' '---')
+
+In copies of the good run's figures, one figure at a time was made wrong.
+Each summary exited with 1 and named the fault, beside the real miss of the
+input ports::
+
+   reference pin's early arrival 480.00 ps at func SS:
+   flat-summary: FAIL func at SS: the clk port budgets count from 534.0 ps, the top's registers' mean is 554.5 ps
+   worst setup slack of the design -40.0 ps at func SS:
+   flat-summary: FAIL func at SS: setup worst slack -40.0 ps, but -31.0 in the groups
+   no hold path in the spine at func FF:
+   flat-summary: FAIL func at FF: hold of group spine has no path
+   a group line without its endpoint at shift SS:
+   flat-summary: FAIL .../unparsed/shift_SS/figures.txt:41: cannot parse group_inside_u_slice_5_setup '9269.6 0 only-one-name'
+   flat-summary: FAIL 1 of 4 sessions cannot be read
+
+No input triggered the session's own stops for a netlist without slice
+instances, a slice clock pin without a cell, more than one reference pin on
+a clock, a reference pin without a clock arrival, an annotation report that
+cannot be read, a library without the clock gate condition or an endpoint
+count above its limit.
+
+First version, on stand-ins
+---------------------------
+
 Flat timing (``make flat-timing``) links the top's final netlist over the
 slice's, reads the top's SPEF and the slice's SPEF once for each of the
 eight instances (``read_spef -path``), and times both modes at SS and FF
@@ -12,7 +74,7 @@ written, so they were run on stand-ins in the build folder, and the
 figures below are no sign-off result.
 
 Stand-ins
----------
+~~~~~~~~~
 
 The placed databases of both levels were given a clock tree by the
 router's tree builder with its default settings, the slice first and then
@@ -43,7 +105,7 @@ from both files. A net from the top's fill data into slice 4 had
 0.649 fF from the top's SPEF and 0.921 fF after the slice's was read too.
 
 Results on the stand-ins
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -70,7 +132,7 @@ cells, one for each scan input until the chains are stitched, which the
 estimate leaves out.
 
 Checks on bad inputs
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 With no FF SPEF in the top's parasitics folder, make stops at the first FF
 session, and that session, run on its own, stops too::
@@ -117,9 +179,10 @@ func SS.
 Not checked
 -----------
 
-A passing skew verdict was not seen, because no stand-in tree met the
-limit. The sessions have not read the sign-off extraction's SPEF. That
-extraction writes the divider as ``|`` where a flat name holds a slash, and
-whether ``read_spef -path`` then finds the slice's nets is untried. Separate
-SS and FF parasitics, and the run time on routed layouts, are also
-unchecked.
+A passing verdict of the whole summary has not been seen on a real layout,
+because the top's input ports miss. A negative group inside a slice was not
+seen either, since the cut SPEF made the slices faster than the clock took
+away. The skew verdict passed on the routed layouts (run record
+*flat-timing*). The sign-off extraction writes the divider as ``/``, and
+``read_spef -path`` reached every loaded net of the slices. Separate SS and
+FF parasitics remain untried, since the sign-off extraction writes one set.
