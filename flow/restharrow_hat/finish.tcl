@@ -8,20 +8,6 @@ read_modes
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 
-# Remove the buffers and inverters that drive nothing, which repairs can
-# leave behind; their input wires stay on their nets.
-set idle 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { continue }
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} { odb::dbNet_destroy $net }
-  incr idle
-}
-puts "finish: $idle idle buffers and inverters removed"
-
 # fill the rows and join the supplies of the new cells
 filler_placement $fill_masters
 global_connect

@@ -284,7 +284,7 @@ foreach key [lsort [dict keys $squares]] {
     set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
     set buffer [odb::dbInst_create $block $cluster_master scan_enable_cluster_$clusters]
-    set net [odb::dbNet_create $block scan_enable_cluster_$clusters]
+    set net [odb::dbNet_create $block scan_enable_cluster_net_$clusters]
     foreach member $members {
       set iterm [lindex $member 2]
       $iterm disconnect
@@ -321,7 +321,7 @@ foreach key [lsort [dict keys $squares]] {
     set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
     set buffer [odb::dbInst_create $block $region_master scan_enable_region_$regions]
-    set net [odb::dbNet_create $block scan_enable_region_$regions]
+    set net [odb::dbNet_create $block scan_enable_region_net_$regions]
     foreach member $members {
       set iterm [lindex $member 2]
       $iterm disconnect
