@@ -224,3 +224,39 @@ estimates. The area is the standard-cell area without macros and taps.
      -
      -
      -
+   * - top-south-legs (four tries on the south head legs)
+     - GDS, correlation
+     - +2.1 on the open extraction at the last try
+     -
+     -
+     -
+     - 0
+     - not recorded
+     - 59896
+   * - scan-restitch (both levels, clock tree stage)
+     - clock tree
+     - slice +12.0, top -75.7
+     -
+     - slice 9.3, top 5.1
+     -
+     -
+     - not recorded
+     -
+   * - signoff-closure, slice (commit ccad21c)
+     - GDS, sign-off
+     - 16.3
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 9554.0
+     - 62890
+   * - signoff-closure, top (commit ccad21c)
+     - GDS, sign-off
+     - -0.9
+     - -0.9
+     - 9.5
+     - 0
+     - 88 (removed buffers' stubs)
+     - not recorded
+     - 52569
