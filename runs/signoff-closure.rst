@@ -194,8 +194,13 @@ again with ``--only`` on that layout:
     PASS  gatesim      24 of 24 items passed, 325 s
     PASS  power        4 of 4 items passed, 478 s
     PASS  routing      6 of 6 items passed, 546 s
+    FAIL  ir           1 of 2 items passed, 768 s
+    SIGNOFF FAIL restharrow_hat (not signed off): 8 passed; failed: placement, ir; open: slack, electrical; not run: lock, design, bench, coverage, mutants, size, frozen, macros, grid, antenna, drc, lvs, corners, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-The placement check's legality item gave no verdict, as in the call above:
+The static drop of the top is 2.026% (14.2 mV at slice 7, against 2.0%):
+with the netlist read, the analysis now counts the slices' current, 884.9
+mW for the assembled design, where the run of ``fa5a46f`` gave the slices
+none and read 0.545%. The placement check's legality item gave no verdict, as in the call above:
 its checker stopped with ``vector::_M_range_check: __n (which is 2142) >=
 this->size() (which is 1673)``. The hint port region that the closure
 added (x 140 to 192 um, y 740 to 776 um) reaches above the last row of the
