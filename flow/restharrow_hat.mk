@@ -173,3 +173,17 @@ top-picture: $(TOP_BUILD)/final.def
 .PHONY: top-early
 top-early: $(TOP_BUILD)/placed.def
 	$(TOP_PINNED) signoff run -j $(THREADS) signoff/$(TOP).toml --early $< --out $(BUILD)/signoff_early_top
+
+# Static drop estimate on VDD: on the grid stage, to judge the grid before
+# placement, and on the final database. Sign-off's ir drop stays the judge.
+.PHONY: top-ir
+top-ir: $(TOP_BUILD)/reports/ir_pdn.rpt $(TOP_BUILD)/reports/ir_final.rpt
+	@cat $^
+
+$(TOP_BUILD)/reports/ir_pdn.rpt: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/ir.tcl $(TOP_SETTINGS)
+	@mkdir -p $(@D)
+	$(call run_router,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/ir_pdn.log,$(TOP_VARIABLES) IR_DATABASE=$< IR_REPORT=$@ $(TOP_PINNED))
+
+$(TOP_BUILD)/reports/ir_final.rpt: $(TOP_BUILD)/final.odb $(TOP_FLOW)/ir.tcl $(TOP_SETTINGS)
+	@mkdir -p $(@D)
+	$(call run_router,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/ir_final.log,$(TOP_VARIABLES) IR_DATABASE=$< IR_REPORT=$@ $(TOP_PINNED))

@@ -89,10 +89,24 @@ set m7_width 0.544
 set m7_pitch 8.64
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_pitch 21.6
+# M8 at half the M9 pitch: the analysis puts each slice's current on the
+# grid nodes at its centre, and from there it climbs through the M7 to M8
+# vias over the slice. The grid stage's estimate (make top-ir) read 1.784%
+# at 21.6 um and 0.784% at 10.8 um; twice the M9 straps gave 1.596%, and
+# twice the M7 straps over the slices, which the far legs need, 0.953%.
+set m8_pitch 10.8
 set m9_width 1.6
 set m9_pitch 21.6
 set m6_m7_cut_pitch {0.34 0.08}
+# static drop estimate of the grid stage: the power of a slice in the
+# closure's sign-off run on the workload, the supply, the resistance that
+# the platform leaves out on M8 and M9 (the extraction rules' values, in
+# the platform's unit per micron of a wire of minimum width) and the step
+# of the source points along each M9 strap
+set slice_power 0.108
+set supply_voltage 0.7
+set ir_layer_resistance {M8 0.0084 M9 0.0089}
+set ir_source_step 2.0
 set m8_m9_cut_pitch 0.114
 
 # scan
