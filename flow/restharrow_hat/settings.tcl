@@ -146,6 +146,14 @@ set south_leg_spacing *3
 # the slices leave free, with M6 for their jogs: on M5 to M7 the outputs of
 # the far slices reached their repeaters over the slew limit in some runs.
 set far_leg_layers M6-M7
+# In the timing ECO, the far slices' nets whose resistance times coupling
+# on the flow's extraction exceeds the limit get this rule (see eco.tcl).
+# At c689a36 the nets over the slew limit at sign-off read 107 ps and more.
+# A limit of 75 ps took 313 nets, and at three times the spacing the router
+# left 235 markers at the near slices' pin edges; 95 ps takes about 60.
+set far_leg_rule far_leg
+set far_leg_spacing *2
+set far_leg_product_limit 95.0
 set scan_enable_slice_master BUFx16f_ASAP7_75t_R
 set scan_enable_cluster_master BUFx4f_ASAP7_75t_R
 set scan_enable_cluster_pitch 20.0
