@@ -24,6 +24,24 @@ foreach inst [$block getInsts] {
   }
 }
 set far_legs [concat [get_nets far_leg_*] [get_nets u_slice_*_scan_enable]]
+
+# Remove the buffers that drive nothing, before any wire is drawn: the
+# timing repairs of placement leave some (88 at c689a36) whose loads they
+# moved to other drivers. Removed after routing, they left M1 stubs.
+set idle 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^BUF} [$master getName]] || [$inst isDoNotTouch]} { continue }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { continue }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
+  incr idle
+}
+puts "route: $idle buffers that drove nothing removed"
 if {$place_hook ne ""} {
   source $place_hook
 }
