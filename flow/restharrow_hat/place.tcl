@@ -241,7 +241,19 @@ puts "place: $slice_buffers scan enable buffers at the slices' columns"
 # end of the branch. Its input and output budgets leave no time for the
 # 400 um of branch between the pins and the spine, which the full cycle
 # from the hint merge to the port covers instead.
+# The region is kept inside the rows; it reached 1.2 um above the last row.
 set hint_box [lmap value $hint_port_box {expr {round($value * $dbu)}}]
+set row_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [lindex $hint_box 0] && [$box xMin] < [lindex $hint_box 2]} {
+    set row_top [expr {max($row_top, [$box yMax])}]
+  }
+}
+if {[lindex $hint_box 3] > $row_top} {
+  lset hint_box 3 $row_top
+  puts "place: hint port region clipped to the last row at [expr {$row_top / double($dbu)}] um"
+}
 set hint_region [odb::dbRegion_create $block hint_port]
 odb::dbBox_create $hint_region {*}$hint_box
 set hint_group [odb::dbGroup_create $hint_region hint_port]
