@@ -23,7 +23,7 @@ include tools/eqcheck.mk
 -include flow/cells.mk
 -include tb/coverage.mk
 
-.PHONY: help ci ci-model ci-parallel ci-function ci-flow ci-equivalence ci-early ci-check ci-scan
+.PHONY: help ci ci-model ci-parallel ci-function ci-flow ci-after ci-equivalence ci-early ci-check ci-scan
 
 help:
 	@echo "make ci              the checks of every landing"
@@ -40,8 +40,12 @@ help:
 # command's function checks run beside the flow, on CPUs of their own
 FUNCTION_CPUS ?= 0-3
 
-ci: ci-model ci-parallel ci-equivalence ci-early ci-check ci-scan
+ci: ci-model ci-parallel ci-after
 	@echo "ci: every check passed"
+
+# The checks of the routed levels share no files: three at a time.
+ci-after:
+	$(MAKE) -j3 slice-equivalence top-equivalence slice-early top-early slice-check top-check scan-shift
 
 ci-model:
 	$(MAKE) model-test
@@ -85,7 +89,8 @@ signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/attribution_slice.toml --out $(BUILD)/signoff/attribution_slice || failed=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/restharrow_hat.toml --out $(BUILD)/signoff/restharrow_hat || failed=1; \
 	for check in targets xcheck scan-shift flat-timing correlation cell-classes; do \
-		$(MAKE) $$check || { echo "signoff: $$check failed"; failed=1; }; \
+		jobs=1; [ $$check = flat-timing ] && jobs=$(FLAT_JOBS); \
+		$(MAKE) -j$$jobs $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
 	echo "signoff: the command and every own check ran; see the verdict lines above"

@@ -3,6 +3,8 @@
 FLAT_DIR := $(BUILD)/flat
 FLAT_CPUS ?= 12-14
 FLAT_THREADS ?= 3
+# sessions side by side in make signoff; each takes about 14 GB at the top
+FLAT_JOBS ?= 2
 FLAT_PIN = taskset -c $(FLAT_CPUS)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
