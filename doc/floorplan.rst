@@ -359,8 +359,10 @@ The cells of the spine and the branch get M1 and M2 rails on their rows, M5
 straps of 0.12 um at a 2.16 um pitch and M6 straps of 0.288 um at a 4.32 um
 pitch, as in the slice. M7 straps of 0.544 um at an 8.64 um pitch run over
 the spine, the branch and each slice, where they join the slice's M6 supply
-straps. An M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch covers the die,
-and its M9 straps are the block's supply pins for the bump array. The cell
+straps. An M8 and M9 mesh of 1.6 um straps covers the die, M8 at a 10.8 um
+pitch and M9 at 21.6 um, and its M9 straps are the block's supply pins for
+the bump array. M8 was at 21.6 um until the top's drop, with the slices'
+current counted, read 2.026% (run record *top-far-legs*). The cell
 grid is cut out of the slice fields after it is built, so that the channels
 keep only the M8 and M9 mesh and no M5 or M6 strap of the top lies over a
 slice.

@@ -13,10 +13,9 @@ floorplan*, section Outline at RTL freeze. The ports, their timing and the
 outcome at each of them are given in the *Restharrow-HAT interface
 specification*.
 
-The figures below come from the layouts of run *signoff-top* (commit
-``fa5a46f``), whose slice layout is that of run *signoff-slice*, and from the
-runs named beside them. The block is not signed off, and the open items
-stand in ``signoff/pending``.
+The figures below come from the layouts of run *signoff-final* (commit
+``b125172``), and from the runs named beside them. The block is not signed
+off, and the open items stand in ``signoff/pending``.
 
 Outline and pins
 ================
@@ -85,23 +84,23 @@ and the skew that they allow at the pins, in ps. It comes from the timer
 sessions of the *Slice port budgets* (section Regenerating the tables) on the
 top's final database.
 
-.. site legs table: clock pins, run signoff-top (commit fa5a46f)
+.. site legs table: clock pins, run top-far-legs (layout of b125172)
 
 ======  ================  ===============  ================  ===============  ================  ==================
 Corner  clk to AXI setup  clk to AXI hold  AXI to clk setup  AXI to clk hold  AXI pin later by  AXI pin earlier by
 ======  ================  ===============  ================  ===============  ================  ==================
-SS      91.0              131.0            16.1              105.9            16.1              91.0
-FF      393.6             50.6             302.7             48.9             50.6              48.9
+SS      189.0             66.6             42.2              175.2            42.2              175.2
+FF      427.9             31.5             309.4             66.2             31.5              66.2
 ======  ================  ===============  ================  ===============  ================  ==================
 
-The rising edge of ``s_axi_aclk`` may therefore reach its pin at most 16 ps
-after and at most 48 ps before the rising edge of ``clk`` at its pin. The lag
-is bounded at SS by a path from the AXI slave's address register to the read
-data register of the register map, and the earlier edge at FF by hold paths in
-both directions.
+The rising edge of ``s_axi_aclk`` may therefore reach its pin at most
+31.5 ps after and at most 66.2 ps before the rising edge of ``clk`` at its
+pin. Both bounds are set at FF by hold: the lag by paths from ``clk`` into
+the AXI side, and the earlier edge by paths from the AXI side into ``clk``.
+At SS the lag is bounded by setup from the AXI side into ``clk`` (42.2 ps).
 
 The block's own insertion delay, from each clock pin to the mean clock arrival
-at the spine's registers, is below (run *signoff-top*). The slices' registers
+at the spine's registers, is below (run *signoff-final*). The slices' registers
 see ``clk`` between 485.4 and 503.4 ps at SS (run *flat-timing*). The skew
 across both trees and both levels is 101.7 ps at SS and 89.5 ps at FF, against
 the 120 ps that the specification allows.
@@ -114,13 +113,13 @@ the 120 ps that the specification allows.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 554.5
-     - 420.2
-     - 345.9
+     - 439.3
+     - 335.3
+     - 278.4
    * - ``s_axi_aclk``
-     - 544.1
-     - 419.9
-     - 349.3
+     - 446.0
+     - 343.7
+     - 287.0
 
 The slice's timing view has a minimum period of 735.3 ps at SS, so the top's
 sign-off leaves only 5.4 ps of period margin at the slice clock pins.
@@ -228,9 +227,9 @@ changes the hint queues fill, the slices hold their records, and the heads
 see ``headK_ready`` low. The workload keeps class changes below one in 16
 records.
 
-The head ports have a budget of 330 ps. Eight inputs of the south heads
-miss it by up to 31.0 ps at SS (run *signoff-top*), which is open in
-``signoff/pending``.
+The head ports have a budget of 330 ps, which every head port meets at the
+top's sign-off (run *signoff-final*): the south head legs carry three times
+the spacing of their neighbours (run record *top-south-legs*).
 
 Placement engine
 ================
@@ -257,8 +256,9 @@ Power
 The block's supply pins are the straps of its M9 mesh. The top's cells get
 M1 and M2 rails and M5 and M6 straps, M7 straps of 0.544 um at an 8.64 um
 pitch cover the spine, the branch and every slice, where they join the
-slice's M6 supply straps, and an M8 and M9 mesh of 1.6 um straps at a
-21.6 um pitch covers the die. The M9 straps run north and south.
+slice's M6 supply straps, and an M8 and M9 mesh of 1.6 um straps covers
+the die, M8 at a 10.8 um pitch and M9 at 21.6 um. The M9 straps run north
+and south.
 
 .. list-table::
    :header-rows: 1
@@ -293,19 +293,19 @@ sign-off runs analysed it at 0.7 V with each level's power on its workload.
      - Run
    * - slice
      - 1.0%
-     - 0.702% (4.92 mV)
-     - 0.978% (6.85 mV)
-     - *signoff-slice*
+     - 0.79% (5.55 mV)
+     - 0.90% (6.31 mV)
+     - *signoff-final*
    * - top
      - 2.0%
-     - 0.456% (3.19 mV)
-     - 0.545% (3.81 mV)
-     - *signoff-top*
+     - 1.43% (10.0 mV)
+     - 1.28% (8.93 mV)
+     - *signoff-final*
 
-Note that the top's analysis gave the eight slice instances no power, so its
-figure counts only the top's own cells. The current of the slices through
-the top's M7 to M9 grid has not been analysed, and the top's share is not
-shown for it.
+The top's analysis counts each slice instance at the power of the slice's
+own run (108.2 mW) and puts it on the grid at the slice's centre, so the
+top's figure holds the slices' current through the top's M7 to M9 grid.
+Its worst node is at the centre of ``u_slice_6``.
 
 The power on the workload at TT, from each level's own sign-off run:
 
@@ -316,14 +316,15 @@ The power on the workload at TT, from each level's own sign-off run:
      - Power
      - Of it in the register files
    * - slice (one of eight), slice bench workload
-     - 108.1 mW
+     - 108.2 mW
      - 84.7 mW
-   * - top's own cells, top bench workload
-     - 20.8 mW
-     -
+   * - top, top bench workload, the slices at their own run's power
+     - 885.1 mW
+     - 865.2 mW in the eight slices
 
-The sum for the block is about 886 mW (eight slices and the top). It is an
-estimate made of two runs, not a measurement of the assembled design.
+The top's own cells take 19.9 mW of it. The figure is an estimate made of
+two runs, the slice's and the top's, not a measurement of the assembled
+design on one workload.
 
 The requirements assume 2 mW for each of the 72 register files, since the
 macros have no characterized power. The sign-off adds those 2 mW to the
@@ -362,8 +363,11 @@ The 37 chains hold 112,459 flops, and the scan shift simulation passed every
 chain on the final netlists (run *scan-shift*). ``scan_en`` is one pin that
 drives SE of every scan flop and clock gate. Shift at 100 MHz. In the shift
 mode the scan ports have 330 ps of input and output delay against the shift
-clock. The scan enable pin of slice 7 has 348.8 ps of slew at SS against the
-320 ps limit (run *signoff-top*), which is open in ``signoff/pending``.
+clock. ``scan_en`` reaches every slice pin and spine region through a
+buffer tree built by the flow and kept as built, and its nets meet the slew
+limit with ``scan_en`` free in both modes (run record
+*top-scan-enable-ports*; sign-off's electrical check of *signoff-final*
+finds none of them over it).
 
 What the views rest on
 ======================
@@ -377,7 +381,6 @@ drop.
 Not yet measured
 ================
 
-* The static drop at the top with the slices' current.
 * The power of the assembled design on one workload.
 * The arrival of ``scan_en`` at the slices, which the modes' case analysis
   leaves untimed.

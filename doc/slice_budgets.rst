@@ -18,7 +18,7 @@ The pins are on the slice's north edge, on M3 and M5. They are grouped by
 interface as the constraints group them. The maximum and minimum delays
 are input delays for inputs and output delays for outputs.
 
-.. site legs table: pins, run signoff-top (commit fa5a46f)
+.. site legs table: pins, run top-far-legs (layout of b125172)
 
 =============================  ===  =================================================================  ====  ========  ========
 Interface                      Dir  Ports                                                              Pins  Max (ps)  Min (ps)
@@ -92,9 +92,9 @@ compares as follows.
      - 58
    * - routed top, worst leg at any site (table below)
      -
-     - 5.6
-     - 51.2
-     - 104.5
+     - 6.4
+     - 54.7
+     - 131.0
 
 The frozen length is the plan's 54 um across the spine, one 10 um channel,
 59.2 um along the pin edge (half the slice width), 154.7 um over the near
@@ -131,36 +131,38 @@ slice's pin plus the slice's mean insertion delay behind the pin. The
 insertion is measured on the slice's routed database without the clock
 driver of the constraints, for a range of slews at the pin, and it is
 taken at the slew that the pin sees at the top. It rises from 221.6 ps at
-an ideal edge to 230.8 ps at 50 ps of slew (SS). The column Flat gives the
-mean over the slice's registers in the flat timing run of the same layouts
-(run record *flat-timing*) for comparison. The two agree within 3.3 ps.
+an ideal edge to 230.8 ps at 50 ps of slew (SS). The tables below were
+made without a flat timing run of the same layout, so they have no column
+Flat; on the layout of ``fa5a46f`` the flat mean over the slice's registers
+agreed with the reference within 3.3 ps (run record *flat-timing*).
 
-.. site legs table: clocks, run signoff-top (commit fa5a46f)
+.. site legs table: clocks, run top-far-legs (layout of b125172)
 
-=========  ==================  ======  =======  ============  =======  =========  ======  =======  ============  =======  =========
-Slice      Site                Pin SS  Slew SS  Reference SS  Flat SS  To top SS  Pin FF  Slew FF  Reference FF  Flat FF  To top FF
-=========  ==================  ======  =======  ============  =======  =========  ======  =======  ============  =======  =========
-u_slice_0  0, north, far, MX   256.4   58.6     488.5         487.9    -66.0      167.9   53.4     316.5         316.1    -29.4
-u_slice_1  0, north, near, MX  269.0   28.0     496.4         494.7    -58.1      167.2   21.3     312.9         312.0    -33.1
-u_slice_2  0, south, near, R0  269.6   36.2     498.3         495.0    -56.2      163.1   19.9     308.6         306.2    -37.3
-u_slice_3  0, south, far, R0   255.9   49.2     486.5         485.4    -68.0      174.7   43.2     322.3         321.7    -23.6
-u_slice_4  1, south, near, R0  266.1   36.1     494.7         491.4    -59.8      164.5   19.7     310.0         307.5    -36.0
-u_slice_5  1, south, far, R0   259.6   45.9     489.8         488.6    -64.7      180.2   40.1     327.6         326.9    -18.4
-u_slice_6  2, south, near, R0  276.9   32.1     504.9         503.4    -49.6      180.2   25.7     326.2         325.5    -19.7
-u_slice_7  2, south, far, R0   263.1   46.5     493.3         492.2    -61.2      183.4   40.6     330.8         330.2    -15.1
-=========  ==================  ======  =======  ============  =======  =========  ======  =======  ============  =======  =========
+=========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
+Slice      Site                Pin SS  Slew SS  Reference SS  To top SS  Pin FF  Slew FF  Reference FF  To top FF
+=========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
+u_slice_0  0, north, far, MX   204.4   60.3     439.6         +0.4       145.6   54.7     296.1         +17.7
+u_slice_1  0, north, near, MX  187.3   31.1     418.1         -21.1      122.0   23.7     269.6         -8.8
+u_slice_2  0, south, near, R0  188.5   32.9     419.6         -19.6      123.2   25.7     271.0         -7.4
+u_slice_3  0, south, far, R0   188.4   53.8     422.6         -16.6      137.5   47.9     287.4         +9.0
+u_slice_4  1, south, near, R0  174.4   30.2     405.0         -34.2      111.7   22.9     259.2         -19.2
+u_slice_5  1, south, far, R0   177.5   48.0     410.8         -28.4      127.4   42.0     276.7         -1.7
+u_slice_6  2, south, near, R0  171.4   29.6     401.9         -37.3      110.6   22.4     258.1         -20.3
+u_slice_7  2, south, far, R0   179.8   46.6     412.9         -26.3      129.4   40.7     278.6         +0.2
+=========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 
 Site gives the column, the side of the spine, the tier and the orientation.
 Pin is the clock arrival at the slice's clock pin, midway between early and
 late, Slew is the slew there, and Reference is the mean arrival at the
 slice's registers. To top is the
 reference less the mean clock arrival at the spine's own registers. Note that
-every slice sees its clock between 49.6 and 68.0 ps before the spine
-registers at SS, and between 15.1 and 37.3 ps before them at FF. The top's
+the near slices see their clock between 19.6 and 37.3 ps before the spine
+registers at SS, and the far slices between 26.3 ps before and 0.4 ps
+after them; at FF the spread is from 20.3 ps before to 17.7 ps after. The top's
 tree balances each slice by the insertion delay of the slice's timing view,
 which is that of its latest register and not the mean, so the slices come
-out early. This offset is taken from every input budget at the top and
-added to the hold requirement of every output.
+out early, the near ones most. This offset is taken from every input budget
+at the top and added to the hold requirement of every output.
 
 Legs and margins at each site
 -----------------------------
@@ -182,107 +184,107 @@ farthest load, and C the net's whole capacitance, both from the extracted
 parasitics. Each row gives the worst pin of its interface, direction and
 slice.
 
-.. site legs table: legs, run signoff-top (commit fa5a46f)
+.. site legs table: legs, run top-far-legs (layout of b125172)
 
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 Interface                      Dir  Slice      Pins  R (kOhm)  C (fF)  Wire (ps)  Slew (ps)  Top (ps)  Late (ps)  Early (ps)  Mode
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
-reset from the spine pipeline  in   u_slice_0  1     2.58      19.8    26.1       108.5      287.4     42.6       95.5        func
-reset from the spine pipeline  in   u_slice_1  1     0.18      0.4     0.2        29.0       206.6     123.4      60.2        func
-reset from the spine pipeline  in   u_slice_2  1     0.19      0.5     0.2        30.7       204.6     125.4      59.8        func
-reset from the spine pipeline  in   u_slice_3  1     2.78      23.9    37.1       114.9      224.4     105.6      74.6        func
-reset from the spine pipeline  in   u_slice_4  1     0.17      0.5     0.2        40.8       238.0     92.0       75.7        func
-reset from the spine pipeline  in   u_slice_5  1     2.59      23.9    36.9       114.3      226.4     103.6      76.1        func
-reset from the spine pipeline  in   u_slice_6  1     0.13      0.4     0.2        30.9       208.0     122.0      52.2        func
-reset from the spine pipeline  in   u_slice_7  1     2.49      35.4    62.7       195.1      295.8     34.2       107.6       func
-records from the crossbar      in   u_slice_0  43    2.50      45.9    76.8       234.5      379.1     -49.1      94.7        func
-records from the crossbar      in   u_slice_1  43    2.21      14.3    16.7       90.5       313.2     16.8       73.0        func
-records from the crossbar      in   u_slice_2  43    1.81      9.9     10.8       89.3       305.9     24.1       73.9        func
-records from the crossbar      in   u_slice_3  43    2.82      33.7    57.8       177.5      373.0     -43.0      83.0        func
-records from the crossbar      in   u_slice_4  43    2.42      15.9    19.0       122.1      331.0     -1.0       78.6        func
-records from the crossbar      in   u_slice_5  43    4.10      44.7    77.8       238.0      386.6     -56.6      95.7        func
-records from the crossbar      in   u_slice_6  43    3.10      17.6    23.8       114.6      402.4     -72.4      100.8       func
-records from the crossbar      in   u_slice_7  43    3.47      46.3    81.0       246.7      442.9     -112.9     107.9       func
-records from the crossbar      out  u_slice_0  1     2.34      22.4    37.0       72.8       197.9     132.1      78.3        func
-records from the crossbar      out  u_slice_1  1     1.64      14.6    13.2       51.8       29.9      300.1      -6.4        func
-records from the crossbar      out  u_slice_2  1     0.74      7.7     3.8        31.3       107.9     222.1      29.8        func
-records from the crossbar      out  u_slice_3  1     2.28      22.3    37.4       72.8       173.0     157.0      82.5        func
-records from the crossbar      out  u_slice_4  1     2.34      15.6    16.7       55.0       91.7      238.3      8.9         func
-records from the crossbar      out  u_slice_5  1     2.27      31.2    54.9       98.7       233.9     96.1       112.9       func
-records from the crossbar      out  u_slice_6  1     2.60      22.1    26.9       73.4       121.9     208.1      43.6        func
-records from the crossbar      out  u_slice_7  1     2.43      23.0    36.7       74.3       280.1     49.9       129.1       func
-table requests                 out  u_slice_0  296   3.01      48.7    91.0       163.0      300.8     29.2       -3.1        func
-table requests                 out  u_slice_1  296   3.77      24.6    37.7       89.2       208.1     121.9      -63.4       func
-table requests                 out  u_slice_2  296   2.85      21.2    27.3       80.2       252.3     77.7       -63.6       func
-table requests                 out  u_slice_3  296   3.42      46.9    87.7       149.4      312.1     17.9       -19.8       func
-table requests                 out  u_slice_4  296   1.19      6.5     5.4        35.0       286.1     43.9       -72.9       func
-table requests                 out  u_slice_5  296   4.61      49.2    98.8       156.1      364.4     -34.4      -7.5        func
-table requests                 out  u_slice_6  296   1.16      8.1     5.5        43.1       258.8     71.2       -72.9       func
-table requests                 out  u_slice_7  296   4.82      47.3    104.1      140.6      330.1     -0.1       -12.6       func
-table requests                 in   u_slice_0  1     2.29      33.0    54.9       168.9      359.9     -29.9      140.7       func
-table requests                 in   u_slice_1  1     0.79      3.4     2.4        73.5       255.1     74.9       81.4        func
-table requests                 in   u_slice_2  1     0.70      2.7     1.5        61.2       246.0     84.0       75.8        func
-table requests                 in   u_slice_3  1     2.29      31.1    50.1       154.7      329.9     0.1        113.5       func
-table requests                 in   u_slice_4  1     0.82      5.0     3.1        91.5       246.3     83.7       79.0        func
-table requests                 in   u_slice_5  1     2.39      22.2    34.5       107.8      323.9     6.1        107.7       func
-table requests                 in   u_slice_6  1     0.45      2.8     1.2        69.8       256.6     73.4       71.9        func
-table requests                 in   u_slice_7  1     2.29      30.9    49.9       154.3      335.1     -5.1       115.8       func
-fill responses                 in   u_slice_0  262   2.60      20.7    25.8       99.9       475.0     -145.0     109.5       func
-fill responses                 in   u_slice_1  262   2.86      48.9    26.5       139.7      328.5     1.5        45.6        func
-fill responses                 in   u_slice_2  262   2.64      48.9    38.3       136.2      340.7     -10.7      56.3        func
-fill responses                 in   u_slice_3  262   5.60      49.0    90.1       272.8      463.9     -133.9     104.0       func
-fill responses                 in   u_slice_4  262   1.09      9.4     6.3        91.9       282.3     47.7       58.0        func
-fill responses                 in   u_slice_5  262   4.56      49.7    93.4       284.8      387.8     -57.8      75.9        func
-fill responses                 in   u_slice_6  262   2.52      19.6    21.3       110.3      311.4     18.6       50.3        func
-fill responses                 in   u_slice_7  262   3.63      49.2    89.6       274.8      397.6     -67.6      80.6        func
-class-change hints             out  u_slice_0  65    2.80      38.4    74.6       125.7      410.6     -80.6      69.3        func
-class-change hints             out  u_slice_1  65    2.96      18.7    25.9       65.6       406.1     -76.1      8.0         func
-class-change hints             out  u_slice_2  65    2.41      13.1    13.8       51.0       386.9     -56.9      -28.9       func
-class-change hints             out  u_slice_3  65    3.12      44.8    87.4       142.6      385.5     -55.5      13.8        func
-class-change hints             out  u_slice_4  65    3.45      19.4    25.2       69.8       289.6     40.4       -53.1       func
-class-change hints             out  u_slice_5  65    3.57      47.4    93.0       163.9      337.6     -7.6       35.4        func
-class-change hints             out  u_slice_6  65    2.67      21.2    31.0       72.0       398.6     -68.6      -43.2       func
-class-change hints             out  u_slice_7  65    4.00      51.2    104.5      166.0      395.4     -65.4      -2.4        func
-class-change hints             in   u_slice_0  1     2.28      22.5    36.0       112.6      430.9     -100.9     175.9       func
-class-change hints             in   u_slice_1  1     1.18      14.0    12.4       105.1      351.9     -21.9      130.3       func
-class-change hints             in   u_slice_2  1     1.73      6.6     7.0        71.2       249.8     80.2       87.3        func
-class-change hints             in   u_slice_3  1     2.98      30.1    49.7       152.3      364.3     -34.3      143.7       func
-class-change hints             in   u_slice_4  1     1.44      9.9     9.7        94.4       249.9     80.1       83.4        func
-class-change hints             in   u_slice_5  1     3.26      31.4    54.7       167.6      354.5     -24.5      128.0       func
-class-change hints             in   u_slice_6  1     1.54      8.5     9.8        83.3       264.6     65.4       75.1        func
-class-change hints             in   u_slice_7  1     2.26      33.7    56.5       173.5      326.8     3.2        120.0       func
-flush and counter events       in   u_slice_0  1     1.83      21.5    22.4       79.9       409.6     -79.6      193.0       func
-flush and counter events       in   u_slice_1  1     0.70      26.2    15.3       57.4       286.7     43.3       126.0       func
-flush and counter events       in   u_slice_2  1     0.15      0.3     0.2        16.5       247.0     83.0       101.3       func
-flush and counter events       in   u_slice_3  1     3.51      34.3    57.3       173.1      368.5     -38.5      169.6       func
-flush and counter events       in   u_slice_4  1     0.33      18.4    2.1        48.3       225.2     104.8      93.9        func
-flush and counter events       in   u_slice_5  1     3.26      36.1    55.7       168.6      409.9     -79.9      193.0       func
-flush and counter events       in   u_slice_6  1     1.66      15.3    15.1       101.5      374.3     -44.3      159.1       func
-flush and counter events       in   u_slice_7  1     3.06      25.1    39.5       120.7      401.3     -71.3      178.0       func
-flush and counter events       out  u_slice_0  3     2.43      44.4    86.3       168.1      242.1     87.9       108.9       func
-flush and counter events       out  u_slice_1  3     1.89      11.7    10.7       44.3       99.8      230.2      -13.5       func
-flush and counter events       out  u_slice_2  3     2.54      16.4    21.2       60.6       155.4     174.6      11.7        func
-flush and counter events       out  u_slice_3  3     2.59      34.4    61.1       134.5      290.3     39.7       115.3       func
-flush and counter events       out  u_slice_4  3     1.59      11.5    8.9        43.6       192.4     137.6      13.0        func
-flush and counter events       out  u_slice_5  3     3.04      34.1    62.3       108.3      246.5     83.5       105.5       func
-flush and counter events       out  u_slice_6  3     1.15      11.0    7.4        49.0       222.1     107.9      66.5        func
-flush and counter events       out  u_slice_7  3     3.65      35.0    72.7       108.3      382.1     -52.1      150.3       func
-scan                           in   u_slice_0  5     2.53      11.9    14.7       81.0       801.8     -471.8     157.3       shift
-scan                           in   u_slice_1  5     2.20      16.5    12.5       104.6      947.1     -617.1     231.0       shift
-scan                           in   u_slice_2  5     3.83      15.4    27.2       113.0      1078.1    -748.1     298.6       shift
-scan                           in   u_slice_3  5     5.00      29.5    74.5       225.7      1339.4    -1009.4    421.3       shift
-scan                           in   u_slice_4  5     1.85      14.8    16.6       101.1      829.0     -499.0     173.1       shift
-scan                           in   u_slice_5  5     4.72      40.7    79.7       242.1      1360.1    -1030.1    367.4       shift
-scan                           in   u_slice_6  5     2.44      15.0    20.6       109.4      998.6     -668.6     234.4       shift
-scan                           in   u_slice_7  5     3.88      34.0    56.8       172.8      1164.3    -834.3     317.1       shift
-scan                           out  u_slice_0  4     2.01      11.7    14.5       66.1       683.8     -353.8     145.2       shift
-scan                           out  u_slice_1  4     1.66      17.2    14.5       86.9       775.6     -445.6     180.1       shift
-scan                           out  u_slice_2  4     2.85      16.4    19.1       86.5       902.0     -572.0     225.0       shift
-scan                           out  u_slice_3  4     4.55      37.3    82.2       178.6      1568.4    -1238.4    560.5       shift
-scan                           out  u_slice_4  4     2.04      18.0    20.6       94.1       858.7     -528.7     200.5       shift
-scan                           out  u_slice_5  4     4.09      40.2    85.2       193.8      1271.6    -941.6     424.3       shift
-scan                           out  u_slice_6  4     2.23      15.4    20.2       82.0       895.2     -565.2     231.7       shift
-scan                           out  u_slice_7  4     4.20      28.0    71.7       136.5      1499.0    -1169.0    494.3       shift
+reset from the spine pipeline  in   u_slice_0  1     2.61      36.2    61.1       187.2      242.8     87.2       90.9        func
+reset from the spine pipeline  in   u_slice_1  1     0.16      0.3     0.4        48.1       182.6     147.4      50.6        func
+reset from the spine pipeline  in   u_slice_2  1     0.23      0.6     0.7        55.7       199.3     130.7      53.6        func
+reset from the spine pipeline  in   u_slice_3  1     2.29      45.1    80.4       246.2      265.0     65.0       104.9       func
+reset from the spine pipeline  in   u_slice_4  1     0.13      0.4     0.4        67.7       237.2     92.8       70.3        func
+reset from the spine pipeline  in   u_slice_5  1     2.52      38.1    62.5       194.0      212.9     117.1      82.4        func
+reset from the spine pipeline  in   u_slice_6  1     0.25      0.6     0.7        53.1       187.9     142.1      53.5        func
+reset from the spine pipeline  in   u_slice_7  1     2.57      21.9    36.1       115.7      213.2     116.8      71.3        func
+records from the crossbar      in   u_slice_0  43    2.46      35.3    63.4       200.6      355.3     -25.3      63.5        func
+records from the crossbar      in   u_slice_1  43    1.61      7.1     7.7        86.7       290.4     39.6       52.4        func
+records from the crossbar      in   u_slice_2  43    1.34      7.5     5.1        103.3      262.3     67.7       49.0        func
+records from the crossbar      in   u_slice_3  43    2.47      45.1    81.1       249.9      372.4     -42.4      77.8        func
+records from the crossbar      in   u_slice_4  43    1.49      9.6     8.9        97.3       323.1     6.9        62.7        func
+records from the crossbar      in   u_slice_5  43    4.13      45.6    81.6       253.1      353.6     -23.6      86.6        func
+records from the crossbar      in   u_slice_6  43    3.38      17.5    27.0       128.7      393.4     -63.4      94.3        func
+records from the crossbar      in   u_slice_7  43    2.98      45.5    75.2       230.6      412.7     -82.7      77.3        func
+records from the crossbar      out  u_slice_0  1     2.29      34.7    61.4       102.3      261.1     68.9       144.7       func
+records from the crossbar      out  u_slice_1  1     1.38      12.6    9.3        43.8       56.1      273.9      11.9        func
+records from the crossbar      out  u_slice_2  1     0.91      5.3     3.2        23.9       139.9     190.1      58.5        func
+records from the crossbar      out  u_slice_3  1     2.24      31.7    56.2       94.6       322.3     7.7        151.7       func
+records from the crossbar      out  u_slice_4  1     1.60      12.8    10.2       44.6       60.6      269.4      -3.5        func
+records from the crossbar      out  u_slice_5  1     3.94      30.1    56.0       90.4       236.7     93.3       117.8       func
+records from the crossbar      out  u_slice_6  1     1.09      9.4     5.7        34.9       164.6     165.4      48.4        func
+records from the crossbar      out  u_slice_7  1     2.37      21.2    32.8       67.8       327.2     2.8        165.4       func
+table requests                 out  u_slice_0  296   2.94      47.8    91.7       163.7      404.0     -74.0      72.7        func
+table requests                 out  u_slice_1  296   3.80      24.9    43.0       85.3       310.6     19.4       -25.0       func
+table requests                 out  u_slice_2  296   3.04      18.4    27.2       70.1       235.9     94.1       -26.6       func
+table requests                 out  u_slice_3  296   3.09      47.5    93.9       165.7      354.5     -24.5      25.8        func
+table requests                 out  u_slice_4  296   1.17      7.0     4.7        35.4       257.8     72.2       -61.6       func
+table requests                 out  u_slice_5  296   4.91      49.6    119.9      149.6      345.4     -15.4      19.6        func
+table requests                 out  u_slice_6  296   1.72      9.1     8.0        41.4       283.9     46.1       -50.6       func
+table requests                 out  u_slice_7  296   3.77      48.3    95.7       165.5      316.2     13.8       28.1        func
+table requests                 in   u_slice_0  1     2.24      17.2    22.1       79.4       222.5     107.5      54.3        func
+table requests                 in   u_slice_1  1     1.04      3.8     2.5        79.3       226.2     103.8      68.0        func
+table requests                 in   u_slice_2  1     0.44      1.8     0.7        55.4       233.3     96.7       66.7        func
+table requests                 in   u_slice_3  1     2.24      31.9    54.8       172.9      319.2     10.8       112.3       func
+table requests                 in   u_slice_4  1     1.46      6.2     5.8        68.3       228.6     101.4      68.3        func
+table requests                 in   u_slice_5  1     2.29      34.1    59.7       187.3      315.3     14.7       116.9       func
+table requests                 in   u_slice_6  1     0.49      2.9     1.2        65.5       214.8     115.2      62.7        func
+table requests                 in   u_slice_7  1     2.34      21.4    35.1       115.8      304.5     25.5       99.3        func
+fill responses                 in   u_slice_0  262   2.77      22.7    34.9       108.5      428.6     -98.6      90.8        func
+fill responses                 in   u_slice_1  262   2.44      33.5    30.2       126.5      300.1     29.9       37.8        func
+fill responses                 in   u_slice_2  262   3.60      34.2    28.7       135.2      335.0     -5.0       33.0        func
+fill responses                 in   u_slice_3  262   6.36      54.7    131.0      396.0      421.3     -91.3      93.6        func
+fill responses                 in   u_slice_4  262   0.79      9.3     5.3        84.4       298.4     31.6       38.1        func
+fill responses                 in   u_slice_5  262   4.47      49.1    98.1       298.5      354.2     -24.2      65.5        func
+fill responses                 in   u_slice_6  262   3.33      18.6    29.8       151.6      315.1     14.9       50.0        func
+fill responses                 in   u_slice_7  262   3.77      47.2    87.8       275.2      405.2     -75.2      80.1        func
+class-change hints             out  u_slice_0  65    2.79      44.9    85.5       144.3      382.2     -52.2      108.6       func
+class-change hints             out  u_slice_1  65    2.74      16.0    16.5       58.0       345.8     -15.8      34.7        func
+class-change hints             out  u_slice_2  65    2.41      14.4    12.4       54.1       382.1     -52.1      42.5        func
+class-change hints             out  u_slice_3  65    3.11      48.9    93.0       152.2      380.1     -50.1      110.0       func
+class-change hints             out  u_slice_4  65    2.64      18.5    20.9       67.6       404.1     -74.1      -11.9       func
+class-change hints             out  u_slice_5  65    3.73      47.4    88.7       158.3      396.8     -66.8      64.1        func
+class-change hints             out  u_slice_6  65    2.66      23.5    26.7       83.2       370.6     -40.6      35.2        func
+class-change hints             out  u_slice_7  65    4.01      45.5    86.2       143.5      427.2     -97.2      116.4       func
+class-change hints             in   u_slice_0  1     2.31      21.2    32.7       106.7      283.5     46.5       86.6        func
+class-change hints             in   u_slice_1  1     1.80      8.1     10.1       60.9       258.1     71.9       77.7        func
+class-change hints             in   u_slice_2  1     1.67      14.7    15.4       85.8       350.0     -20.0      118.2       func
+class-change hints             in   u_slice_3  1     2.37      35.7    57.7       178.0      341.0     -11.0      138.0       func
+class-change hints             in   u_slice_4  1     1.29      5.5     5.5        107.5      248.8     81.2       75.7        func
+class-change hints             in   u_slice_5  1     2.62      23.6    37.3       116.9      327.6     2.4        107.2       func
+class-change hints             in   u_slice_6  1     1.61      10.8    13.3       88.1       366.5     -36.5      137.1       func
+class-change hints             in   u_slice_7  1     2.96      41.1    72.2       225.5      397.5     -67.5      157.9       func
+flush and counter events       in   u_slice_0  1     1.49      14.0    13.3       71.5       439.0     -109.0     182.9       func
+flush and counter events       in   u_slice_1  1     2.37      17.0    27.4       114.0      369.4     -39.4      154.5       func
+flush and counter events       in   u_slice_2  1     0.27      19.4    1.4        84.2       253.4     76.6       93.3        func
+flush and counter events       in   u_slice_3  1     3.54      35.4    59.0       177.9      423.6     -93.6      197.0       func
+flush and counter events       in   u_slice_4  1     0.81      8.3     6.0        45.1       162.6     167.4      55.1        func
+flush and counter events       in   u_slice_5  1     2.36      31.9    36.7       118.4      345.9     -15.9      150.4       func
+flush and counter events       in   u_slice_6  1     1.19      8.0     5.4        56.3       348.7     -18.7      147.2       func
+flush and counter events       in   u_slice_7  1     3.33      39.2    64.2       193.9      376.0     -46.0      163.2       func
+flush and counter events       out  u_slice_0  3     2.38      35.0    62.4       114.0      244.6     85.4       116.4       func
+flush and counter events       out  u_slice_1  3     1.61      13.8    11.8       52.4       163.0     167.0      4.8         func
+flush and counter events       out  u_slice_2  3     2.88      19.1    24.3       64.7       91.1      238.9      7.6         func
+flush and counter events       out  u_slice_3  3     2.55      36.8    68.2       117.4      256.2     73.8       91.9        func
+flush and counter events       out  u_slice_4  3     1.42      12.1    9.3        43.4       191.5     138.5      -6.7        func
+flush and counter events       out  u_slice_5  3     3.07      46.1    86.7       146.8      270.3     59.7       76.1        func
+flush and counter events       out  u_slice_6  3     2.04      20.9    22.9       75.6       244.4     85.6       58.6        func
+flush and counter events       out  u_slice_7  3     2.64      34.8    61.9       104.2      394.1     -64.1      138.5       func
+scan                           in   u_slice_0  5     2.69      26.2    13.6       73.0       718.9     -388.9     122.1       shift
+scan                           in   u_slice_1  5     2.42      10.1    12.9       75.2       911.0     -581.0     209.1       shift
+scan                           in   u_slice_2  5     2.88      11.3    17.3       86.2       1041.7    -711.7     266.8       shift
+scan                           in   u_slice_3  5     6.61      31.3    75.6       229.0      1332.4    -1002.4    400.5       shift
+scan                           in   u_slice_4  5     2.01      15.5    14.8       101.7      872.5     -542.5     196.3       shift
+scan                           in   u_slice_5  5     6.94      30.1    67.2       203.7      1413.5    -1083.5    424.3       shift
+scan                           in   u_slice_6  5     2.85      14.8    21.8       110.1      996.1     -666.1     256.5       shift
+scan                           in   u_slice_7  5     3.45      35.3    59.1       180.0      1292.4    -962.4     391.9       shift
+scan                           out  u_slice_0  4     3.32      30.0    54.8       97.7       541.1     -211.1     122.5       shift
+scan                           out  u_slice_1  4     2.40      14.6    13.8       55.2       783.3     -453.3     233.7       shift
+scan                           out  u_slice_2  4     2.46      18.5    23.5       66.2       969.3     -639.3     295.1       shift
+scan                           out  u_slice_3  4     6.00      49.2    111.4      152.7      1893.3    -1563.3    722.1       shift
+scan                           out  u_slice_4  4     2.07      16.9    18.1       62.0       957.2     -627.2     214.0       shift
+scan                           out  u_slice_5  4     6.58      28.4    60.7       87.3       1611.5    -1281.5    554.1       shift
+scan                           out  u_slice_6  4     1.77      12.9    13.4       49.9       1037.6    -707.6     292.9       shift
+scan                           out  u_slice_7  4     5.93      28.5    60.7       93.7       1923.3    -1593.3    661.7       shift
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 
 The scan rows are measured in the shift mode, because the functional mode
@@ -298,31 +300,33 @@ What the margins show
 ---------------------
 
 The budgets do not hold at every site. Of the 80 functional rows, 32 miss
-their late budget and 14 their early budget, 41 rows in all, with the worst
-late margin -145.0 ps (fill responses to ``u_slice_0``) and the worst early
-margin -72.9 ps (table requests from ``u_slice_4`` and ``u_slice_6``). Four
-causes add up:
+their late budget and 7 their early budget, 38 rows in all, with the worst
+late margin -109.0 ps (``flush_start`` to ``u_slice_0``, then -98.6 ps on
+the fill responses to the same slice) and the worst early margin -61.6 ps
+(table requests from ``u_slice_4``). Four causes add up:
 
-* The slices see their clock 50 to 68 ps early at SS, which takes that much
-  from every input and adds it to the top's hold requirement on every
-  output. The early misses are all outputs, at SS.
+* The slices see their clock up to 37.3 ps early at SS, which takes that
+  much from every input and adds it to the top's hold requirement on every
+  output. The early misses are all outputs of near slices, at SS.
 * The 256-bit fill fanout reaches the slices of column 0 through a buffer
   tree behind the fill registers. The fill data arrive at ``u_slice_0`` up
-  to 475.0 ps after the reference, though the last wire takes only 8.6 ps of
-  it.
+  to 428.6 ps after the reference, though the last wire takes only 34.9 ps
+  of it.
 * The legs to the far sites and to the east column are longer and more
-  loaded than the plan assumed. Their worst wire delay is 104.5 ps and their
-  worst slew 284.8 ps.
+  loaded than the plan assumed. Their worst wire delay is 131.0 ps and
+  their worst slew 396.0 ps (the fill responses into ``u_slice_3``, over the
+  slew limit and open in ``signoff/pending``).
 * ``hint_valid`` and ``req_valid`` feed the queue counters in the spine, so
   the top's part of these outputs holds logic as well as the wire and a
   setup time.
 
 The assembled design still closes across the slice boundary, because the
-slice's own paths are shorter than their budgets. The flat timing run of
-the same layouts (run record *flat-timing*) gives +9.0 ps of setup at SS
-and +23.5 ps of hold at FF on the worst paths across the boundary, and the
-slice's own sign-off (run record *signoff-slice*) meets every pin path
-against the budgets. A slice placed anywhere else, or a slice layout that
+slice's own paths are shorter than their budgets: the top's sign-off times
+its paths through the slices' views and meets setup and hold at every
+corner (run record *top-far-legs*), the flat timing of the same layouts
+(section Figures by group of the timing notes) times them through the
+slices' own netlists, and the slice's own sign-off (run record
+*signoff-closure*) meets every pin path against the budgets. A slice placed anywhere else, or a slice layout that
 used the whole of its budget, would not close at these sites. Either the
 top's tree must balance the slices by their mean insertion delay, or the
 late input and early output budgets must grow by the offset in the clock
@@ -332,7 +336,7 @@ tree, and neither has been made.
 In the shift mode the scan pins are reached from the top's own scan ports.
 The top's part there includes the 330 ps that the top's budget leaves to
 the tester at its scan ports and the hold buffers of the chains, so the
-scan rows miss the 330 ps budget by up to 1,238 ps. The shift clock is
+scan rows miss the 330 ps budget by up to 1,593 ps. The shift clock is
 10 ns, and the slice's shift setup slack is 9.27 ns (run record
 *signoff-slice*), so these paths close with more than 8 ns to spare.
 
@@ -367,5 +371,5 @@ of the slice's view. The flat comparison bounds that difference at 3.3 ps.
 The slice's own part of each path is not measured per pin here. It is given
 by the slice's sign-off, which times every pin path against these budgets.
 The wire delay of ``scan_en`` is not measured, since it has no timed path,
-and its slew only by the sign-off (348.8 ps at ``u_slice_7``, run record
-*signoff-top*).
+and its slew only by the sign-off, which finds it within the limit (run
+record *signoff-final*).

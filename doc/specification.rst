@@ -19,9 +19,8 @@ and a top level (``restharrow_hat``), 72 macros in all. The plan estimated
 36,000 cells per slice and 28,000 at the top. The first synthesis gave about
 51,500 cells per slice at eight pending lines and about 35,500 at the top
 (findings R22 and R19 of the *Restharrow-HAT design review*). As built, the
-slice has 52,198 synthesized and 67,213 placed cells, and the top 35,281
-synthesized and 67,199 placed cells of its own (runs *signoff-slice* and
-*signoff-top*). The macros have only a typical view, so their
+slice has 52,198 synthesized and 62,890 placed cells, and the top 35,366
+synthesized and 52,534 placed cells of its own (run *signoff-final*). The macros have only a typical view, so their
 clock-to-output time and power are estimates.
 
 The ports, the register map and every outcome that you can observe when
@@ -847,21 +846,28 @@ repeater fields of 6 x 6 um where each south head channel crosses the
 channel between the tiers. Each of the 208 nets of heads 4 to 7 runs from
 its pin up its channel in two legs of about 165 um, with one repeater in the
 field and a second one in the first spine rows at the channel's mouth
-(finding R23). The legs are routed on M5 to M7 at twice the wire width and
-kept as drawn. Eight of their inputs still miss the budget at SS, and some
-of their repeaters exceed the slew limit (run *signoff-top*).
+(finding R23). The legs are routed on M5 to M7 with three times the
+spacing from their neighbours, by a non-default rule, and kept as drawn.
+Every south head port meets its budget and the slew limit at sign-off (run
+*signoff-final*).
 
 Every pin of a far slice has its own repeater (BUFx4f before sizing) in the
 first spine row beyond the near slice, in line with the pin, and the leg over
 the near slice carries no buffer. The fill bus of column 0, which reaches
 slices on both sides of the west spine, and the nets to ports are buffered by
-the repair.
+the repair. The timing ECO gives the far slices' nets with the largest
+product of resistance and coupling twice the spacing on M6 and M7 and
+routes them again. Five of the far slices' pins, fill bus and scan nets of
+slice 3 and one detoured leg, still exceed the slew limit, which is open
+(run record *top-far-legs*).
 
 Every port except ``rst_n`` and ``s_axi_aresetn`` meets a buffer beside its
-pin before any logic. The placement puts a BUFx4 there, and the repairs size
-some of them down, so the final netlist holds 788 port buffers, most of them
-BUFx4 or BUFx2. The two reset pins lost theirs in a repair after placement,
-which is open.
+pin before any logic, the two reset pins among them. The placement puts a
+BUFx4 there and keeps it, with the net between it and the pin, through
+every later stage; the floorplan check fails on a port that meets logic
+without one. The clock ports meet the root buffers of their trees, and the
+ports of the top's own scan chains get their buffers when the chains are
+stitched.
 
 Power grid
 ----------
@@ -871,9 +877,10 @@ gives its own cells M1 and M2 rails, M5 straps of 0.12 um at a 2.16 um pitch
 and M6 straps of 0.288 um at a 4.32 um pitch, which are cut out over the
 slices and the channels. M7 straps of 0.544 um at an 8.64 um pitch run over
 the spine, the branch and every slice, where they join the slice's M6
-straps. An M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch covers the
-die. The M8 straps run in pairs across the repeater fields, so that the
-fields' grid reaches the mesh. The 17 VDD and 18 VSS straps on M9 are the
+straps. An M8 and M9 mesh of 1.6 um straps covers the die, M8 at a 10.8 um
+pitch and M9 at 21.6 um. The M8 straps run in pairs, one pair across the
+repeater fields, so that the fields' grid reaches the mesh. The 17 VDD and
+18 VSS straps on M9 are the
 block's supply pins, and their positions are given in the *Restharrow-HAT
 integration notes*.
 
@@ -886,10 +893,10 @@ held to 32% of all cells.
 The 256-bit fill fanout to eight slices and the pending-line CAM search were
 expected to be the hardest paths, followed by the tag compare after the
 macro's clock-to-output, the crossbar and the channel runs from the south
-head ports. As built, the south head inputs are the paths that miss, and
-the fill fanout arrives at the slices of column 0 up to 145 ps after their
-budget, which the slices' own short pin paths absorb (*Slice port budgets*,
-section What the margins show).
+head ports. As built, every path meets at sign-off, and the fill fanout
+arrives at the slices of column 0 up to 98.6 ps after their budget, which
+the slices' own short pin paths absorb (*Slice port budgets*, section What
+the margins show).
 
 Clocking
 ========

@@ -260,3 +260,12 @@ estimates. The area is the standard-cell area without macros and taps.
      - 88 (removed buffers' stubs)
      - not recorded
      - 52569
+   * - top-far-legs, second attempt (layout of b125172, sign-off --only)
+     - GDS, sign-off
+     - 12.6 (flow 17.2)
+     - 0
+     - 8.7 (flow 10.1)
+     - 0
+     - 0
+     - 9830.7
+     - 52534

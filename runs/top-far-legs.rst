@@ -53,7 +53,11 @@ grids were built from the same floorplan and estimated:
      - 0.674% at u_slice_3
 
 Fix: M8 at 10.8 um. It carries no signal, so the routing is unchanged, and
-it doubles the M7 to M8 vias over every slice.
+it doubles the M7 to M8 vias over every slice. Sign-off's ir check on the
+second attempt's layout (below) read 1.43% on VDD (10.0 mV, at the centre of
+u_slice_6) and 1.28% on VSS, both within 2.0%. The estimate read 0.784%
+for that grid, so it ranks grids but reads low, by more on the denser
+grid; it is not a substitute for the check.
 
 Placement legality
 ------------------
@@ -67,7 +71,8 @@ found nothing illegal; with the two south repeater regions left in, too.
 
 Fix: the finish stage drops the placement regions once every placement
 step has run. They only guided placement, and the placement is unchanged.
-The clipping to the rows stays.
+The clipping to the rows stays. Sign-off's placement check then passed its
+four items on the second attempt's layout.
 
 Far slice legs
 --------------
