@@ -219,3 +219,19 @@ $(HANDOFF_CHECK)/$(TOP)_flat_$(notdir $(patsubst %/,%,$(dir $(1)))).txt: $(1) fl
 	  --reference $(1) --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_EXCEPTIONS:%=--exception %) --out $$@.new && mv $$@.new $$@
 endef
 $(foreach file,$(HANDOFF_FLAT_PORTS),$(eval $(call handoff_flat,$(file))))
+
+# The top's model against flat sessions of the assembled design: both
+# handed-over netlists, the top over the slice, with the parasitics of both
+# levels, one session a corner. make handoff-flat runs them and then the
+# comparison of make handoff with HANDOFF_FLAT_PORTS naming their files.
+HANDOFF_FLAT_DIR := $(BUILD)/flat_ports
+HANDOFF_FLAT_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FLAT_DIR)/func_$(corner)/ports.txt)
+
+.PHONY: handoff-flat
+handoff-flat: $(HANDOFF_FLAT_FILES)
+	$(MAKE) handoff HANDOFF_FLAT_PORTS="$(HANDOFF_FLAT_FILES)"
+
+$(HANDOFF_FLAT_DIR)/func_%/ports.txt: $(HANDOFF_DIR)/MANIFEST.txt flow/handoff/flat_ports.tcl flow/handoff/port_slack.tcl
+	@mkdir -p $(@D)
+	$(call run_router,flow/handoff/flat_ports.tcl,$(@D)/session.log,$(HANDOFF_VARIABLES) CORNER=$* FLAT_PORTS=$@ $(HANDOFF_PIN))
+	@grep "^\(flat-ports\|handoff\):" $(@D)/session.log
