@@ -413,7 +413,14 @@ slice free of buffers (run *top-far-slice-nets*).
 What was not checked
 --------------------
 
-No cell drives nothing at either level. The timing is the flow's own
+At ``c689a36`` no cell drove nothing at either level but the 88 idle
+buffers of the top listed in run record *signoff-closure*. The route stage
+now removes such buffers before global routing (88 at the layout of
+``b125172``), and at that layout 14 of the same origin
+(``rebuffer16569`` to ``rebuffer16944``) drive nothing again at the top,
+left by the repairs after that removal (``make cell-classes`` of run record
+*signoff-final*). They are open: their removal belongs before the last
+detailed routing that touches their nets. The timing is the flow's own
 extraction, not the sign-off command's per-corner parasitics, and it counts
 no crosstalk. The trials' router markers were not mended, so they say
 nothing on DRC, and no trial was run through sign-off. The stage of each

@@ -10,6 +10,40 @@ final databases of both levels (top ``final.odb`` sha256 ``1709b0d68c8c``,
 slice ``final.odb`` ``b25c454fc260``), taken before the next top run began,
 at commit ``cda6211`` with 35 paths of the tree modified.
 
+Run of release 1.0's layouts
+----------------------------
+
+``make handoff`` and then ``make handoff-flat`` ran on the clean checkout of
+``b125172`` right after its ``make signoff`` call (run record
+*signoff-final*), in about a minute each on four CPUs; the manifest names
+that commit, with the layout picture and ``runs/signoff.csv`` as the paths
+that the run itself had changed. Every view was read back::
+
+   handoff: lef: lef-check: 0 failed
+   handoff: attribution_slice_gds: gds-check: PASS attribution_slice 118.368 x 154.710 um, 970700 instances
+   handoff: restharrow_hat_gds: gds-check: PASS restharrow_hat 391.104 x 782.840 um, 1323939 instances, 8 of attribution_slice
+   handoff: outline of 6 corners, 142 straps on M8
+   handoff: restharrow_hat_compare_SS: PASS 2308 slacks compared, largest difference 15.58 ps, 0 problems
+   handoff: restharrow_hat_compare_TT: PASS 2308 slacks compared, largest difference 11.44 ps, 0 problems
+   handoff: restharrow_hat_compare_FF: PASS 2308 slacks compared, largest difference 8.98 ps, 0 problems
+   handoff: restharrow_hat_flat_func_SS: PASS 2308 slacks compared, largest difference 15.58 ps, 0 problems
+   handoff: restharrow_hat_flat_func_TT: PASS 2308 slacks compared, largest difference 11.44 ps, 0 problems
+   handoff: restharrow_hat_flat_func_FF: PASS 2308 slacks compared, largest difference 8.98 ps, 0 problems
+
+The read-back of every Liberty, SPEF and netlist passed at each corner
+(``read-back: 0 failed``). The M8 straps of the abstract are 142, since the
+top's M8 now has half the M9 pitch.
+
+The flat sessions (``flow/handoff/flat_ports.tcl``, one a corner) link the
+handed-over netlists of both levels, the top over the slice, read the top's
+SPEF and each slice instance's with ``-path``, and time the ports against
+the clock edge as the model does. Their port slacks equal those of the
+top's netlist with the slice views line for line at SS: every port meets a
+port buffer and a spine register, so no port path enters a slice. The
+tolerance of 20 ps therefore holds against the flat sessions too. The
+sections below describe the first run of ``make handoff`` on older
+layouts; their figures are those of that run.
+
 Views
 -----
 
@@ -286,8 +320,7 @@ Not checked
 -----------
 
 The models of the shift mode are not written. The slice's model is not
-compared with the slice's netlist, and the top's model not with a flat
-session. The GDS check reads only the top cell, its extent and the slice
+compared with the slice's netlist. The GDS check reads only the top cell, its extent and the slice
 instances. DRC and LVS are left to the sign-off command. The abstracts carry
 no antenna data. The slice's budget file is not read on its own, only as
 part of the slice's mode copies. The resolved constraints take their
