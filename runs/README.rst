@@ -269,3 +269,21 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0
      - 9830.7
      - 52534
+   * - signoff-final, slice (commit b125172)
+     - GDS, sign-off
+     - 16.3
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 9554.0
+     - 62890
+   * - signoff-final, top (commit b125172)
+     - GDS, sign-off
+     - 12.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 9830.7
+     - 52534
