@@ -39,6 +39,7 @@ help:
 # checks of every landing, in the order that fails soonest; the sign-off
 # command's function checks run beside the flow, on CPUs of their own
 FUNCTION_CPUS ?= 0-3
+SLICE_FUNCTION_CPUS ?= 12-14
 
 ci: ci-model ci-parallel ci-after
 	@echo "ci: every check passed"
@@ -53,10 +54,14 @@ ci-model:
 ci-parallel:
 	$(MAKE) -j2 ci-function ci-flow
 
-# lock, design description, bench, mutants and coverage at both levels
+# lock, design description, bench, mutants and coverage at both levels, the
+# two levels side by side, the slice's on the CPUs that the flow leaves
+# free; both run to the end, and the target fails if either failed
 ci-function:
-	taskset -c $(FUNCTION_CPUS) signoff run -j $(THREADS) signoff/attribution_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice
-	taskset -c $(FUNCTION_CPUS) signoff run -j $(THREADS) signoff/restharrow_hat.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top
+	@taskset -c $(SLICE_FUNCTION_CPUS) signoff run -j 3 signoff/attribution_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_slice > $(BUILD)/ci_function_slice.log 2>&1 & slice=$$!; \
+	taskset -c $(FUNCTION_CPUS) signoff run -j $(THREADS) signoff/restharrow_hat.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_top; top=$$?; \
+	wait $$slice; status=$$?; cat $(BUILD)/ci_function_slice.log; \
+	test $$top -eq 0 -a $$status -eq 0
 
 # the flow at full size through detailed routing, then its slack and markers
 ci-flow:
