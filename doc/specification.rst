@@ -554,8 +554,9 @@ The record stream waits only in these cases.
 
 * A miss cannot allocate, as described under Classing a record in S1.
 * S0 holds records while the slice's own hint queue holds two or more hints.
-  This reservation keeps room for a hint from every record in S1 to S4 and for
-  a merge hint.
+  At worst, one queued hint, a hint from each of five records let through S0
+  in consecutive cycles and two merge hints fill all eight entries, so the
+  queue never overflows and has no entry to spare.
 * S0 holds records during a flush.
 
 S5 always drains. A waiting stage holds the stages behind it, and the stages

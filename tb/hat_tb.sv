@@ -2083,6 +2083,104 @@ module hat_tb;
     $display("cycle %0d: merge window done", cycle);
   endtask
 
+  // Slice 4's own hint queue fills all eight slots only when the record hold lets a record pass S0 in
+  // each of five cycles and the completion engine starts two merge hints in the last two of them. One
+  // hint credit ends the hold, and the release of a pending line's fill is swept against it. Each round
+  // starts with a core reset, and the hints passed through the queue beforehand put its oldest hint in
+  // each slot in turn.
+  task automatic review_hint_queue_full();
+    logic [32:0] valid_line [2];
+    logic [32:0] line;
+    logic [35:0] page;
+    logic [35:0] touched [$];
+    logic [3:0] host;
+    longint base;
+    int slice;
+    int rounds;
+    slice = 4;
+    valid_line[0] = fresh_line(slice, 44);
+    valid_line[1] = fresh_line(slice, 45);
+    line = fresh_line(slice, 46);
+    for (int offset = 0; offset < 8; offset++) begin
+      touched.push_back(make_page(valid_line[0], offset));
+      touched.push_back(make_page(valid_line[1], offset));
+      touched.push_back(make_page(line, offset));
+    end
+    rounds = 0;
+    for (int shift = -5; shift <= 1; shift++) begin
+      $display("cycle %0d: full hint queue, fill released %0d cycles from the credit", cycle, shift);
+      for (int passed = 0; passed < 8; passed++) begin
+        core_reset_pulse();
+        clocks(10);
+
+        // two valid lines, and a pending line whose pages 0 and 1 owe merge hints
+        round_trip = 24;
+        fill_hold[line] = NEVER;
+        @(negedge clk);
+        offer(slice, make_record(make_page(valid_line[0], 0), 4'd1, 8'd0, OP_READ));
+        offer(slice, make_record(make_page(valid_line[1], 0), 4'd1, 8'd0, OP_READ));
+        offer(slice, make_record(make_page(line, 0), 4'd2, 8'd0, OP_READ));
+        offer(slice, make_record(make_page(line, 1), 4'd2, 8'd0, OP_READ));
+        clocks(100);
+        round_trip = ROUND_TRIP;
+
+        // fill the spine queue and the port buffer with four hints
+        hint_hold_low = 1;
+        for (int offset = 1; offset < 5; offset++) begin
+          offer(slice, make_record(make_page(valid_line[0], offset), 4'd1, 8'd0, OP_READ));
+          clocks(12);
+        end
+
+        // pass hints through the slice's queue one at a time
+        for (int count = 0; count < passed; count++) begin
+          page = make_page(valid_line[0], (5 + count) % 8);
+          host = (count < 3) ? 4'd1 : 4'd2;
+          offer(slice, make_record(page, host, 8'd0, OP_READ));
+          clocks(12);
+          pulse_hint_ready();
+          clocks(12);
+        end
+
+        // two hints stay in the queue and hold S0, while five records wait behind it
+        offer(slice, make_record(make_page(valid_line[1], 6), 4'd1, 8'd0, OP_READ));
+        clocks(12);
+        offer(slice, make_record(make_page(valid_line[1], 7), 4'd1, 8'd0, OP_READ));
+        clocks(12);
+        for (int offset = 1; offset < 6; offset++) begin
+          offer(slice, make_record(make_page(valid_line[1], offset), 4'd1, 8'd0, OP_READ));
+        end
+        clocks(12);
+
+        // one credit returns while the merge hints start
+        base = cycle + 40;
+        release_fill(line, base + shift, 0, 1);
+        until_cycle(base);
+        pulse_hint_ready();
+        clocks(40);
+        hint_hold_low = 0;
+        wait_heads_idle();
+        wait_quiet(30);
+        foreach (touched[index]) begin
+          if (pages.exists(touched[index]) && pages[touched[index]].hinted_class != pages[touched[index]].class_now()) begin
+            fail($sformatf("hint queue round with fill shift %0d after %0d passed hints: page %09h ends in class %0d, but its hints end in class %0d",
+                           shift, passed, touched[index], pages[touched[index]].class_now(),
+                           pages[touched[index]].hinted_class));
+          end
+        end
+        rounds++;
+      end
+    end
+    $display("cycle %0d: full hint queue done, %0d rounds", cycle, rounds);
+  endtask
+
+  // let exactly one hint leave the hint port
+  task automatic pulse_hint_ready();
+    @(negedge clk);
+    hint_hold_low = 0;
+    @(negedge clk);
+    hint_hold_low = 1;
+  endtask
+
   task automatic test_review();
     initial_pattern = PATTERN_COLD;
     watchdog_cycles = 60000;
@@ -2095,6 +2193,7 @@ module hat_tb;
     review_entry_forwarding();
     review_merge_window();
     review_set_ways();
+    review_hint_queue_full();
   endtask
 
   // cases of the second design review
@@ -2389,6 +2488,69 @@ module hat_tb;
     $display("cycle %0d: protocol model cases done", cycle);
   endtask
 
+  // A record R on page 7 is swept across the completion of its line in slice 6, and page 0 owes the
+  // line's first merge hint. When that hint leaves later than in a round without R, the engine waited
+  // for R, so R was a pending hit, and the visits may begin only once R has left S5. Counted from R's
+  // transfer at its head port, R leaves S5 at edge 9, and the merge hint then passes the slice's hint
+  // register, the spine queue and the port register, so it is transferred at edge 13 at the earliest.
+  task automatic review_drain_before_visits();
+    localparam int EARLIEST_HINT_EDGE = 13;
+    logic [32:0] line;
+    logic [35:0] first_page;
+    logic [35:0] last_page;
+    longint accepted;
+    longint base;
+    longint unhindered;
+    longint hint_edge;
+    longint record_edge;
+    int waited;
+    int slice;
+    slice = 6;
+    unhindered = 0;
+    waited = 0;
+    for (int step = -1; step < 24; step++) begin
+      line = fresh_line(slice, 36 + (step + 1) % 8);
+      first_page = make_page(line, 0);
+      last_page = make_page(line, 7);
+      fill_hold[line] = NEVER;
+      @(negedge clk);
+      offer(slice, make_record(first_page, 4'd1, 8'd0, OP_READ));
+      wait_fill_accepted(line, accepted);
+      base = cycle + 10;
+      release_fill(line, base + 12, 0, 1);
+      if (step >= 0) begin
+        until_cycle(base + 6 + step);
+        offer(slice, make_record(last_page, 4'd2, 8'd0, OP_READ));
+      end
+      wait_heads_idle();
+      wait_quiet(30);
+      if (pages[first_page].hints != 1) begin
+        fail($sformatf("drain round %0d: page %09h gave %0d hints, expected its merge hint", step, first_page,
+                       pages[first_page].hints));
+        continue;
+      end
+      hint_edge = pages[first_page].last_hint_cycle - base;
+      if (step < 0) begin
+        unhindered = hint_edge;
+        continue;
+      end
+      record_edge = pages[last_page].last_record_cycle - base;
+      $display("cycle %0d: drain round %0d, record at edge %0d, merge hint at edge %0d, %0d without the record",
+               cycle, step, record_edge, hint_edge, unhindered);
+      if (hint_edge > unhindered) begin
+        waited++;
+        if (hint_edge < record_edge + EARLIEST_HINT_EDGE) begin
+          fail($sformatf("drain round %0d: the merge hint of page %09h waited for the pending hit on page %09h, but left %0d cycles after that record, before it could have left S5 and passed the hint path",
+                         step, first_page, last_page, hint_edge - record_edge));
+        end
+      end
+    end
+    $display("cycle %0d: drain before visits done, %0d of 24 merge hints waited for the pending hit", cycle, waited);
+    if (waited == 0) begin
+      fail("drain rounds: no merge hint waited for the pending hit, so the sweep missed the completion");
+    end
+  endtask
+
   task automatic test_review2();
     initial_pattern = PATTERN_COLD;
     watchdog_cycles = 40000;
@@ -2398,6 +2560,7 @@ module hat_tb;
     review_c4();
     review_c5();
     review_model_cases();
+    review_drain_before_visits();
   endtask
 
   // class changes on every record: the hint port limits the record rate

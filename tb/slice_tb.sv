@@ -210,6 +210,7 @@ module slice_tb;
   bit              hint_hold;
   int              hint_release;
   logic [35:0]     last_hint_page;
+  longint unsigned hint_cycle [logic [35:0]];
 
   // flush and reset
   bit              flush_request;
@@ -761,6 +762,7 @@ module slice_tb;
       hints_seen++;
       hints_total++;
       last_hint_page = hint_page(hint_data);
+      hint_cycle[hint_page(hint_data)] = cycle;
       if (hint_credit_due.size() >= HINT_CREDITS) begin
         fail("hint sent without a credit");
       end
@@ -1450,6 +1452,86 @@ module slice_tb;
       send(page_of(line, 3), 4'd2, OP_READ);
       send(page_of(line, 7), 4'd2, OP_READ);
       quiesce();
+    end
+
+    completion_after_hot_macro();
+  endtask
+
+  // A hot page writes entry macro 5 in every cycle, so after a completion the write buffer of that
+  // macro drains only in a cycle in which a pending hit on another line passes S5, because that record
+  // writes its delta alone. The pending hit is swept across the completion of a first line, whose merge
+  // hint leaves four cycles after the completion at the earliest. A pending hit that passes S5 no sooner
+  // than three cycles before that hint therefore lets the buffer drain, and a second line must then
+  // complete and send its merge hint while the hot page still runs.
+  task automatic completion_after_hot_macro();
+    logic [32:0] hot;
+    logic [32:0] pending;
+    logic [32:0] first;
+    logic [32:0] second;
+    logic [35:0] pending_page;
+    longint unsigned start;
+    longint unsigned pending_pass;
+    longint unsigned hot_last_pass;
+    int after;
+    $display("pending: completions while a hot page keeps one macro busy");
+    set_latency(4, 4, 0, 0, 1);
+    hot = fresh_line(6'd63);
+    preset_page(page_of(hot, 5), set_slot(set_slot('0, 0, 4'd1, 11'd5), 1, 4'd2, 11'd5));
+    send(page_of(hot, 5), 4'd1, OP_READ);
+    quiesce();
+    after = 0;
+    for (int position = 12; position < 28; position++) begin
+      pending = fresh_line(6'(position));
+      first = fresh_line(6'(position + 16));
+      second = fresh_line(6'(position + 32));
+      pending_page = page_of(pending, 5);
+      for (int offset = 0; offset < 8; offset++) begin
+        preset_page(page_of(first, offset), '0);
+        preset_page(page_of(second, offset), '0);
+      end
+
+      // three misses, with the fills of the first and second lines 30 cycles apart
+      set_latency(300, 300, 1, 1, 1);
+      send(page_of(pending, 0), 4'd3, OP_READ);
+      while (!resident.exists(pending)) @(posedge clk);
+      set_latency(60, 60, 1, 1, 1);
+      send(page_of(first, 0), 4'd3, OP_READ);
+      while (!resident.exists(first)) @(posedge clk);
+      start = cycle;
+      set_latency(90, 90, 1, 1, 1);
+      send(page_of(second, 0), 4'd4, OP_READ);
+      while (!resident.exists(second)) @(posedge clk);
+
+      // the hot page, with the pending hit among its records
+      while (cycle < start + 40) @(posedge clk);
+      for (int k = 0; k < 120; k++) begin
+        if (k == position) begin
+          send(pending_page, 4'd3, OP_READ);
+        end
+        send(page_of(hot, 5), 4'(1 + k % 2), OP_READ);
+      end
+      wait_sent();
+      pending_pass = pages[pending_page].last_sent + HINT_LATENCY_CYCLES;
+      hot_last_pass = pages[page_of(hot, 5)].last_sent + HINT_LATENCY_CYCLES;
+      quiesce();
+      if (!hint_cycle.exists(page_of(first, 0)) || !hint_cycle.exists(page_of(second, 0))) begin
+        fail($sformatf("hot macro round %0d: no merge hint for page 0 of the first or the second line", position));
+        continue;
+      end
+      $display("cycle %0d: pending: hot macro round %0d, pending hit in S5 at %0d, merge hints at %0d and %0d, hot page until %0d",
+               cycle, position, pending_pass, hint_cycle[page_of(first, 0)], hint_cycle[page_of(second, 0)],
+               hot_last_pass);
+      if (pending_pass + 3 >= hint_cycle[page_of(first, 0)]) begin
+        after++;
+        if (hint_cycle[page_of(second, 0)] >= hot_last_pass) begin
+          fail($sformatf("hot macro round %0d: the pending hit passed S5 at cycle %0d, after line %h completed, but line %h sent its merge hint only at cycle %0d, after the hot page's last record at %0d",
+                         position, pending_pass, first, second, hint_cycle[page_of(second, 0)], hot_last_pass));
+        end
+      end
+    end
+    $display("pending: %0d of 16 hot macro rounds passed the pending hit after the completion", after);
+    if (after == 0 || after == 16) begin
+      fail("hot macro rounds: the sweep of the pending hit did not straddle the completion");
     end
   endtask
 

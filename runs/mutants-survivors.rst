@@ -1,0 +1,104 @@
+mutants-survivors
+=================
+
+The one make signoff call of b125172 (run record *signoff-final*) passed
+the mutant check at both levels and named seven mutants that survived the
+benches. Each was read against the RTL. Three got a directed case that
+fails on the mutant, and four cannot change an output of the block, for the
+reasons below.
+
+Directed cases
+--------------
+
+Each case was run on a copy of the RTL with the one change made by hand,
+and failed there, and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survived
+     - Case
+     - Failing line on the mutant
+   * - slice 97, ``engine_index == s4_index`` stuck at 1 (S5's completed-line test)
+     - After a completion, a pending hit on another line also writes its
+       delta into the entry macro, and completion later overwrites that
+       word. Only timing shows it: the stray write takes the macro's port,
+       so its write buffer does not drain and the next completion waits.
+     - slice bench, test ``pending``, phase with a hot page that writes
+       macro 5 in every cycle and a pending hit swept across a completion
+     - ``hot macro round 20: the pending hit passed S5 at cycle 12462,
+       after line 0ab790324 completed, but line 0aba090f4 sent its merge
+       hint only at cycle 12568, after the hot page's last record at 12562``
+   * - top 27, slice 6's ``s3_valid`` stuck at 0 in the drain test of the
+       completion engine
+     - The engine starts its page visits while the line's last pending hit
+       is still in S3. The visits wait for S4 and S5, so merge hints keep
+       their content and leave up to three cycles early.
+     - top bench, test ``review2``, a record on page 7 swept across its
+       line's completion in slice 6; a hint that waited for the record must
+       leave no sooner than 13 edges after it (the latency table of the
+       specification)
+     - ``drain round 10: the merge hint of page 0000a3138 waited for the
+       pending hit on page 0000a313f, but left 12 cycles after that
+       record``
+   * - top 94, slice 4's hint queue slot 6 loaded whenever the tail points
+       at it
+     - It harms a stored hint only when the queue holds all eight entries
+       with the oldest in slot 6, and no test filled the queue.
+     - top bench, test ``review``, 56 rounds from a core reset: the hint port
+       held, 0 to 7 hints passed one at a time so that the oldest hint sits
+       in every slot in turn, then one credit with the pending fill released
+       from 5 cycles before to 1 cycle after it
+     - ``hint queue round with fill shift -2 after 5 passed hints: page
+       0009c636f ends in class 1, but its hints end in class 0``
+
+Mutants that change no output
+-----------------------------
+
+Each of these was also run beside the unchanged slice in the slice bench,
+comparing every output in every cycle: no cycle differed in any of the 14
+slice runs for slice 6, 92 and 104, nor in 8 runs for top 19 (with the
+forwarded bit set 5 to 94 times a run). The same comparison finds slice 97
+at cycle 12508 of ``pending``.
+
+* slice 6, the clock of the delta register for pending index 1, page 7,
+  inverted at its clock gate. The register takes the same value half a
+  cycle early. A reader in the cycle of the write either reads 0 because the
+  register's written flag is still clear, or takes the newer value through
+  the forwarding from S5 or from the merge result, and page classing and
+  visits wait while S4 or S5 writes the page. The slice has no scan chains
+  in the RTL, so shift mode adds no reader.
+* slice 92, the accumulated operand of ``s1_lru | line_lru[s]`` stuck at 0.
+  The set select is an exact one-hot decode, so at the one selected set the
+  accumulated value is still 0 in either form.
+* slice 104, ``s2_valid && s2_hit`` stuck at 1 in the hit-ahead term of the
+  victim choice. The term is read only as ``valid && (dirty || hit_ahead)``,
+  and every valid way is dirty (set and cleared together; the RTL's
+  ``valid_way_dirty`` assertion checks it in every run).
+* top 19, bit 4 of slice 5's tag forwarding register stuck at 0. The
+  forwarded bits belong to the way that the miss in S2 reserved in the
+  previous cycle. The tag compare masks that way by its valid bit, the
+  victim choice does not pick a reserved way (with both ways reserved the
+  miss stalls), and a flush starts only from an empty pipeline.
+
+These four stay survivors of the sign-off command's draw; no case can fail
+on them.
+
+Found on the way
+----------------
+
+The hint queue does reach all eight entries: one held hint, five records
+let through S0 in consecutive cycles and two merge hints in the last two of
+them. The hold keeps exactly that room and no more. The specification's
+section on stalls now gives that count; the *mutants-first* record had
+estimated about seven.
+
+The directed cases for slice 97 and top 27 check that their sweeps still
+straddle the completion. The case for top 94 cannot check at the ports that
+it filled the queue (only one of its seven fill timings does), so a change
+of pipeline timing could leave it passing without filling the queue.
+
+Runs: the slice and top bench lists on the RTL of 341a418 with these
+benches, every run passed (the longest, ``review``, 13.5 s). The mutant
+check of the sign-off command runs again in the next make signoff call.
