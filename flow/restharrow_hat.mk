@@ -19,7 +19,7 @@ TOP_SLICE_LIB ?= $(BUILD)/attribution_slice/views/attribution_slice_SS.lib
 -include tools/$(TOP).mk
 
 TOP_VARIABLES = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK)
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) TOP_MEND_HOOK=$(TOP_MEND_HOOK)
 TOP_PINNED = taskset -c $(TOP_CPUS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_SLICE_LEF)
@@ -74,7 +74,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
+	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS) $(TOP_HOOKS) $(TOP_MEND_HOOK),)
 
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/eco.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS),)

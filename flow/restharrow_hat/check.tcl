@@ -482,6 +482,20 @@ foreach bterm [$block getBTerms] {
 verdict port_buffers [expr {[llength $bare] == 0}] \
   "[llength $bare] ports meet logic with no buffer[expr {[llength $bare] ? ": [join [lrange $bare 0 3] {; }]" : ""}]"
 
+# Check that every buffer and inverter drives something. Repairs that move
+# a buffer's loads to other drivers can leave it idle.
+set idle {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^(BUF|INV)} [$master getName]]} { continue }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0)} {
+    lappend idle [$inst getName]
+  }
+}
+verdict idle_buffers [expr {[llength $idle] == 0}] \
+  "[llength $idle] buffers or inverters drive nothing[expr {[llength $idle] ? ": [join [lrange $idle 0 3] {, }]" : ""}]"
+
 # Once stitched, check that each of the top's chains runs from its scan
 # input to the scan output of the same bit, on one clock, that the chains of
 # a clock take every scan flop of that clock once, and that no chain ends on

@@ -215,6 +215,72 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
 }
 puts "pdn: $clipped grid shapes clipped out of the slice fields"
 
+# Keep M6 and M7 straps and the vias on them out of a band beyond each
+# near slice's pin edge. The far slices' legs come down there to their
+# repeaters in the first spine row, beside the near slice's own pins, and
+# the strap ends at the edge left end-of-line and cut spacing markers on
+# the legs that an ECO routed again (47 in a trial on b125172's route). The
+# rows in the band take their supply over M5 from beyond it.
+set pin_band 4.0
+set bands {}
+dict for {name site} $slice_sites {
+  lassign $site column side tier
+  if {$tier != 1} { continue }
+  set box [[$block findInst $name] getBBox]
+  set halo [expr {round($slice_halo * $dbu)}]
+  set depth [expr {round($pin_band * $dbu)}]
+  if {$side eq "south"} {
+    lappend bands [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $depth}]]
+  } else {
+    lappend bands [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $depth}] [expr {[$box xMax] + $halo}] [$box yMin]]
+  }
+}
+set banded 0
+foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {![overlaps_any $bands $x0 $y0 $x1 $y1]} { continue }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getRoutingLevel] in {5 6 7}} {
+          odb::dbSBox_destroy $box
+          incr banded
+        }
+        continue
+      }
+      set layer [$box getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$level == 7} {
+        set pieces [list [list $x0 $y0 $x1 $y1]]
+        foreach band $bands { set pieces [cut_out $pieces $band] }
+      } elseif {$level == 6 && [inside_any $bands $x0 [expr {($y0 + $y1) / 2}] $x0 [expr {($y0 + $y1) / 2}]]} {
+        # an M6 strap centred in the band goes over the band's width
+        set pieces [list [list $x0 $y0 $x1 $y1]]
+        foreach band $bands {
+          lassign $band bx0 -> bx1
+          set pieces [cut_out $pieces [list $bx0 $y0 $bx1 $y1]]
+        }
+      } else {
+        continue
+      }
+      set shape [$box getWireShapeType]
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {min($px1 - $px0, $py1 - $py0) < [$layer getWidth]} { continue }
+        odb::dbSBox_create $swire $layer {*}$piece $shape
+      }
+      odb::dbSBox_destroy $box
+      incr banded
+    }
+  }
+}
+puts "pdn: $banded grid shapes cut out of [llength $bands] pin edge bands of $pin_band um"
+
 # Drop every strap piece that the clipping left narrower than its strap,
 # with the vias and the M3 and M4 via pads on it. The branch's first VSS M5 strap
 # straddles the branch edge, and the 0.048 um left of it under the rail

@@ -132,22 +132,20 @@ foreach net $south_nets {
 }
 puts "place: [llength $south_nets] south head legs on rule $south_leg_rule"
 
-# Find the nets between the spine and the far slices. Nets that reach
-# slices on both sides of the spine, the west column's fill bus, and nets to
-# ports, such as the scan chains, are left to the repair.
+# Find the far slices' signal pins. Every one but the clock and scan enable
+# gets a repeater, also on the west column's fill bus, which reaches slices
+# on both sides of the spine, and on the scan chains, which reach ports.
+# Left to the repair, those were buffered up to 60 um aside from the pin's
+# column, and sign-off read their legs of 210 to 230 um over the slew limit
+# (b125172). Their legs reach the near slice's pin edge beside the others',
+# which the grid's pin edge bands keep free of strap ends.
 set far_pins {}
 dict for {name site} $slice_sites {
   if {[lindex $site 2] != 2} { continue }
   foreach pin [get_pins -of_objects [get_cells $name]] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_property $net name] eq "clk"} { continue }
-    if {[llength [get_ports -quiet -of_objects $net]] > 0} { continue }
-    set sides {}
-    foreach other [get_pins -of_objects $net] {
-      set cell [get_property [get_cells -of_objects $other] name]
-      if {[dict exists $slice_sites $cell]} { lappend sides [lindex [dict get $slice_sites $cell] 1] }
-    }
-    if {[llength [lsort -unique $sides]] == 1} { lappend far_pins [list $name [get_property $pin lib_pin_name]] }
+    set pin_name [get_property $pin lib_pin_name]
+    if {[get_nets -quiet -of_objects $pin] eq "" || $pin_name in [list $slice_clock_pin $scan_enable_port]} { continue }
+    lappend far_pins [list $name $pin_name]
   }
 }
 

@@ -27,21 +27,26 @@ set far_legs [concat [get_nets far_leg_*] [get_nets u_slice_*_scan_enable]]
 
 # Remove the buffers that drive nothing, before any wire is drawn: the
 # timing repairs of placement leave some (88 at c689a36) whose loads they
-# moved to other drivers. Removed after routing, they left M1 stubs.
-set idle 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^BUF} [$master getName]] || [$inst isDoNotTouch]} { continue }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { continue }
-  set input [[$inst findITerm A] getNet]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} { odb::dbNet_destroy $net }
-  if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
-  incr idle
+# moved to other drivers, and the repairs on the global routes leave more
+# (14 at b125172). Removed after routing, they left M1 stubs.
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set idle 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![regexp {^BUF} [$master getName]] || [$inst isDoNotTouch]} { continue }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { continue }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
+    incr idle
+  }
+  return $idle
 }
-puts "route: $idle buffers that drove nothing removed"
+puts "route: [remove_idle_buffers] buffers that drove nothing removed"
 if {$place_hook ne ""} {
   source $place_hook
 }
@@ -56,6 +61,7 @@ estimate_parasitics -global_routing
 puts "route: global routes, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "route: [remove_idle_buffers] buffers that the repairs left idle removed"
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
