@@ -277,9 +277,11 @@ then run back along the channel to the pin. The placement therefore gives
 every pin of a far slice its own repeater (BUFx4f) in the first spine row
 beyond the near slice, in line with the pin, holds the repeaters there
 while the other cells are placed, and keeps the leg over the near slice free
-of buffers. The fill bus of column 0 and the nets to ports are left to the
-repair, since each fill bit reaches slices on both sides of the west spine
-and the scan chains run to the north edge.
+of buffers. Only the clock and scan enable pins go without one. The fill
+bus of column 0, whose bits also reach the north slices, and the scan nets,
+which run to the ports, have their repeaters too: left to the repair, they
+were buffered up to 60 um aside from the pin's column, and those legs broke
+the slew limit at sign-off (run record *top-far-legs*).
 
 The legs from the far slices to their repeaters are kept on M5 to M7. The
 global route otherwise took some of them round the near slice on M2 and M3,
@@ -377,6 +379,13 @@ generator also runs a slice's M7 straps past the slice edge wherever an M8
 strap or an M6 strap of the cell grid straddles that edge, so an M7 strap
 keeps its part over a slice. Pieces narrower than the minimum width of
 their layer are dropped.
+
+Every far leg comes down to its repeater in the first spine row beside the
+near slice's own pins, so the M6 and M7 straps of the cell grid and the vias
+on them are kept out of a band 4 um deep beyond each near slice's pin edge.
+Strap ends at that edge left end-of-line and cut spacing markers on the
+legs. The rows in the band take their supply over the M5 straps from
+beyond it.
 
 The repeater fields at the channel crossings keep the pieces of the cell
 grid, M5 to M7 included, that lie inside their crossing and at least 1 um
@@ -503,3 +512,5 @@ floorplan. It fails when any of these does not hold:
 * Every port group is on its planned edge and layers.
 * Signals and clocks end on M7 and the supply grid on M9, as the top's
   limits require.
+* No buffer or inverter drives nothing (run on the final database, where
+  the timing repairs have run).

@@ -13,9 +13,9 @@ floorplan*, section Outline at RTL freeze. The ports, their timing and the
 outcome at each of them are given in the *Restharrow-HAT interface
 specification*.
 
-The figures below come from the layouts of run *signoff-final* (commit
-``b125172``), and from the runs named beside them. The block is not signed
-off, and the open items stand in ``signoff/pending``.
+The figures below come from the layouts of run *signoff-closed* (commit
+``eff714e``), and from the runs named beside them. Both levels are signed
+off there, and ``signoff/pending`` is empty.
 
 Outline and pins
 ================
@@ -84,25 +84,26 @@ and the skew that they allow at the pins, in ps. It comes from the timer
 sessions of the *Slice port budgets* (section Regenerating the tables) on the
 top's final database.
 
-.. site legs table: clock pins, run top-far-legs (layout of b125172)
+.. site legs table: clock pins, run top-far-legs, fifth attempt (layout of eff714e)
 
 ======  ================  ===============  ================  ===============  ================  ==================
 Corner  clk to AXI setup  clk to AXI hold  AXI to clk setup  AXI to clk hold  AXI pin later by  AXI pin earlier by
 ======  ================  ===============  ================  ===============  ================  ==================
-SS      189.0             66.6             42.2              175.2            42.2              175.2
-FF      427.9             31.5             309.4             66.2             31.5              66.2
+SS      235.3             79.2             48.3              145.1            48.3              145.1
+FF      445.7             34.7             314.4             77.7             34.7              77.7
 ======  ================  ===============  ================  ===============  ================  ==================
 
 The rising edge of ``s_axi_aclk`` may therefore reach its pin at most
-31.5 ps after and at most 66.2 ps before the rising edge of ``clk`` at its
+34.7 ps after and at most 77.7 ps before the rising edge of ``clk`` at its
 pin. Both bounds are set at FF by hold: the lag by paths from ``clk`` into
 the AXI side, and the earlier edge by paths from the AXI side into ``clk``.
-At SS the lag is bounded by setup from the AXI side into ``clk`` (42.2 ps).
+At SS the lag is bounded by setup from the AXI side into ``clk`` (48.3 ps).
 
 The block's own insertion delay, from each clock pin to the mean clock arrival
-at the spine's registers, is below (run *signoff-final*). The slices' registers
-see ``clk`` between 485.4 and 503.4 ps at SS (run *flat-timing*). The skew
-across both trees and both levels is 101.7 ps at SS and 89.5 ps at FF, against
+at the spine's registers, is below (the flat timing of run *signoff-closed*;
+TT was not timed there). The registers of both levels see ``clk`` between
+395.6 and 482.5 ps at SS and between 262.2 and 323.2 ps at FF. The skew
+across both trees and both levels is 86.9 ps at SS and 61.0 ps at FF, against
 the 120 ps that the specification allows.
 
 .. list-table::
@@ -113,13 +114,13 @@ the 120 ps that the specification allows.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 439.3
-     - 335.3
-     - 278.4
+     - 432.8
+     - not timed
+     - 279.4
    * - ``s_axi_aclk``
-     - 446.0
-     - 343.7
-     - 287.0
+     - 450.8
+     - not timed
+     - 289.3
 
 The slice's timing view has a minimum period of 735.3 ps at SS, so the top's
 sign-off leaves only 5.4 ps of period margin at the slice clock pins.
@@ -228,7 +229,7 @@ see ``headK_ready`` low. The workload keeps class changes below one in 16
 records.
 
 The head ports have a budget of 330 ps, which every head port meets at the
-top's sign-off (run *signoff-final*): the south head legs carry three times
+top's sign-off (run *signoff-closed*): the south head legs carry three times
 the spacing of their neighbours (run record *top-south-legs*).
 
 Placement engine
@@ -295,12 +296,12 @@ sign-off runs analysed it at 0.7 V with each level's power on its workload.
      - 1.0%
      - 0.79% (5.55 mV)
      - 0.90% (6.31 mV)
-     - *signoff-final*
+     - *signoff-closed*
    * - top
      - 2.0%
      - 1.43% (10.0 mV)
      - 1.28% (8.93 mV)
-     - *signoff-final*
+     - *signoff-closed*
 
 The top's analysis counts each slice instance at the power of the slice's
 own run (108.2 mW) and puts it on the grid at the slice's centre, so the
@@ -319,10 +320,10 @@ The power on the workload at TT, from each level's own sign-off run:
      - 108.2 mW
      - 84.7 mW
    * - top, top bench workload, the slices at their own run's power
-     - 885.1 mW
+     - 884.7 mW
      - 865.2 mW in the eight slices
 
-The top's own cells take 19.9 mW of it. The figure is an estimate made of
+The top's own cells take 19.5 mW of it. The figure is an estimate made of
 two runs, the slice's and the top's, not a measurement of the assembled
 design on one workload.
 
@@ -366,8 +367,9 @@ mode the scan ports have 330 ps of input and output delay against the shift
 clock. ``scan_en`` reaches every slice pin and spine region through a
 buffer tree built by the flow and kept as built, and its nets meet the slew
 limit with ``scan_en`` free in both modes (run record
-*top-scan-enable-ports*; sign-off's electrical check of *signoff-final*
-finds none of them over it).
+*top-scan-enable-ports*; sign-off's electrical check of *signoff-closed*
+finds none of them over it, the worst ``u_slice_3/scan_en`` at 298.7 ps
+against its 305.0 ps).
 
 What the views rest on
 ======================

@@ -18,7 +18,7 @@ The pins are on the slice's north edge, on M3 and M5. They are grouped by
 interface as the constraints group them. The maximum and minimum delays
 are input delays for inputs and output delays for outputs.
 
-.. site legs table: pins, run top-far-legs (layout of b125172)
+.. site legs table: pins, run top-far-legs, fifth attempt (layout of eff714e)
 
 =============================  ===  =================================================================  ====  ========  ========
 Interface                      Dir  Ports                                                              Pins  Max (ps)  Min (ps)
@@ -136,19 +136,19 @@ made without a flat timing run of the same layout, so they have no column
 Flat; on the layout of ``fa5a46f`` the flat mean over the slice's registers
 agreed with the reference within 3.3 ps (run record *flat-timing*).
 
-.. site legs table: clocks, run top-far-legs (layout of b125172)
+.. site legs table: clocks, run top-far-legs, fifth attempt (layout of eff714e)
 
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 Slice      Site                Pin SS  Slew SS  Reference SS  To top SS  Pin FF  Slew FF  Reference FF  To top FF
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
-u_slice_0  0, north, far, MX   204.4   60.3     439.6         +0.4       145.6   54.7     296.1         +17.7
-u_slice_1  0, north, near, MX  187.3   31.1     418.1         -21.1      122.0   23.7     269.6         -8.8
-u_slice_2  0, south, near, R0  188.5   32.9     419.6         -19.6      123.2   25.7     271.0         -7.4
-u_slice_3  0, south, far, R0   188.4   53.8     422.6         -16.6      137.5   47.9     287.4         +9.0
-u_slice_4  1, south, near, R0  174.4   30.2     405.0         -34.2      111.7   22.9     259.2         -19.2
-u_slice_5  1, south, far, R0   177.5   48.0     410.8         -28.4      127.4   42.0     276.7         -1.7
-u_slice_6  2, south, near, R0  171.4   29.6     401.9         -37.3      110.6   22.4     258.1         -20.3
-u_slice_7  2, south, far, R0   179.8   46.6     412.9         -26.3      129.4   40.7     278.6         +0.2
+u_slice_0  0, north, far, MX   191.1   47.7     424.4         -8.5       133.1   42.9     282.5         +3.1
+u_slice_1  0, north, near, MX  220.3   36.7     451.8         +19.0      141.3   20.3     288.6         +9.1
+u_slice_2  0, south, near, R0  200.5   36.4     432.0         -0.8       134.1   20.1     281.3         +1.9
+u_slice_3  0, south, far, R0   202.6   53.0     436.7         +3.8       144.9   47.2     294.7         +15.2
+u_slice_4  1, south, near, R0  206.7   36.5     438.3         +5.4       135.2   20.0     282.4         +3.0
+u_slice_5  1, south, far, R0   186.0   52.6     420.0         -12.9      130.4   47.0     280.2         +0.7
+u_slice_6  2, south, near, R0  214.5   23.4     444.0         +11.2      142.7   13.9     289.1         +9.7
+u_slice_7  2, south, far, R0   180.8   46.6     413.9         -18.9      125.6   40.8     274.8         -4.6
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 
 Site gives the column, the side of the spine, the tier and the orientation.
@@ -156,13 +156,14 @@ Pin is the clock arrival at the slice's clock pin, midway between early and
 late, Slew is the slew there, and Reference is the mean arrival at the
 slice's registers. To top is the
 reference less the mean clock arrival at the spine's own registers. Note that
-the near slices see their clock between 19.6 and 37.3 ps before the spine
-registers at SS, and the far slices between 26.3 ps before and 0.4 ps
-after them; at FF the spread is from 20.3 ps before to 17.7 ps after. The top's
-tree balances each slice by the insertion delay of the slice's timing view,
-which is that of its latest register and not the mean, so the slices come
-out early, the near ones most. This offset is taken from every input budget
-at the top and added to the hold requirement of every output.
+the near slices see their clock between 0.8 ps before and 19.0 ps after the
+spine registers at SS, and the far slices between 18.9 ps before and 3.8 ps
+after them; at FF the spread is from 4.6 ps before to 15.2 ps after. The
+top's tree balances each slice by the insertion delay of the slice's timing
+view, which is that of its latest register and not the mean, so the
+references spread around the spine's by up to 38 ps. A slice that sees its
+clock early loses the offset from every input budget at the top and adds it
+to the hold requirement of every output, and a late one the other way.
 
 Legs and margins at each site
 -----------------------------
@@ -184,107 +185,107 @@ farthest load, and C the net's whole capacitance, both from the extracted
 parasitics. Each row gives the worst pin of its interface, direction and
 slice.
 
-.. site legs table: legs, run top-far-legs (layout of b125172)
+.. site legs table: legs, run top-far-legs, fifth attempt (layout of eff714e)
 
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 Interface                      Dir  Slice      Pins  R (kOhm)  C (fF)  Wire (ps)  Slew (ps)  Top (ps)  Late (ps)  Early (ps)  Mode
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
-reset from the spine pipeline  in   u_slice_0  1     2.61      36.2    61.1       187.2      242.8     87.2       90.9        func
-reset from the spine pipeline  in   u_slice_1  1     0.16      0.3     0.4        48.1       182.6     147.4      50.6        func
-reset from the spine pipeline  in   u_slice_2  1     0.23      0.6     0.7        55.7       199.3     130.7      53.6        func
-reset from the spine pipeline  in   u_slice_3  1     2.29      45.1    80.4       246.2      265.0     65.0       104.9       func
-reset from the spine pipeline  in   u_slice_4  1     0.13      0.4     0.4        67.7       237.2     92.8       70.3        func
-reset from the spine pipeline  in   u_slice_5  1     2.52      38.1    62.5       194.0      212.9     117.1      82.4        func
-reset from the spine pipeline  in   u_slice_6  1     0.25      0.6     0.7        53.1       187.9     142.1      53.5        func
-reset from the spine pipeline  in   u_slice_7  1     2.57      21.9    36.1       115.7      213.2     116.8      71.3        func
-records from the crossbar      in   u_slice_0  43    2.46      35.3    63.4       200.6      355.3     -25.3      63.5        func
-records from the crossbar      in   u_slice_1  43    1.61      7.1     7.7        86.7       290.4     39.6       52.4        func
-records from the crossbar      in   u_slice_2  43    1.34      7.5     5.1        103.3      262.3     67.7       49.0        func
-records from the crossbar      in   u_slice_3  43    2.47      45.1    81.1       249.9      372.4     -42.4      77.8        func
-records from the crossbar      in   u_slice_4  43    1.49      9.6     8.9        97.3       323.1     6.9        62.7        func
-records from the crossbar      in   u_slice_5  43    4.13      45.6    81.6       253.1      353.6     -23.6      86.6        func
-records from the crossbar      in   u_slice_6  43    3.38      17.5    27.0       128.7      393.4     -63.4      94.3        func
-records from the crossbar      in   u_slice_7  43    2.98      45.5    75.2       230.6      412.7     -82.7      77.3        func
-records from the crossbar      out  u_slice_0  1     2.29      34.7    61.4       102.3      261.1     68.9       144.7       func
-records from the crossbar      out  u_slice_1  1     1.38      12.6    9.3        43.8       56.1      273.9      11.9        func
-records from the crossbar      out  u_slice_2  1     0.91      5.3     3.2        23.9       139.9     190.1      58.5        func
-records from the crossbar      out  u_slice_3  1     2.24      31.7    56.2       94.6       322.3     7.7        151.7       func
-records from the crossbar      out  u_slice_4  1     1.60      12.8    10.2       44.6       60.6      269.4      -3.5        func
-records from the crossbar      out  u_slice_5  1     3.94      30.1    56.0       90.4       236.7     93.3       117.8       func
-records from the crossbar      out  u_slice_6  1     1.09      9.4     5.7        34.9       164.6     165.4      48.4        func
-records from the crossbar      out  u_slice_7  1     2.37      21.2    32.8       67.8       327.2     2.8        165.4       func
-table requests                 out  u_slice_0  296   2.94      47.8    91.7       163.7      404.0     -74.0      72.7        func
-table requests                 out  u_slice_1  296   3.80      24.9    43.0       85.3       310.6     19.4       -25.0       func
-table requests                 out  u_slice_2  296   3.04      18.4    27.2       70.1       235.9     94.1       -26.6       func
-table requests                 out  u_slice_3  296   3.09      47.5    93.9       165.7      354.5     -24.5      25.8        func
-table requests                 out  u_slice_4  296   1.17      7.0     4.7        35.4       257.8     72.2       -61.6       func
-table requests                 out  u_slice_5  296   4.91      49.6    119.9      149.6      345.4     -15.4      19.6        func
-table requests                 out  u_slice_6  296   1.72      9.1     8.0        41.4       283.9     46.1       -50.6       func
-table requests                 out  u_slice_7  296   3.77      48.3    95.7       165.5      316.2     13.8       28.1        func
-table requests                 in   u_slice_0  1     2.24      17.2    22.1       79.4       222.5     107.5      54.3        func
-table requests                 in   u_slice_1  1     1.04      3.8     2.5        79.3       226.2     103.8      68.0        func
-table requests                 in   u_slice_2  1     0.44      1.8     0.7        55.4       233.3     96.7       66.7        func
-table requests                 in   u_slice_3  1     2.24      31.9    54.8       172.9      319.2     10.8       112.3       func
-table requests                 in   u_slice_4  1     1.46      6.2     5.8        68.3       228.6     101.4      68.3        func
-table requests                 in   u_slice_5  1     2.29      34.1    59.7       187.3      315.3     14.7       116.9       func
-table requests                 in   u_slice_6  1     0.49      2.9     1.2        65.5       214.8     115.2      62.7        func
-table requests                 in   u_slice_7  1     2.34      21.4    35.1       115.8      304.5     25.5       99.3        func
-fill responses                 in   u_slice_0  262   2.77      22.7    34.9       108.5      428.6     -98.6      90.8        func
-fill responses                 in   u_slice_1  262   2.44      33.5    30.2       126.5      300.1     29.9       37.8        func
-fill responses                 in   u_slice_2  262   3.60      34.2    28.7       135.2      335.0     -5.0       33.0        func
-fill responses                 in   u_slice_3  262   6.36      54.7    131.0      396.0      421.3     -91.3      93.6        func
-fill responses                 in   u_slice_4  262   0.79      9.3     5.3        84.4       298.4     31.6       38.1        func
-fill responses                 in   u_slice_5  262   4.47      49.1    98.1       298.5      354.2     -24.2      65.5        func
-fill responses                 in   u_slice_6  262   3.33      18.6    29.8       151.6      315.1     14.9       50.0        func
-fill responses                 in   u_slice_7  262   3.77      47.2    87.8       275.2      405.2     -75.2      80.1        func
-class-change hints             out  u_slice_0  65    2.79      44.9    85.5       144.3      382.2     -52.2      108.6       func
-class-change hints             out  u_slice_1  65    2.74      16.0    16.5       58.0       345.8     -15.8      34.7        func
-class-change hints             out  u_slice_2  65    2.41      14.4    12.4       54.1       382.1     -52.1      42.5        func
-class-change hints             out  u_slice_3  65    3.11      48.9    93.0       152.2      380.1     -50.1      110.0       func
-class-change hints             out  u_slice_4  65    2.64      18.5    20.9       67.6       404.1     -74.1      -11.9       func
-class-change hints             out  u_slice_5  65    3.73      47.4    88.7       158.3      396.8     -66.8      64.1        func
-class-change hints             out  u_slice_6  65    2.66      23.5    26.7       83.2       370.6     -40.6      35.2        func
-class-change hints             out  u_slice_7  65    4.01      45.5    86.2       143.5      427.2     -97.2      116.4       func
-class-change hints             in   u_slice_0  1     2.31      21.2    32.7       106.7      283.5     46.5       86.6        func
-class-change hints             in   u_slice_1  1     1.80      8.1     10.1       60.9       258.1     71.9       77.7        func
-class-change hints             in   u_slice_2  1     1.67      14.7    15.4       85.8       350.0     -20.0      118.2       func
-class-change hints             in   u_slice_3  1     2.37      35.7    57.7       178.0      341.0     -11.0      138.0       func
-class-change hints             in   u_slice_4  1     1.29      5.5     5.5        107.5      248.8     81.2       75.7        func
-class-change hints             in   u_slice_5  1     2.62      23.6    37.3       116.9      327.6     2.4        107.2       func
-class-change hints             in   u_slice_6  1     1.61      10.8    13.3       88.1       366.5     -36.5      137.1       func
-class-change hints             in   u_slice_7  1     2.96      41.1    72.2       225.5      397.5     -67.5      157.9       func
-flush and counter events       in   u_slice_0  1     1.49      14.0    13.3       71.5       439.0     -109.0     182.9       func
-flush and counter events       in   u_slice_1  1     2.37      17.0    27.4       114.0      369.4     -39.4      154.5       func
-flush and counter events       in   u_slice_2  1     0.27      19.4    1.4        84.2       253.4     76.6       93.3        func
-flush and counter events       in   u_slice_3  1     3.54      35.4    59.0       177.9      423.6     -93.6      197.0       func
-flush and counter events       in   u_slice_4  1     0.81      8.3     6.0        45.1       162.6     167.4      55.1        func
-flush and counter events       in   u_slice_5  1     2.36      31.9    36.7       118.4      345.9     -15.9      150.4       func
-flush and counter events       in   u_slice_6  1     1.19      8.0     5.4        56.3       348.7     -18.7      147.2       func
-flush and counter events       in   u_slice_7  1     3.33      39.2    64.2       193.9      376.0     -46.0      163.2       func
-flush and counter events       out  u_slice_0  3     2.38      35.0    62.4       114.0      244.6     85.4       116.4       func
-flush and counter events       out  u_slice_1  3     1.61      13.8    11.8       52.4       163.0     167.0      4.8         func
-flush and counter events       out  u_slice_2  3     2.88      19.1    24.3       64.7       91.1      238.9      7.6         func
-flush and counter events       out  u_slice_3  3     2.55      36.8    68.2       117.4      256.2     73.8       91.9        func
-flush and counter events       out  u_slice_4  3     1.42      12.1    9.3        43.4       191.5     138.5      -6.7        func
-flush and counter events       out  u_slice_5  3     3.07      46.1    86.7       146.8      270.3     59.7       76.1        func
-flush and counter events       out  u_slice_6  3     2.04      20.9    22.9       75.6       244.4     85.6       58.6        func
-flush and counter events       out  u_slice_7  3     2.64      34.8    61.9       104.2      394.1     -64.1      138.5       func
-scan                           in   u_slice_0  5     2.69      26.2    13.6       73.0       718.9     -388.9     122.1       shift
-scan                           in   u_slice_1  5     2.42      10.1    12.9       75.2       911.0     -581.0     209.1       shift
-scan                           in   u_slice_2  5     2.88      11.3    17.3       86.2       1041.7    -711.7     266.8       shift
-scan                           in   u_slice_3  5     6.61      31.3    75.6       229.0      1332.4    -1002.4    400.5       shift
-scan                           in   u_slice_4  5     2.01      15.5    14.8       101.7      872.5     -542.5     196.3       shift
-scan                           in   u_slice_5  5     6.94      30.1    67.2       203.7      1413.5    -1083.5    424.3       shift
-scan                           in   u_slice_6  5     2.85      14.8    21.8       110.1      996.1     -666.1     256.5       shift
-scan                           in   u_slice_7  5     3.45      35.3    59.1       180.0      1292.4    -962.4     391.9       shift
-scan                           out  u_slice_0  4     3.32      30.0    54.8       97.7       541.1     -211.1     122.5       shift
-scan                           out  u_slice_1  4     2.40      14.6    13.8       55.2       783.3     -453.3     233.7       shift
-scan                           out  u_slice_2  4     2.46      18.5    23.5       66.2       969.3     -639.3     295.1       shift
-scan                           out  u_slice_3  4     6.00      49.2    111.4      152.7      1893.3    -1563.3    722.1       shift
-scan                           out  u_slice_4  4     2.07      16.9    18.1       62.0       957.2     -627.2     214.0       shift
-scan                           out  u_slice_5  4     6.58      28.4    60.7       87.3       1611.5    -1281.5    554.1       shift
-scan                           out  u_slice_6  4     1.77      12.9    13.4       49.9       1037.6    -707.6     292.9       shift
-scan                           out  u_slice_7  4     5.93      28.5    60.7       93.7       1923.3    -1593.3    661.7       shift
+reset from the spine pipeline  in   u_slice_0  1     2.29      44.6    77.4       236.6      254.0     76.0       101.0       func
+reset from the spine pipeline  in   u_slice_1  1     0.19      0.5     0.6        57.0       153.4     176.6      29.6        func
+reset from the spine pipeline  in   u_slice_2  1     0.12      0.3     0.3        55.7       187.7     142.3      42.9        func
+reset from the spine pipeline  in   u_slice_3  1     2.96      29.7    52.3       160.4      214.7     115.3      70.7        func
+reset from the spine pipeline  in   u_slice_4  1     0.25      0.9     0.8        56.8       160.2     169.8      33.7        func
+reset from the spine pipeline  in   u_slice_5  1     2.86      25.1    43.8       135.1      228.5     101.5      84.9        func
+reset from the spine pipeline  in   u_slice_6  1     0.17      0.6     0.5        71.9       216.4     113.6      52.7        func
+reset from the spine pipeline  in   u_slice_7  1     2.54      36.7    64.3       197.2      242.3     87.7       101.5       func
+records from the crossbar      in   u_slice_0  43    2.59      47.5    81.4       252.8      363.0     -33.0      73.4        func
+records from the crossbar      in   u_slice_1  43    1.50      9.9     7.0        94.5       217.1     112.9      27.2        func
+records from the crossbar      in   u_slice_2  43    1.18      10.8    10.4       101.8      225.4     104.6      28.0        func
+records from the crossbar      in   u_slice_3  43    2.51      35.8    60.6       189.8      329.4     0.6        68.0        func
+records from the crossbar      in   u_slice_4  43    1.28      10.7    9.6        99.2       221.2     108.8      33.7        func
+records from the crossbar      in   u_slice_5  43    2.60      35.1    60.7       193.8      322.1     7.9        75.1        func
+records from the crossbar      in   u_slice_6  43    2.92      14.2    19.5       96.4       353.9     -23.9      60.0        func
+records from the crossbar      in   u_slice_7  43    2.78      46.4    77.1       236.5      390.4     -60.4      88.9        func
+records from the crossbar      out  u_slice_0  1     2.34      35.5    63.2       104.4      275.2     54.8       144.9       func
+records from the crossbar      out  u_slice_1  1     1.62      15.1    10.6       50.8       122.8     207.2      36.0        func
+records from the crossbar      out  u_slice_2  1     1.80      19.3    18.2       63.6       110.6     219.4      53.3        func
+records from the crossbar      out  u_slice_3  1     2.30      31.9    56.5       94.8       286.2     43.8       148.3       func
+records from the crossbar      out  u_slice_4  1     1.16      12.4    7.7        42.8       91.8      238.2      31.0        func
+records from the crossbar      out  u_slice_5  1     2.30      46.0    85.8       133.4      301.9     28.1       153.3       func
+records from the crossbar      out  u_slice_6  1     1.18      12.0    7.9        42.3       219.1     110.9      83.2        func
+records from the crossbar      out  u_slice_7  1     2.35      21.6    30.1       67.8       310.1     19.9       152.9       func
+table requests                 out  u_slice_0  296   3.23      48.7    90.6       148.0      406.9     -76.9      59.4        func
+table requests                 out  u_slice_1  296   4.09      29.4    43.3       96.8       340.7     -10.7      0.5         func
+table requests                 out  u_slice_2  296   3.40      20.0    26.0       75.8       259.5     70.5       -9.0        func
+table requests                 out  u_slice_3  296   3.38      46.9    88.4       143.8      370.6     -40.6      49.9        func
+table requests                 out  u_slice_4  296   1.20      7.1     5.8        37.2       255.8     74.2       -5.6        func
+table requests                 out  u_slice_5  296   3.27      47.9    93.4       153.8      393.9     -63.9      35.7        func
+table requests                 out  u_slice_6  296   1.84      11.3    12.4       47.5       352.9     -22.9      -8.4        func
+table requests                 out  u_slice_7  296   4.37      46.4    90.1       165.6      353.0     -23.0      27.5        func
+table requests                 in   u_slice_0  1     2.29      31.1    51.6       167.2      267.4     62.6       92.2        func
+table requests                 in   u_slice_1  1     0.55      2.2     1.0        57.9       161.3     168.7      32.7        func
+table requests                 in   u_slice_2  1     0.47      1.6     0.7        56.5       202.5     127.5      47.3        func
+table requests                 in   u_slice_3  1     2.31      44.8    74.0       226.4      333.1     -3.1       123.7       func
+table requests                 in   u_slice_4  1     0.76      3.4     1.9        73.0       187.9     142.1      44.4        func
+table requests                 in   u_slice_5  1     2.39      33.0    55.3       174.4      286.5     43.5       102.8       func
+table requests                 in   u_slice_6  1     0.51      3.2     1.4        68.0       160.4     169.6      33.1        func
+table requests                 in   u_slice_7  1     2.27      43.6    75.4       235.1      312.2     17.8       127.5       func
+fill responses                 in   u_slice_0  262   3.78      44.8    82.0       259.0      406.2     -76.2      80.9        func
+fill responses                 in   u_slice_1  262   2.79      31.4    36.4       127.1      283.1     46.9       26.4        func
+fill responses                 in   u_slice_2  262   2.72      31.4    33.2       122.8      282.8     47.2       22.8        func
+fill responses                 in   u_slice_3  262   4.20      45.8    86.7       264.7      377.9     -47.9      59.1        func
+fill responses                 in   u_slice_4  262   0.97      8.1     5.0        85.8       197.4     132.6      15.2        func
+fill responses                 in   u_slice_5  262   4.14      45.2    84.4       255.4      330.4     -0.4       55.4        func
+fill responses                 in   u_slice_6  262   3.46      19.8    34.1       144.8      302.3     27.7       19.4        func
+fill responses                 in   u_slice_7  262   3.72      38.4    64.5       205.8      366.5     -36.5      86.7        func
+class-change hints             out  u_slice_0  65    3.45      45.6    88.5       142.6      378.4     -48.4      100.3       func
+class-change hints             out  u_slice_1  65    2.30      17.7    15.4       66.1       395.8     -65.8      40.1        func
+class-change hints             out  u_slice_2  65    2.19      17.9    23.8       64.3       384.1     -54.1      53.8        func
+class-change hints             out  u_slice_3  65    3.95      45.1    85.8       139.2      408.7     -78.7      108.0       func
+class-change hints             out  u_slice_4  65    2.97      19.9    26.2       74.8       411.5     -81.5      -4.1        func
+class-change hints             out  u_slice_5  65    3.70      47.5    91.4       154.1      408.9     -78.9      68.1        func
+class-change hints             out  u_slice_6  65    2.66      23.2    24.3       81.1       420.5     -90.5      43.5        func
+class-change hints             out  u_slice_7  65    3.84      46.2    87.8       137.2      412.1     -82.1      112.7       func
+class-change hints             in   u_slice_0  1     2.45      25.0    33.8       107.6      306.3     23.7       103.4       func
+class-change hints             in   u_slice_1  1     1.09      11.0    9.7        73.4       217.9     112.1      57.6        func
+class-change hints             in   u_slice_2  1     1.89      10.0    11.3       72.3       309.0     21.0       96.5        func
+class-change hints             in   u_slice_3  1     2.23      22.0    33.5       104.6      338.9     -8.9       122.6       func
+class-change hints             in   u_slice_4  1     1.06      5.9     4.3        115.3      232.7     97.3       61.8        func
+class-change hints             in   u_slice_5  1     2.95      40.8    73.9       229.0      354.4     -24.4      136.3       func
+class-change hints             in   u_slice_6  1     1.15      9.1     6.5        85.0       289.6     40.4       90.3        func
+class-change hints             in   u_slice_7  1     2.31      23.8    37.9       118.1      357.9     -27.9      146.2       func
+flush and counter events       in   u_slice_0  1     2.55      23.1    34.1       106.0      373.1     -43.1      157.0       func
+flush and counter events       in   u_slice_1  1     1.33      11.0    12.0       89.0       285.5     44.5       108.5       func
+flush and counter events       in   u_slice_2  1     1.05      13.0    6.6        95.4       241.8     88.2       84.7        func
+flush and counter events       in   u_slice_3  1     2.29      21.9    32.4       101.2      307.5     22.5       116.4       func
+flush and counter events       in   u_slice_4  1     0.17      15.3    1.3        76.4       215.0     115.0      70.6        func
+flush and counter events       in   u_slice_5  1     2.59      27.9    42.2       130.9      308.1     21.9       123.1       func
+flush and counter events       in   u_slice_6  1     1.25      17.1    15.8       102.0      299.7     30.3       112.2       func
+flush and counter events       in   u_slice_7  1     2.43      33.0    52.9       163.4      417.5     -87.5      187.5       func
+flush and counter events       out  u_slice_0  3     2.37      34.3    61.7       105.2      252.5     77.5       94.7        func
+flush and counter events       out  u_slice_1  3     1.60      18.4    16.8       66.2       145.2     184.8      25.3        func
+flush and counter events       out  u_slice_2  3     2.63      20.5    22.6       73.6       113.8     216.2      31.6        func
+flush and counter events       out  u_slice_3  3     3.07      30.3    49.3       90.8       272.1     57.9       113.4       func
+flush and counter events       out  u_slice_4  3     1.94      14.7    14.6       52.3       121.9     208.1      29.3        func
+flush and counter events       out  u_slice_5  3     2.74      39.6    73.9       116.3      283.6     46.4       91.2        func
+flush and counter events       out  u_slice_6  3     1.51      11.7    9.1        45.8       291.6     38.4       86.0        func
+flush and counter events       out  u_slice_7  3     2.32      23.9    39.6       79.3       386.8     -56.8      148.7       func
+scan                           in   u_slice_0  5     2.94      27.9    45.2       140.4      957.2     -627.2     245.4       shift
+scan                           in   u_slice_1  5     1.55      14.2    12.8       93.7       893.1     -563.1     201.6       shift
+scan                           in   u_slice_2  5     1.96      15.9    14.8       102.4      1002.7    -672.7     261.5       shift
+scan                           in   u_slice_3  5     2.62      44.7    62.4       191.4      1120.7    -790.7     302.9       shift
+scan                           in   u_slice_4  5     1.69      15.2    14.4       97.4       861.8     -531.8     186.6       shift
+scan                           in   u_slice_5  5     3.25      45.5    75.8       231.7      1111.1    -781.1     296.3       shift
+scan                           in   u_slice_6  5     2.34      13.6    16.4       92.9       979.9     -649.9     227.2       shift
+scan                           in   u_slice_7  5     2.44      34.7    59.5       185.5      1274.2    -944.2     360.3       shift
+scan                           out  u_slice_0  4     2.91      37.7    72.3       120.5      1040.6    -710.6     293.0       shift
+scan                           out  u_slice_1  4     2.11      18.1    19.6       65.9       911.8     -581.8     230.6       shift
+scan                           out  u_slice_2  4     2.53      18.8    22.3       68.1       1007.8    -677.8     273.1       shift
+scan                           out  u_slice_3  4     2.57      34.3    63.3       111.6      1183.6    -853.6     388.3       shift
+scan                           out  u_slice_4  4     2.60      21.1    30.4       75.0       971.9     -641.9     236.9       shift
+scan                           out  u_slice_5  4     3.02      36.4    67.6       116.9      1140.7    -810.7     282.2       shift
+scan                           out  u_slice_6  4     1.34      13.3    9.8        49.6       1169.0    -839.0     342.7       shift
+scan                           out  u_slice_7  4     3.47      36.3    74.2       115.2      1305.4    -975.4     407.2       shift
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 
 The scan rows are measured in the shift mode, because the functional mode
@@ -299,23 +300,23 @@ in R and C only.
 What the margins show
 ---------------------
 
-The budgets do not hold at every site. Of the 80 functional rows, 32 miss
-their late budget and 7 their early budget, 38 rows in all, with the worst
-late margin -109.0 ps (``flush_start`` to ``u_slice_0``, then -98.6 ps on
-the fill responses to the same slice) and the worst early margin -61.6 ps
-(table requests from ``u_slice_4``). Four causes add up:
+The budgets do not hold at every site. Of the 80 functional rows, 28 miss
+their late budget and 4 their early budget, 30 rows in all, with the worst
+late margin -90.5 ps (``hint_valid`` from ``u_slice_6``) and the worst early
+margin -9.0 ps (table requests from ``u_slice_2``). Four causes add up:
 
-* The slices see their clock up to 37.3 ps early at SS, which takes that
-  much from every input and adds it to the top's hold requirement on every
-  output. The early misses are all outputs of near slices, at SS.
+* The slices' references spread by up to 38 ps around the spine's. An early
+  slice loses its offset from every input and adds it to the top's hold
+  requirement on every output, and a late one loses it from every output.
+  The early misses are all outputs of near slices, at SS.
 * The 256-bit fill fanout reaches the slices of column 0 through a buffer
   tree behind the fill registers. The fill data arrive at ``u_slice_0`` up
-  to 428.6 ps after the reference, though the last wire takes only 34.9 ps
-  of it.
+  to 406.2 ps after the reference, of which the last wire, the leg over the
+  near slice, takes 82.0 ps.
 * The legs to the far sites and to the east column are longer and more
-  loaded than the plan assumed. Their worst wire delay is 131.0 ps and
-  their worst slew 396.0 ps (the fill responses into ``u_slice_3``, over the
-  slew limit and open in ``signoff/pending``).
+  loaded than the plan assumed. Their worst wire delay is 93.4 ps (table
+  requests from ``u_slice_5``) and their worst slew 264.7 ps (the fill
+  responses into ``u_slice_3``), within the slew limit.
 * ``hint_valid`` and ``req_valid`` feed the queue counters in the spine, so
   the top's part of these outputs holds logic as well as the wire and a
   setup time.
@@ -336,7 +337,7 @@ tree, and neither has been made.
 In the shift mode the scan pins are reached from the top's own scan ports.
 The top's part there includes the 330 ps that the top's budget leaves to
 the tester at its scan ports and the hold buffers of the chains, so the
-scan rows miss the 330 ps budget by up to 1,593 ps. The shift clock is
+scan rows miss the 330 ps budget by up to 975 ps. The shift clock is
 10 ns, and the slice's shift setup slack is 9.27 ns (run record
 *signoff-slice*), so these paths close with more than 8 ns to spare.
 
@@ -371,5 +372,5 @@ of the slice's view. The flat comparison bounds that difference at 3.3 ps.
 The slice's own part of each path is not measured per pin here. It is given
 by the slice's sign-off, which times every pin path against these budgets.
 The wire delay of ``scan_en`` is not measured, since it has no timed path,
-and its slew only by the sign-off, which finds it within the limit (run
-record *signoff-final*).
+and its slew only by the sign-off, which finds it within the limit (298.7 ps
+against 305.0 ps at ``u_slice_3``, run record *top-far-legs*).

@@ -20,7 +20,7 @@ and a top level (``restharrow_hat``), 72 macros in all. The plan estimated
 51,500 cells per slice at eight pending lines and about 35,500 at the top
 (findings R22 and R19 of the *Restharrow-HAT design review*). As built, the
 slice has 52,198 synthesized and 62,890 placed cells, and the top 35,366
-synthesized and 52,534 placed cells of its own (run *signoff-final*). The macros have only a typical view, so their
+synthesized and 48,949 placed cells of its own (run *signoff-closed*). The macros have only a typical view, so their
 clock-to-output time and power are estimates.
 
 The ports, the register map and every outcome that you can observe when
@@ -850,17 +850,14 @@ field and a second one in the first spine rows at the channel's mouth
 (finding R23). The legs are routed on M5 to M7 with three times the
 spacing from their neighbours, by a non-default rule, and kept as drawn.
 Every south head port meets its budget and the slew limit at sign-off (run
-*signoff-final*).
+*signoff-closed*).
 
-Every pin of a far slice has its own repeater (BUFx4f before sizing) in the
-first spine row beyond the near slice, in line with the pin, and the leg over
-the near slice carries no buffer. The fill bus of column 0, which reaches
-slices on both sides of the west spine, and the nets to ports are buffered by
-the repair. The timing ECO gives the far slices' nets with the largest
-product of resistance and coupling twice the spacing on M6 and M7 and
-routes them again. Five of the far slices' pins, fill bus and scan nets of
-slice 3 and one detoured leg, still exceed the slew limit, which is open
-(run record *top-far-legs*).
+Every signal pin of a far slice but the clock and scan enable has its own
+repeater (BUFx4f before sizing) in the first spine row beyond the near
+slice, in line with the pin, and the leg over the near slice carries no
+buffer. The timing ECO gives the far slices' nets with the largest product
+of resistance and coupling twice the spacing on M6 and M7, and routes again
+the legs that read over 90% of the slew limit (run record *top-far-legs*).
 
 Every port except ``rst_n`` and ``s_axi_aresetn`` meets a buffer beside its
 pin before any logic, the two reset pins among them. The placement puts a
@@ -933,10 +930,10 @@ channel. It gets a clock buffer of its own (BUFx16f, SLVT) at the nearest
 place with rows, a repeater field for a south slice and the branch for the
 north one, and the tree reaches that buffer as a sink (finding R24). The tree
 balances each slice by the insertion delay of its timing view, and no slice
-needed a delay buffer. That insertion is the latest register's, so the slices'
-registers see the clock 50 to 68 ps before the spine's at SS. The *Slice
-port budgets* give that offset at each site (section Clock reference at each
-site) and what it takes from the budgets.
+needed a delay buffer. That insertion is the latest register's, not the
+mean, so the slices' registers see the clock up to 19 ps before or after the
+spine's at SS. The *Slice port budgets* give that offset at each site
+(section Clock reference at each site) and what it takes from the budgets.
 
 ``s_axi_aclk`` enters on the north edge above the branch. Its tree has 20
 buffers in six levels over its 163 flops, and 13 delay buffers (BUFx4,

@@ -209,7 +209,7 @@ Parasitics
 
 Every driver that has a load reads its parasitics. The session lists each
 driver without parasitics in ``unannotated.txt`` and sorts it by cause. On
-the layouts of run record *signoff-final* there are 209 at each mode and
+the layouts of run record *signoff-closed* there are 196 at each mode and
 corner.
 
 .. list-table::
@@ -219,14 +219,9 @@ corner.
      - Drivers
      - Cause
    * - top
-     - 35
+     - 36
      - ``CON`` outputs of full adders whose sum output alone is used, on
        nets without a load, one of them unconnected
-   * - top
-     - 14
-     - BUFx2 buffers that drive nothing, which the repairs after the route
-       stage's removal of such buffers left (listed in run record
-       *cells-by-function*)
    * - each slice instance
      - 2
      - ``SN`` outputs of full adders, one unconnected and one on a net
@@ -263,8 +258,8 @@ Figures by group
 ================
 
 The table below is the output of ``make flat-table`` after the one call of
-``make signoff`` of run record *signoff-final*, which timed the layouts of
-commit ``b125172`` at both levels. Each figure is the worst slack of the
+``make signoff`` of run record *signoff-closed*, which timed the layouts of
+commit ``eff714e`` at both levels. Each figure is the worst slack of the
 group in picoseconds. You refresh it from a new run with the same command.
 
 .. list-table::
@@ -280,50 +275,50 @@ group in picoseconds. You refresh it from a new run with the same command.
      - Setup, shift FF (ps)
      - Hold, shift FF (ps)
    * - Input ports
-     - 12.6
-     - 49.7
-     - 116.8
-     - 8.7
-     - 268.3
-     - 43.5
-     - 320.0
-     - 8.7
+     - 33.8
+     - 47.7
+     - 144.4
+     - 11.5
+     - 243.8
+     - 47.7
+     - 304.8
+     - 11.5
    * - Output ports
-     - 39.5
-     - 115.6
-     - 140.5
-     - 51.7
-     - 7917.0
-     - 115.6
-     - 8672.2
-     - 51.7
+     - 74.5
+     - 120.0
+     - 160.2
+     - 55.9
+     - 8501.1
+     - 120.0
+     - 8926.7
+     - 55.9
    * - Spine
-     - 23.6
-     - 25.5
-     - 267.3
-     - 10.0
-     - 9282.9
-     - 25.5
-     - 9526.6
-     - 10.0
+     - 32.4
+     - 25.3
+     - 288.3
+     - 10.1
+     - 9254.5
+     - 25.3
+     - 9547.6
+     - 10.1
    * - Top to slice
-     - 13.2
-     - 164.9
-     - 294.6
-     - 76.0
-     - 9272.5
-     - 164.9
-     - 9553.9
-     - 76.0
+     - 68.1
+     - 157.0
+     - 342.9
+     - 64.0
+     - 9327.4
+     - 157.0
+     - 9602.2
+     - 64.0
    * - Slice to top
-     - 84.1
-     - 54.1
-     - 320.1
-     - 26.8
-     - 9343.4
-     - 54.1
-     - 9579.4
-     - 26.8
+     - 81.7
+     - 65.4
+     - 341.7
+     - 28.2
+     - 9341.0
+     - 65.4
+     - 9601.0
+     - 28.2
    * - Slice to slice
      - no path
      - no path
@@ -347,12 +342,71 @@ group in picoseconds. You refresh it from a new run with the same command.
      - 27.6
      - 208.6
      - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
+   * - Inside u_slice_2
+     - 16.3
+     - 27.6
+     - 208.6
+     - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
+   * - Inside u_slice_3
+     - 16.3
+     - 27.6
+     - 208.6
+     - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
+   * - Inside u_slice_4
+     - 16.3
+     - 27.6
+     - 208.6
+     - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
+   * - Inside u_slice_5
+     - 16.3
+     - 27.6
+     - 208.6
+     - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
+   * - Inside u_slice_6
+     - 16.3
+     - 27.6
+     - 208.6
+     - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
+   * - Inside u_slice_7
+     - 16.3
+     - 27.6
+     - 208.6
+     - 11.9
+     - 9275.6
+     - 27.6
+     - 9467.9
+     - 11.9
 
 Every group meets setup and hold in both modes at SS and FF. The worst
-figures are the input ports at func SS (+12.6 ps, ``head6_valid`` into
-``g_head[6].u_ingress.port_valid``) and their hold at FF (+8.7 ps, an AXI
-address bit), which equal the top's own sign-off. The eight slice instances
+setup is inside each slice instance at func SS (+16.3 ps, into
+``g_lane[0].staged_total_sum[21]``), as in the slice's own sign-off, and
+the worst hold is in the spine at FF (+10.1 ps, a scan link of the fill
+registers), which equals the top's own sign-off. The eight slice instances
 agree within 0.1 ps in every mode and corner. No path runs from one slice
 into another. The spread of clock arrival over every register of both
-levels is 90.1 ps at SS and 79.6 ps at FF, against 120 ps. 209 drivers have
+levels is 86.9 ps at SS and 61.0 ps at FF, against 120 ps. 196 drivers have
 no parasitics, none of them with a load.

@@ -287,3 +287,30 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0
      - 9830.7
      - 52534
+   * - top-far-legs, fifth attempt (layout of eff714e, sign-off --only)
+     - GDS, sign-off
+     - 32.4 (flow 18.7)
+     - 0
+     - 10.1 (flow 10.3)
+     - 0
+     - 0
+     - 9515.6
+     - 48949
+   * - signoff-closed, slice (commit eff714e)
+     - GDS, sign-off
+     - 16.3
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 9554.0
+     - 62890
+   * - signoff-closed, top (commit eff714e)
+     - GDS, sign-off
+     - 32.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 9515.6
+     - 48949

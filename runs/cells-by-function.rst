@@ -415,12 +415,18 @@ What was not checked
 
 At ``c689a36`` no cell drove nothing at either level but the 88 idle
 buffers of the top listed in run record *signoff-closure*. The route stage
-now removes such buffers before global routing (88 at the layout of
-``b125172``), and at that layout 14 of the same origin
-(``rebuffer16569`` to ``rebuffer16944``) drive nothing again at the top,
-left by the repairs after that removal (``make cell-classes`` of run record
-*signoff-final*). They are open: their removal belongs before the last
-detailed routing that touches their nets. The timing is the flow's own
+removes such buffers before global routing (88 at the layout of
+``b125172``), and at that layout 14 more (``rebuffer16569`` to
+``rebuffer16944``) drove nothing at the top, left by the setup and hold
+repairs on the global routes. Their cause was the order: the removal ran
+before those repairs. The route stage now removes idle buffers again after
+the repairs on the global routes, before detailed routing (14 on the
+layout of the fifth attempt of run record *top-far-legs*, which
+``b125172``'s route would have given too), and the floorplan check fails on
+any buffer or inverter that drives nothing; on ``b125172``'s final database
+it failed with ``14 buffers or inverters drive nothing: rebuffer16569,
+rebuffer16575, rebuffer16634, rebuffer16651``. At ``eff714e`` no cell drives
+nothing at either level (run record *signoff-closed*). The timing is the flow's own
 extraction, not the sign-off command's per-corner parasitics, and it counts
 no crosstalk. The trials' router markers were not mended, so they say
 nothing on DRC, and no trial was run through sign-off. The stage of each
@@ -428,3 +434,43 @@ inserted cell was found from the instance names in the stage checkpoints.
 The slice's early checkpoints were written again by a repeat of its flow,
 whose cell counts at each stage match. The estimates for scan order and
 input budget were not run.
+
+Top at eff714e
+--------------
+
+``make cell-classes`` of run record *signoff-closed* counted 48,949 cells
+at the top (62,890 in the slice, unchanged). Every signal pin of a far slice
+now has its placed repeater, so the repair's chains on the fill bus and the
+scan nets of the far slices went.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - b125172
+     - eff714e
+   * - logic
+     - 18,942
+     - 18,840 (496 rebuilt by repair)
+   * - registers
+     - 16,427
+     - 16,427
+   * - clock gates, clock buffers
+     - 216, 1,465
+     - 216, 1,568
+   * - repeaters
+     - 9,891
+     - 8,191: 2,728 far slice, 416 south head, 808 of the scan enable tree,
+       3,923 of timing and design repair and 316 for slew and load
+   * - hold buffers
+     - 4,573
+     - 2,687
+   * - port buffers
+     - 1,018
+     - 1,018
+   * - buffers that drive nothing
+     - 14
+     - 0
+   * - counted cells
+     - 52,534
+     - 48,949

@@ -102,3 +102,21 @@ of pipeline timing could leave it passing without filling the queue.
 Runs: the slice and top bench lists on the RTL of 341a418 with these
 benches, every run passed (the longest, ``review``, 13.5 s). The mutant
 check of the sign-off command runs again in the next make signoff call.
+
+At eff714e
+----------
+
+The mutant check of the make signoff call of ``eff714e`` (run record
+*signoff-closed*) drew the same mutants. Slice 97 and top 27 and 94 were
+caught, by ``pending``, ``review2`` and ``review``. Slice 6, 92 and 104 and
+top 19 survived, as argued above. Three top mutants that ``review`` had
+caught at ``b125172`` survived: 6 (bit 30 of slice 2's entry forwarding
+register stuck at 0), 8 (an occupied flag of slice 5's merge plan stuck at
+1) and 93 (slice 4's ``merge_valid`` inverted in a lane's staged clear).
+The hint queue phase above runs at the end of ``review`` and starts each of
+its 56 rounds with a core reset, which drops what the slices hold before the
+closing flush and table compare, the check that most likely caught them.
+The phase now flushes and compares the table before its rounds, and
+``review`` passes on the RTL with it (12.1 s). Whether that catches the
+three again is judged by the next mutant check; they are listed as misses
+until then.

@@ -28,16 +28,16 @@ restharrow_hat,bench_slice_records_per_cycle,0.9998
 restharrow_hat,bench_slice_records_per_cycle_random,0.8395
 restharrow_hat,bench_stress_hints_per_cycle,1
 restharrow_hat,bench_stress_records_per_cycle,0.125
-restharrow_hat,cell_area_um2,9830.7
+restharrow_hat,cell_area_um2,9515.61
 restharrow_hat,core_area_um2,229469
 restharrow_hat,die_area_um2,306172
 restharrow_hat,excepted_endpoints,90
 restharrow_hat,exceptions,6
-restharrow_hat,hold_slack_ns,0.008741
+restharrow_hat,hold_slack_ns,0.010125
 restharrow_hat,max_delays_ns,0.37
 restharrow_hat,period_ns,0.7407
-restharrow_hat,power_mw,885.068
-restharrow_hat,setup_slack_ns,0.012564
+restharrow_hat,power_mw,884.662
+restharrow_hat,setup_slack_ns,0.032434
 restharrow_hat,synth_cells,35366
 restharrow_hat,timed_endpoints,71844
-restharrow_hat,wire_length_um,1.49555e+06
+restharrow_hat,wire_length_um,1.45119e+06

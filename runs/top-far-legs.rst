@@ -130,12 +130,100 @@ beside the strap ends), and the ECO's routing with 7 (5 shorts on M7, 2 cut
 spacings on V6), which the extraction refused. That attempt was stopped and
 taken back; the flow is the second attempt's.
 
-What remains: the five pins above, listed in ``signoff/pending`` with their
-figures, and on the flow's own extraction one pin, far_repeater_1191/A at
-363.4 ps, listed for the route gate. A cure that the three attempts point
-to is room at the near slices' pin edges: the top's M7 straps over a slice
-stopping short of its edge, or repeaters for the fill bus and the scan
-outputs placed by their own rule, with the legs routed before the rest.
+Those five pins stayed in ``signoff/pending`` at ``b125172``, with the
+flow's own reading of far_repeater_1191/A (363.4 ps) listed for the route
+gate.
+
+Fourth and fifth attempts
+-------------------------
+
+Cause, read on ``b125172``'s database: the four legs of slice 3 ran from
+buffers that the repair had put 41 to 60 um aside from the pin's column,
+and sign-off read them at 1.34 to 1.37 times the flow's slew (396.0 ps
+against 295.2 ps for ``rsp_data[71]``), while the far legs in line read
+within 2% of it. far_repeater_1191/A belongs to a pin of slice 5 that lies
+under one of the top's M7 straps over slice 4 (x 168.336 to 168.880 um), so
+its leg had to leave the pin's column and was drawn 35 um west and back.
+
+The fourth attempt moved, in the ECO, each buffer that served only a far
+pin whose leg was over the limit over 1.4 on the flow's extraction into the
+first spine row in line with the pin, and routed the far legs over 90% of
+the limit again. It never reached an extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ECO's incremental route
+   * - route of ``b125172``, 21 buffers moved, 2 legs routed again
+     - 47 markers: cut spacing on V6 and end-of-line spacing on M7 against
+       the VSS straps that start at y 327.61 um, 0.19 um beyond the near
+       slice's pin edge
+   * - same, idle buffers also removed after the global-route repairs,
+       7 buffers moved
+     - 55 markers at the same strap ends
+   * - same, with the grid's pin edge bands (below)
+     - 10 markers, 7 after mending: three shorts where a moved leg took the
+       M7 track of a fill bit's leg that still ran aside, six dead ends on
+       one south head leg
+
+Two fixes came out of this. The power grid now keeps M6 and M7 straps, and
+the vias on them, out of a band 4 um deep beyond each near slice's pin
+edge, where every far leg comes down to its repeater beside the near
+slice's own pins; the rows in the band take their supply over M5 from
+beyond it (the grid stage's drop estimate stayed at 0.784%). And since a
+moved leg conflicts with the aside legs of its bundle, the fifth attempt
+gives the repeaters at placement, as the third did: every signal pin of a
+far slice but the clock and scan enable gets its repeater in line with the
+pin (2,728), the fill bus and the scan nets included. The ECO keeps only the
+second step, routing far legs over 90% of the limit again, and mends the
+markers of that route before extracting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second attempt (``b125172``)
+     - Fifth attempt
+   * - far slice repeaters
+     - 2,170
+     - 2,728
+   * - route stage markers, ECO markers
+     - 0, 0
+     - 0, 0
+   * - far legs routed again in the ECO
+     - none
+     - 10 (290 to 424 ps at the routed stage)
+   * - worst far pin slew, flow's extraction
+     - 363.4 ps (far_repeater_1191/A)
+     - 266.8 ps (far_repeater_2329/A)
+   * - far legs drawn over 1.3 times their span
+     - 55
+     - 145
+   * - worst slew, sign-off, SS
+     - 396.0 ps (u_slice_3/rsp_data[71]), 5 pins over
+     - 298.7 ps (u_slice_3/scan_en, limit 305.0 ps), none over
+   * - setup, hold, sign-off
+     - +12.6 ps, +8.7 ps
+     - +32.4 ps, +10.1 ps
+   * - static drop, sign-off, VDD and VSS
+     - 1.43%, 1.28%
+     - 1.43%, 1.28%
+   * - top cells at finish
+     - 52,534
+     - 48,949
+
+The sign-off figures of the fifth attempt come from ``signoff run --only
+slack,electrical,ir,placement`` on its layout (commit ``eff714e``); every
+slew item passed at all corners in both modes, and the seven slew rows left
+``signoff/pending``. The placed repeaters took the place of the repair's
+buffer chains on the same nets, so the top has fewer cells.
+
+Not closed by this: the legs drawn round a strap over the near slice are
+now 145, and they stay within the limit only with the ECO's second route.
+The slices' pin edges put a pin under a top M7 strap wherever the two
+pitches meet; a slice pin plan that leaves those columns free would remove
+the cause.
 
 Setup
 -----
