@@ -114,9 +114,29 @@ caught at ``b125172`` survived: 6 (bit 30 of slice 2's entry forwarding
 register stuck at 0), 8 (an occupied flag of slice 5's merge plan stuck at
 1) and 93 (slice 4's ``merge_valid`` inverted in a lane's staged clear).
 The hint queue phase above runs at the end of ``review`` and starts each of
-its 56 rounds with a core reset, which drops what the slices hold before the
-closing flush and table compare, the check that most likely caught them.
-The phase now flushes and compares the table before its rounds, and
-``review`` passes on the RTL with it (12.1 s). Whether that catches the
-three again is judged by the next mutant check; they are listed as misses
-until then.
+its 56 rounds with a core reset, after which the bench reloads its reference
+pages from the table, so entries that were never written back drop out of
+both sides and the closing flush and compare no longer see them. Rebuilt
+with the bench of ``eff714e``, each of the three passed ``review`` on a hand
+mutated copy, and instrumented copies showed each fault firing. Two changes
+to ``review`` followed: the hint queue phase flushes and compares the table
+before its rounds, and the entry forwarding phase (64 pages) and the merge
+window phase (1,280 pages) flush and judge their own pages as they end. The
+hand copy of top 8 was matched to the cell that the sign-off command's
+mutated netlist changes (only item 4's term of the slot choice), since a
+broader copy also failed an earlier phase. On the copies:
+
+* top 6: ``entry forwarding: page 00011f011 of slice 2: host 3 count 4,
+  expected 6``
+* top 8: ``merge window: page 00017a1d3 of slice 5: 0 slots used, expected
+  1``
+* top 93: ``merge window: page 0001917e9 of slice 4: host 6 present but
+  never counted``
+
+On the RTL every top run passes (``review`` 15.7 s). The sign-off command's
+mutant check has not run on these benches yet, so the three stay listed
+until the next make signoff call. The merge window reaches the cases of top
+8 and 93 at one of its 20 steps, and nothing at the ports shows that the
+sweep reached the merge, so a change of pipeline timing could leave the
+check passing without reaching them. A phase that ends before a core reset
+without a flush check of its own can still hide a fault.

@@ -147,12 +147,13 @@ control mutants by the design's own bench). The survivors that it names:
   occupied flag of slice 5's merge plan stuck at 1) and 93 (slice 4's
   ``merge_valid`` inverted in a lane's staged clear). ``review`` caught all
   three at ``b125172``. The hint queue phase that ``47e47cd`` added at the
-  end of ``review`` starts each of its rounds with a core reset, which
-  drops what the slices hold before the closing flush and table compare,
-  the check that most likely caught them; this reading was not run on the
-  mutants. The phase now flushes and compares the table before its rounds
-  (the commit after this run). The mutant check runs again at the next make
-  signoff call, and until then the three stay listed as misses of this run.
+  end of ``review`` starts each of its rounds with a core reset, after
+  which the bench takes the table as its reference, so what the slices held
+  never reached the closing compare. ``review`` now judges the table before
+  those rounds and after its forwarding and merge window phases, and fails
+  on hand mutated copies of all three (run record *mutants-survivors*). The
+  mutant check runs again at the next make signoff call, and until then the
+  three stay listed as misses of this run.
 
 Own checks
 ----------

@@ -1379,6 +1379,36 @@ module hat_tb;
              untouched);
   endfunction
 
+  // A phase that leaves its evidence in the slices flushes and judges its own pages, because a later
+  // core reset takes the table as the new reference and drops whatever the slices still hold.
+  task automatic check_phase_pages(string phase, logic [35:0] phase_pages [$]);
+    logic [63:0] entry;
+    string problem;
+    int wrong;
+    wait_heads_idle();
+    wait_quiet(40);
+    flush_table(phase);
+    wait_quiet(40);
+    wrong = 0;
+    foreach (phase_pages[index]) begin
+      if (!pages.exists(phase_pages[index])) begin
+        continue;
+      end
+      entry = table_entry(phase_pages[index]);
+      problem = pages[phase_pages[index]].compare(entry);
+      if (problem == "" && pages[phase_pages[index]].hinted_class != pages[phase_pages[index]].class_now()) begin
+        problem = $sformatf("hints end in class %0d", pages[phase_pages[index]].hinted_class);
+      end
+      if (problem != "") begin
+        wrong++;
+        fail($sformatf("%s: page %09h of slice %0d: %s; table holds %s, expected %s", phase, phase_pages[index],
+                       page_slice(phase_pages[index]), problem, entry_text(entry),
+                       pages[phase_pages[index]].expected_text()));
+      end
+    end
+    $display("cycle %0d: %s judged, %0d pages, %0d wrong", cycle, phase, phase_pages.size(), wrong);
+  endtask
+
   task automatic expect_counter(logic [11:0] address, longint expected, string name);
     logic [31:0] value;
     logic [1:0] response;
@@ -1935,9 +1965,11 @@ module hat_tb;
   // only the wrapper's forwarding carries that write. Slot 2 holds an odd count at each such read.
   task automatic review_entry_forwarding();
     logic [32:0] line [SLICES];
+    logic [35:0] phase_pages [$];
     for (int slice = 0; slice < slice_count; slice++) begin
       line[slice] = fresh_line(slice, 2);
       for (int offset = 0; offset < 8; offset++) begin
+        phase_pages.push_back(make_page(line[slice], offset));
         offer(slice, make_record(make_page(line[slice], offset), 4'd1, 8'd0, OP_READ));
         offer(slice, make_record(make_page(line[slice], offset), 4'd2, 8'd0, OP_READ));
       end
@@ -1956,8 +1988,7 @@ module hat_tb;
         end
       end
     end
-    wait_heads_idle();
-    wait_quiet(40);
+    check_phase_pages("entry forwarding", phase_pages);
     $display("cycle %0d: entry forwarding done", cycle);
   endtask
 
@@ -2047,11 +2078,15 @@ module hat_tb;
   // their fills returned three cycles apart so that their beats never queue behind each other.
   task automatic review_merge_window();
     logic [32:0] line [SLICES];
+    logic [35:0] phase_pages [$];
     longint accepted;
     longint base;
     for (int step = 0; step < 20; step++) begin
       for (int slice = 0; slice < slice_count; slice++) begin
         line[slice] = fresh_line(slice, 56 + step % 8);
+        for (int offset = 0; offset < 8; offset++) begin
+          phase_pages.push_back(make_page(line[slice], offset));
+        end
         preload[make_page(line[slice], 1)] = slot_entry(4'd6, 7, 4'd0, 0, 4'd0, 0, 4'd0, 0);
         preload[make_page(line[slice], 5)] = slot_entry(4'd6, 7, 4'd9, 2, 4'd0, 0, 4'd0, 0);
         fill_hold[line[slice]] = NEVER;
@@ -2080,6 +2115,7 @@ module hat_tb;
       wait_heads_idle();
       wait_quiet(30);
     end
+    check_phase_pages("merge window", phase_pages);
     $display("cycle %0d: merge window done", cycle);
   endtask
 
@@ -2106,6 +2142,11 @@ module hat_tb;
       touched.push_back(make_page(valid_line[1], offset));
       touched.push_back(make_page(line, offset));
     end
+    // Judge the table first, since the rounds' core resets drop what the slices hold
+    wait_quiet(100);
+    flush_table("before the hint queue rounds");
+    wait_quiet(100);
+    compare_table();
     rounds = 0;
     for (int shift = -5; shift <= 1; shift++) begin
       $display("cycle %0d: full hint queue, fill released %0d cycles from the credit", cycle, shift);
