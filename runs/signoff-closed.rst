@@ -229,4 +229,24 @@ about a minute each on four CPUs, and read every view back::
    handoff: restharrow_hat_flat_func_SS: PASS 2308 slacks compared, largest difference 15.71 ps, 0 problems
    handoff: every view read back, see build/handoff/check and build/handoff/MANIFEST.txt
 
-@RELEASE@
+Release runs
+------------
+
+After the call and ``make handoff``, ``signoff run --release`` ran at each
+level on the same build, each with an ``--out`` of its own, side by side
+(13:26 to 14:21 UTC). Under the release bars an open item fails, and the
+record check compares the figures with ``runs/signoff.csv`` of the call.
+
+Slice::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS attribution_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+    PASS  drc          3 of 3 items passed, 3286 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS restharrow_hat: 30 passed; not applicable: frozen, antenna, rebuilt, faults
