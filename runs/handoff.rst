@@ -10,6 +10,22 @@ final databases of both levels (top ``final.odb`` sha256 ``1709b0d68c8c``,
 slice ``final.odb`` ``b25c454fc260``), taken before the next top run began,
 at commit ``cda6211`` with 35 paths of the tree modified.
 
+Run of release 1.1's layouts
+----------------------------
+
+``make handoff`` and ``make handoff-flat`` ran on the clean checkout of
+``eff714e`` right after its ``make signoff`` call (run record
+*signoff-closed*), in about a minute each on four CPUs. Every view was read
+back (``read-back: 0 failed`` at each corner, ``lef-check: 0 failed``)::
+
+   handoff: restharrow_hat_gds: gds-check: PASS restharrow_hat 391.104 x 782.840 um, 1255591 instances, 8 of attribution_slice
+   handoff: restharrow_hat_compare_SS: PASS 2308 slacks compared, largest difference 15.71 ps, 0 problems
+   handoff: restharrow_hat_compare_TT: PASS 2308 slacks compared, largest difference 12.07 ps, 0 problems
+   handoff: restharrow_hat_compare_FF: PASS 2308 slacks compared, largest difference 9.09 ps, 0 problems
+   handoff: restharrow_hat_flat_func_SS: PASS 2308 slacks compared, largest difference 15.71 ps, 0 problems
+   handoff: restharrow_hat_flat_func_TT: PASS 2308 slacks compared, largest difference 12.07 ps, 0 problems
+   handoff: restharrow_hat_flat_func_FF: PASS 2308 slacks compared, largest difference 9.09 ps, 0 problems
+
 Run of release 1.0's layouts
 ----------------------------
 
