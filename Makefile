@@ -85,17 +85,22 @@ ci-scan:
 # on the top, one at a time, and the project's own checks. Every step runs,
 # and the target fails if any failed. SIGNOFF_FLAGS passes --record, or
 # --release in a later run, since a release compares with the record, to
-# both runs.
+# both runs. Each step is a recipe line of its own, so that make -n prints
+# the sign-off runs without starting them; a failed step is written to
+# SIGNOFF_FAILED and judged on the last line.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps.txt
 .PHONY: signoff
 signoff:
-	@failed=0; \
-	$(MAKE) slice-gds slice-views top-gds slice-picture top-picture || exit 1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/attribution_slice.toml --out $(BUILD)/signoff/attribution_slice || failed=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/restharrow_hat.toml --out $(BUILD)/signoff/restharrow_hat || failed=1; \
-	for check in targets xcheck scan-shift flat-timing correlation cell-classes; do \
-		jobs=1; [ $$check = flat-timing ] && jobs=$(FLAT_JOBS); \
-		$(MAKE) -j$$jobs $$check || { echo "signoff: $$check failed"; failed=1; }; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "signoff: some checks failed"; exit 1; fi; \
-	echo "signoff: the command and every own check ran; see the verdict lines above"
+	$(MAKE) slice-gds slice-views top-gds slice-picture top-picture
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/attribution_slice.toml --out $(BUILD)/signoff/attribution_slice || echo "sign-off run of attribution_slice" >> $(SIGNOFF_FAILED)
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/restharrow_hat.toml --out $(BUILD)/signoff/restharrow_hat || echo "sign-off run of restharrow_hat" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 targets || echo "targets" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 xcheck || echo "xcheck" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 scan-shift || echo "scan-shift" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j$(FLAT_JOBS) flat-timing || echo "flat-timing" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 correlation || echo "correlation" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 cell-classes || echo "cell-classes" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: these steps failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: the command and every own check ran; see the verdict lines above"

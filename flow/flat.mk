@@ -22,6 +22,11 @@ SLICE_SPEF_DIR ?= $(BUILD)/signoff/attribution_slice/parasitics
 TOP_FINAL ?= $(BUILD)/signoff/restharrow_hat/layout/final.v
 TOP_SPEF_DIR ?= $(BUILD)/signoff/restharrow_hat/parasitics
 
+# The sign-off runs write these, not make: a missing one stops the session
+# that needs it, and make -n prints that test instead of failing.
+$(SLICE_FINAL) $(TOP_FINAL) $(foreach corner,$(FLAT_CORNERS),$(SLICE_SPEF_DIR)/$(corner).spef $(TOP_SPEF_DIR)/$(corner).spef):
+	@test -f $@ || { echo "flat-timing: $@ is missing; the sign-off runs write it"; exit 1; }
+
 # The session reads the top's settings, which take the netlist and the SDC
 # from these variables.
 flat_variables = TOP_BUILD=$(BUILD)/restharrow_hat TOP_NETLIST=$(TOP_FINAL) \

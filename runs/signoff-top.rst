@@ -67,18 +67,18 @@ The failures
     FAIL  slack        35 of 36 items passed, 358 s
     fail setup/func/SS: -0.030974 ns (at least 0), head7_record[5] to g_head[7].u_ingress.port_record[5]$_DFF_P_/D; 8 of 35471 endpoints miss, by 0.09236 ns in all
     FAIL  gatesim      0 of 24 items passed, 445 s
-    fail synth/test=workload: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/r
-    fail synth/test=latency: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/re
-    fail synth/test=random: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/res
-    fail synth/test=review: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/res
-    fail synth/test=review2: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/re
-    fail synth/test=ports: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/rest
-    fail synth/test=reset_core: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff
-    fail synth/test=reset_axi: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/
-    fail synth/test=reset_both: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff
-    fail synth/test=vectors: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/re
-    fail synth/test=random,random_sets,seed=7: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharro
-    fail synth/test=limits: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see /var/cache/restharrow/build/signoff/res
+    fail synth/test=workload: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/r
+    fail synth/test=latency: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/re
+    fail synth/test=random: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/res
+    fail synth/test=review: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/res
+    fail synth/test=review2: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/re
+    fail synth/test=ports: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/rest
+    fail synth/test=reset_core: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff
+    fail synth/test=reset_axi: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/
+    fail synth/test=reset_both: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff
+    fail synth/test=vectors: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/re
+    fail synth/test=random,random_sets,seed=7: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/
+    fail synth/test=limits: fails from seed2, seed3: %Error: slice_request_queue.sv:144: Assertion failed in hat_tb.dut.u_u_slice_2.u_request_queue.request_credits_bounded: 'assert' failed.; see build/signoff/res
     FAIL  drc          3 of 4 items passed, 2446 s
     fail rule/M5.AUX.3: 406 of 'M5 may not bend' at (136.46, 455.42) in restharrow_hat, (136.46, 455.74) in restharrow_hat, (136.46, 455.78) in restharrow_hat and 403 more; stock blocks have none
     FAIL  levels       0 of 1 items passed, 0 s
