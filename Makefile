@@ -20,6 +20,7 @@ include tools/eqcheck.mk
 -include flow/flat.mk
 -include flow/correlation.mk
 -include flow/handoff.mk
+-include flow/site_legs.mk
 -include flow/cells.mk
 -include tb/coverage.mk
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Slice site legs and budget margins."""
 import argparse
+import hashlib
 import heapq
 import re
 import sys
@@ -11,6 +12,9 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 TIERS = {"1": "near", "2": "far"}
 SHORT = {"input": "in", "output": "out"}
+DELAY = re.compile(
+    r"^set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+(-?[\d.]+)\s+\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]$")
+SOURCE = re.compile(r"^source\s+(\S+)$")
 
 
 class Unreadable(Exception):
@@ -26,43 +30,112 @@ def port_pattern(text):
     return re.compile("^" + re.escape(text).replace(r"\*", ".*") + "$")
 
 
-def read_budgets(path):
-    """Read the slice's port groups and their delays from its boundary SDC.
+def read_delays(path):
+    """Read the port delays of one SDC file in their order, and where it sources another file.
 
-    Each group is named by the comment above its first delay, as the SDC
-    arranges them by interface.
+    Each delay is named by the comment above it, as the SDC arranges them by
+    interface.
     """
     if not path.is_file():
         raise Unreadable(f"{path}: missing")
-    groups = []
+    entries = []
     label = None
-    command = re.compile(
-        r"^set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+(-?[\d.]+)\s+\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]$")
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.strip()
         if line.startswith("#"):
             label = line.lstrip("# ").strip()
             continue
+        source = SOURCE.match(line)
+        if source:
+            entries.append(("source", Path(source.group(1)).name))
+            continue
         if not line.startswith(("set_input_delay", "set_output_delay")):
             continue
-        match = command.match(line)
+        match = DELAY.match(line)
         if not match or label is None:
             raise Unreadable(f"{path}:{number}: cannot parse '{line}'")
         direction, delay, value, listed, single = match.groups()
-        names = tuple((listed or single).split())
-        key = (label, direction, names)
-        group = next((g for g in groups if g["key"] == key), None)
-        if group is None:
-            group = {"key": key, "label": label, "direction": direction, "ports": names,
-                     "patterns": [port_pattern(name) for name in names]}
-            groups.append(group)
-        group[delay] = float(value)
-    for group in groups:
-        if "max" not in group or "min" not in group:
-            raise Unreadable(f"{path}: {group['label']} lacks a max or min delay")
-    if not groups:
-        raise Unreadable(f"{path}: no port delays")
-    return groups
+        entries.append(("delay", label, direction, tuple((listed or single).split()), delay, float(value)))
+    return entries
+
+
+def read_budgets(folder):
+    """Return the port groups of each mode with their delays.
+
+    A mode's delays are those of its SDC file, with the boundary file's taken
+    in where it sources that file; a later delay of a group replaces an
+    earlier one, as in the timer.
+    """
+    boundary = [entry for entry in read_delays(folder / "boundary.sdc") if entry[0] == "delay"]
+    budgets = {}
+    for mode in MODES:
+        path = folder / f"{mode}.sdc"
+        entries = []
+        sourced = False
+        for entry in read_delays(path):
+            if entry[0] == "source":
+                if entry[1] == "boundary.sdc":
+                    entries += boundary
+                    sourced = True
+                continue
+            entries.append(entry)
+        if not sourced:
+            raise Unreadable(f"{path}: does not source boundary.sdc")
+        groups = {}
+        for _, label, direction, names, delay, value in entries:
+            key = (label, direction, names)
+            if key not in groups:
+                groups[key] = {"key": key, "label": label, "direction": direction, "ports": names,
+                               "patterns": [port_pattern(name) for name in names]}
+            groups[key][delay] = value
+        for group in groups.values():
+            if "max" not in group or "min" not in group:
+                raise Unreadable(f"{path}: {group['label']} lacks a max or min delay")
+        if not groups:
+            raise Unreadable(f"{path}: no port delays")
+        budgets[mode] = list(groups.values())
+    return budgets
+
+
+def constraints_digest(folder, mode):
+    """Return the digest that a slice pin session writes of the files that set its budgets."""
+    text = ""
+    for name in ("boundary.sdc", f"{mode}.sdc"):
+        path = folder / name
+        if not path.is_file():
+            raise Unreadable(f"{path}: missing")
+        text += f"{hashlib.sha256(path.read_bytes()).hexdigest()}  constraints/attribution_slice/{name}\n"
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
+def read_ports(path, digest):
+    """Read one slice session: the slack of every port against the budgets, late and early."""
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != f"constraints\t{digest}":
+        raise Unreadable(f"{path}: timed against other constraints than those read here")
+    ports = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if fields[0] != "port" or len(fields) < 5 or fields[2] not in SHORT or fields[3] not in ("max", "min"):
+                raise ValueError
+            if fields[4] == "untimed" and len(fields) == 5:
+                entry = {"direction": fields[2], "timed": False}
+            elif fields[4] == "timed" and len(fields) == 8:
+                entry = {"direction": fields[2], "timed": True, "slack": float(fields[5]),
+                         "start": fields[6], "end": fields[7]}
+            else:
+                raise ValueError
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: cannot parse '{line}'")
+        if (fields[1], fields[3]) in ports:
+            raise Unreadable(f"{path}:{number}: {fields[1]} {fields[3]} for the second time")
+        ports[(fields[1], fields[3])] = entry
+    if not ports:
+        raise Unreadable(f"{path}: no ports")
+    return ports
 
 
 def read_insertion(path):
@@ -249,29 +322,62 @@ def read_flat(folder):
     return means
 
 
-def group_of(groups, port, direction):
-    for group in groups:
-        if group["direction"] == direction and any(p.match(port) for p in group["patterns"]):
-            return group
-    return None
+def group_of(groups, port, direction, mode):
+    found = [group for group in groups if group["direction"] == direction
+             and any(pattern.match(port) for pattern in group["patterns"])]
+    if len(found) > 1:
+        raise Unreadable(f"{port} is in more than one port group of {mode}")
+    return found[0] if found else None
 
 
-def margins(leg_max, leg_min, reference, group):
-    """Return the late and early margins of one pin in ps, and the top's late part."""
-    if group["direction"] == "input":
+def top_side(leg_max, leg_min, reference, direction):
+    """Return the top's late part of one pin in ps, and the largest minimum delay that it accepts."""
+    if direction == "input":
         part = leg_max["value"] - reference
-        early = leg_min["value"] - reference - group["min"]
+        bound = leg_min["value"] - reference
     else:
         part = leg_max["value"] + reference - leg_max["capture"]
-        need = leg_min["capture"] - leg_min["value"] - reference
-        early = -group["min"] - need
-    return group["max"] - part, early, part
+        bound = reference + leg_min["value"] - leg_min["capture"]
+    return part, bound
 
 
-def simple_table(header, rows):
+def slice_side(ports, port):
+    """Return the worst late and early slack of one slice port, each with its corner.
+
+    Each is None where the port has no timed path.
+    """
+    sides = []
+    for delay in ("max", "min"):
+        entries = [(ports[corner][(port, delay)], corner) for corner in CORNERS]
+        timed = [(entry["slack"], corner, entry) for entry, corner in entries if entry["timed"]]
+        if timed and len(timed) != len(entries):
+            raise Unreadable(f"the slice's {port} {delay} is timed at {timed[0][1]} but not at every corner")
+        sides.append(min(timed, key=lambda item: item[0]) if timed else None)
+    return sides
+
+
+def simple_table(header, rows, spans=None):
+    """Return the lines of a simple table; spans are (label, columns) over the header, left to right."""
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    if spans:
+        first = 0
+        for label, count in spans:
+            width = sum(widths[first:first + count]) + 2 * (count - 1)
+            widths[first + count - 1] += max(0, len(label) - width)
+            first += count
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines = [rule]
+    if spans:
+        labels = []
+        marks = []
+        first = 0
+        for label, count in spans:
+            width = sum(widths[first:first + count]) + 2 * (count - 1)
+            labels.append(label.ljust(width))
+            marks.append("-" * width)
+            first += count
+        lines += ["  ".join(labels).rstrip(), "  ".join(marks)]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
         lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
@@ -282,15 +388,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("legs", type=Path, help="folder of the timer sessions' tables")
     parser.add_argument("--spef", type=Path, required=True, help="the top's extracted parasitics")
-    parser.add_argument("--sdc", type=Path, default=Path("constraints/attribution_slice/boundary.sdc"))
+    parser.add_argument("--constraints", type=Path, default=Path("constraints/attribution_slice"),
+                        help="folder of the slice's boundary.sdc, func.sdc and shift.sdc")
+    parser.add_argument("--ports", type=Path, help="folder of the slice's port sessions, for the budgets table")
+    parser.add_argument("--balanced", action="store_true",
+                        help="judge every site at the top's mean clock arrival, for a derivation")
     parser.add_argument("--run", required=True, help="the run that made the layout, for the caption")
     parser.add_argument("--out", type=Path, help="write the tables here as well")
     parser.add_argument("--flat", type=Path, help="a flat timing run of the same layout, to compare the references")
+    parser.add_argument("--reference-tolerance", type=float, default=10.0,
+                        help="ps by which a site's reference may differ from the spine's mean arrival")
     args = parser.parse_args()
 
     try:
-        groups = read_budgets(args.sdc)
-        progress(f"{len(groups)} port groups in {args.sdc}")
+        if not args.run.strip():
+            raise Unreadable("no run named for the caption")
+        budgets = read_budgets(args.constraints)
+        for mode in MODES:
+            progress(f"{len(budgets[mode])} port groups in {mode} from {args.constraints}")
+        keys = []
+        for mode in MODES:
+            keys += [group["key"] for group in budgets[mode] if group["key"] not in keys]
         insertion = {}
         sessions = {}
         for mode in MODES:
@@ -298,96 +416,201 @@ def main():
                 insertion[(mode, corner)] = read_insertion(args.legs / f"slice_{mode}_{corner}.tsv")
                 sessions[(mode, corner)] = read_top(args.legs / f"top_{mode}_{corner}.tsv")
                 progress(f"read the {mode} session at {corner}")
+        ports = {}
+        if args.ports:
+            for mode in MODES:
+                digest = constraints_digest(args.constraints, mode)
+                ports[mode] = {corner: read_ports(args.ports / f"ports_{mode}_{corner}.tsv", digest) for corner in CORNERS}
+                progress(f"read the slice's {mode} port sessions")
         slices = sorted(sessions[("func", "SS")]["clocks"])
         rc = read_spef(args.spef, set(slices))
         progress(f"{len(rc)} slice pins in {args.spef}")
 
         # reference of each slice: clock at its pin plus its mean insertion
+        measured = {}
         references = {}
         for (mode, corner), session in sessions.items():
             for name, clock in session["clocks"].items():
                 pin = (clock["early"] + clock["late"]) / 2
-                references[(mode, corner, name)] = pin + interpolate(insertion[(mode, corner)], clock["slew"])
+                measured[(mode, corner, name)] = pin + interpolate(insertion[(mode, corner)], clock["slew"])
+                references[(mode, corner, name)] = session["top_mean"] if args.balanced else measured[(mode, corner, name)]
+        if args.balanced:
+            progress("every site judged at the top's mean clock arrival")
 
+        # the top's side of every pin, in every mode that times it
         pins = sorted({(name, port, leg["direction"]) for (name, port, delay), leg in sessions[("func", "SS")]["legs"].items()})
-        rows = defaultdict(list)
+        records = defaultdict(list)
         untimed = set()
         for name, port, direction in pins:
-            group = group_of(groups, port, direction)
-            if group is None:
-                raise Unreadable(f"{name}/{port} belongs to no port group of {args.sdc}")
             if (name, port) not in rc:
                 raise Unreadable(f"{name}/{port} has no net in {args.spef}")
+            timed_modes = []
             for mode in MODES:
+                group = group_of(budgets[mode], port, direction, mode)
+                if group is None:
+                    raise Unreadable(f"{name}/{port} belongs to no port group of {mode} in {args.constraints}")
+                legs = {}
                 for corner in CORNERS:
                     for delay in ("max", "min"):
-                        if (name, port, delay) not in sessions[(mode, corner)]["legs"]:
+                        leg = sessions[(mode, corner)]["legs"].get((name, port, delay))
+                        if leg is None:
                             raise Unreadable(f"{name}/{port} is missing from the {mode} session at {corner}")
-            mode = next((m for m in MODES if sessions[(m, "SS")]["legs"][(name, port, "max")]["timed"]), None)
-            record = {"port": port, "R": rc[(name, port)][0], "C": rc[(name, port)][1], "mode": mode}
-            if mode is not None:
-                late = []
-                early = []
-                for corner in CORNERS:
-                    legs = sessions[(mode, corner)]["legs"]
-                    leg_max = legs[(name, port, "max")]
-                    leg_min = legs[(name, port, "min")]
-                    if not leg_max["timed"] or not leg_min["timed"]:
-                        raise Unreadable(f"{name}/{port} is timed in {mode} at SS but not at {corner}")
-                    late_margin, early_margin, part = margins(leg_max, leg_min, references[(mode, corner, name)], group)
-                    late.append((late_margin, part, corner))
-                    early.append((early_margin, corner))
-                    if corner == "SS":
-                        record["wire"] = leg_max["wire"]
-                        record["slew"] = leg_max["slew"]
-                record["late"], record["part"], record["late_corner"] = min(late)
-                record["early"], record["early_corner"] = min(early)
-            else:
+                        legs[(corner, delay)] = leg
+                timed = [key for key, leg in legs.items() if leg["timed"]]
+                if timed and len(timed) != len(legs):
+                    corner, delay = timed[0]
+                    raise Unreadable(f"{name}/{port} is timed in {mode} at {corner} ({delay}) but not at every corner and delay")
+                record = {"name": name, "port": port, "R": rc[(name, port)][0], "C": rc[(name, port)][1],
+                          "timed": bool(timed)}
+                if timed:
+                    late = []
+                    early = []
+                    for corner in CORNERS:
+                        part, bound = top_side(legs[(corner, "max")], legs[(corner, "min")],
+                                               references[(mode, corner, name)], direction)
+                        late.append((group["max"] - part, part, corner))
+                        early.append((bound - group["min"], bound, corner))
+                    record["late"], record["part"], record["late_corner"] = min(late)
+                    record["early"], record["bound"], record["early_corner"] = min(early)
+                    record["wire"] = legs[("SS", "max")]["wire"]
+                    record["slew"] = legs[("SS", "max")]["slew"]
+                    timed_modes.append(mode)
+                records[(group["key"], mode, name)].append(record)
+            if not timed_modes:
                 untimed.add(port)
-            rows[(id(group), name)].append(record)
+
+        # the slice's side of every port, from its own sessions
+        allowances = {}
+        if args.ports:
+            slice_ports = {(port, direction) for name, port, direction in pins if name == slices[0]}
+            for mode in MODES:
+                for corner in CORNERS:
+                    listed = {(port, entry["direction"]) for (port, delay), entry in ports[mode][corner].items()}
+                    if listed != slice_ports:
+                        odd = sorted(port for port, direction in listed ^ slice_ports)
+                        raise Unreadable(f"the {mode} port session at {corner} and the top differ in ports: {' '.join(odd[:8])}")
+                    if len(ports[mode][corner]) != 2 * len(listed):
+                        raise Unreadable(f"the {mode} port session at {corner} lacks a max or min line")
+                for port, direction in sorted(slice_ports):
+                    group = group_of(budgets[mode], port, direction, mode)
+                    late, early = slice_side(ports[mode], port)
+                    side = allowances.setdefault((group["key"], mode), {"late": None, "early": None})
+                    if late is not None:
+                        allowance = (group["max"] + late[0], port, late[1])
+                        if side["late"] is None or allowance[0] < side["late"][0]:
+                            side["late"] = allowance
+                    if early is not None:
+                        bound = (group["min"] - early[0], port, early[1])
+                        if side["early"] is None or bound[0] > side["early"][0]:
+                            side["early"] = bound
 
         # tables
         flat = read_flat(args.flat) if args.flat else {}
         pin_rows = []
-        for group in groups:
+        for key in keys:
+            groups = {mode: next((g for g in budgets[mode] if g["key"] == key), None) for mode in MODES}
+            mode = next(mode for mode in MODES if groups[mode])
             count = sum(1 for name, port, direction in pins
-                        if name == slices[0] and group_of(groups, port, direction) is group)
-            pin_rows.append([group["label"], SHORT[group["direction"]], " ".join(group["ports"]), count,
-                             f"{group['max']:g}", f"{group['min']:g}"])
+                        if name == slices[0] and group_of(budgets[mode], port, direction, mode) is groups[mode])
+            row = [key[0], SHORT[key[1]], " ".join(key[2]), count]
+            for mode in MODES:
+                row += [f"{groups[mode]['max']:g}", f"{groups[mode]['min']:g}"] if groups[mode] else ["", ""]
+            pin_rows.append(row)
         clock_rows = []
+        unbalanced = []
         for name in slices:
             row = [name, sessions[("func", "SS")]["clocks"][name]["site"]]
             for corner in CORNERS:
                 clock = sessions[("func", corner)]["clocks"][name]
-                reference = references[("func", corner, name)]
+                reference = measured[("func", corner, name)]
                 row += [f"{(clock['early'] + clock['late']) / 2:.1f}", f"{clock['slew']:.1f}", f"{reference:.1f}"]
                 if flat:
                     row.append(f"{flat[corner][name]:.1f}")
-                row.append(f"{reference - sessions[('func', corner)]['top_mean']:+.1f}")
+                offset = reference - sessions[('func', corner)]['top_mean']
+                row.append(f"{offset:+.1f}")
+                if abs(offset) > args.reference_tolerance:
+                    unbalanced.append(f"{name} at {corner}: {offset:+.1f} ps from the spine's mean arrival")
             clock_rows.append(row)
+
+        # one leg row per interface, direction, mode and slice
         leg_rows = []
         below = []
-        for group in groups:
-            for name in slices:
-                records = rows.get((id(group), name), [])
-                if not records:
+        for key in keys:
+            label, direction = key[0], key[1]
+            for mode in MODES:
+                for name in slices:
+                    group_records = records.get((key, mode, name), [])
+                    if not group_records:
+                        continue
+                    row = [label, SHORT[direction], name, len(group_records),
+                           f"{max(r['R'] for r in group_records) / 1000:.2f}", f"{max(r['C'] for r in group_records):.1f}"]
+                    timed = [r for r in group_records if r["timed"]]
+                    if not timed:
+                        first = next(m for m in MODES if records.get((key, m, name)))
+                        elsewhere = any(r["timed"] for m in MODES for r in records.get((key, m, name), []))
+                        if mode == first and not elsewhere:
+                            leg_rows.append(row + ["", "", "", "", "", "untimed"])
+                        continue
+                    late = min(timed, key=lambda r: r["late"])
+                    early = min(timed, key=lambda r: r["early"])
+                    row += [f"{max(r['wire'] for r in timed):.1f}", f"{max(r['slew'] for r in timed):.1f}",
+                            f"{max(r['part'] for r in timed):.1f}", f"{late['late']:.1f}", f"{early['early']:.1f}", mode]
+                    leg_rows.append(row)
+                    if late["late"] < 0 or early["early"] < 0:
+                        below.append(f"{label} {direction} {name} {mode}: late {late['late']:.1f} ps"
+                                     f" ({late['port']} at {late['late_corner']}), early {early['early']:.1f} ps"
+                                     f" ({early['port']} at {early['early_corner']})")
+
+        # one budget row per interface, direction and mode, both sides
+        budget_rows = []
+        missed = []
+        for key in keys if args.ports else []:
+            label, direction = key[0], key[1]
+            for mode in MODES:
+                group = next((g for g in budgets[mode] if g["key"] == key), None)
+                if group is None:
                     continue
-                timed = [record for record in records if record["mode"] is not None]
-                row = [group["label"], SHORT[group["direction"]], name, len(records),
-                       f"{max(r['R'] for r in records) / 1000:.2f}", f"{max(r['C'] for r in records):.1f}"]
-                if not timed:
-                    leg_rows.append(row + ["", "", "", "", "", "untimed"])
-                    continue
-                late = min(timed, key=lambda r: r["late"])
-                early = min(timed, key=lambda r: r["early"])
-                row += [f"{max(r['wire'] for r in timed):.1f}", f"{max(r['slew'] for r in timed):.1f}",
-                        f"{max(r['part'] for r in timed):.1f}", f"{late['late']:.1f}", f"{early['early']:.1f}",
-                        ",".join(sorted({r["mode"] for r in timed}))]
-                leg_rows.append(row)
-                if late["late"] < 0 or early["early"] < 0:
-                    below.append(f"{group['label']} {group['direction']} {name}: late {late['late']:.1f} ps"
-                                 f" ({late['port']} at {late['late_corner']}), early {early['early']:.1f} ps"
-                                 f" ({early['port']} at {early['early_corner']})")
+                timed = [r for name in slices for r in records.get((key, mode, name), []) if r["timed"]]
+                side = allowances.get((key, mode), {"late": None, "early": None})
+                late_row = [f"{group['max']:g}"]
+                early_row = [f"{group['min']:g}"]
+                misses = []
+                if timed:
+                    worst = max(timed, key=lambda r: r["part"])
+                    lowest = min(timed, key=lambda r: r["bound"])
+                    late_margin = group["max"] - worst["part"]
+                    early_margin = lowest["bound"] - group["min"]
+                    late_row += [f"{worst['part']:.1f}", f"{worst['name']} {worst['late_corner']}"]
+                    early_row += [f"{lowest['bound']:.1f}", f"{lowest['name']} {lowest['early_corner']}"]
+                    if late_margin < 0:
+                        misses.append(f"top late {late_margin:.1f} ps ({worst['name']}/{worst['port']} at {worst['late_corner']})")
+                    if early_margin < 0:
+                        misses.append(f"top early {early_margin:.1f} ps ({lowest['name']}/{lowest['port']} at {lowest['early_corner']})")
+                else:
+                    late_margin = early_margin = None
+                    late_row += ["no path", ""]
+                    early_row += ["no path", ""]
+                late_row.append(f"{side['late'][0]:.1f}" if side["late"] else "no path")
+                early_row.append(f"{side['early'][0]:.1f}" if side["early"] else "no path")
+                late_row.append("no path" if late_margin is None else f"{late_margin:.1f}")
+                early_row.append("no path" if early_margin is None else f"{early_margin:.1f}")
+                if side["late"]:
+                    margin = side["late"][0] - group["max"]
+                    late_row.append(f"{margin:.1f}")
+                    if margin < 0:
+                        misses.append(f"slice late {margin:.1f} ps ({side['late'][1]} at {side['late'][2]})")
+                else:
+                    late_row.append("no path")
+                if side["early"]:
+                    margin = group["min"] - side["early"][0]
+                    early_row.append(f"{margin:.1f}")
+                    if margin < 0:
+                        misses.append(f"slice early {margin:.1f} ps ({side['early'][1]} at {side['early'][2]})")
+                else:
+                    early_row.append("no path")
+                budget_rows.append([label, SHORT[direction], mode] + late_row + early_row)
+                if misses:
+                    missed.append(f"{label} {direction} {mode}: {', '.join(misses)}")
 
         clock_header = ["Slice", "Site"]
         for corner in CORNERS:
@@ -408,16 +631,24 @@ def main():
 
         # Mark each table with a comment, so that it can be found and
         # replaced in the documents when the layout changes.
+        balanced = ", references balanced" if args.balanced else ""
+        tables = [
+            ("pins", "", ["Interface", "Dir", "Ports", "Pins", "Max", "Min", "Max", "Min"], pin_rows,
+             [("Port group", 4), ("func (ps)", 2), ("shift (ps)", 2)]),
+            ("clocks", "", clock_header, clock_rows, None),
+            ("clock pins", "", ["Corner", "clk to AXI setup", "clk to AXI hold", "AXI to clk setup",
+                                "AXI to clk hold", "AXI pin later by", "AXI pin earlier by"], skew_rows, None),
+            ("legs", balanced, ["Interface", "Dir", "Slice", "Pins", "R (kOhm)", "C (fF)", "Wire (ps)",
+                                "Slew (ps)", "Top (ps)", "Late (ps)", "Early (ps)", "Mode"], leg_rows, None)]
+        if args.ports:
+            tables.append(("budgets", balanced, ["Interface", "Dir", "Mode",
+                                                 "Max", "Top", "At", "Slice", "Top margin", "Slice margin",
+                                                 "Min", "Top", "At", "Slice", "Top margin", "Slice margin"],
+                           budget_rows, [("Budget", 3), ("Late (ps)", 6), ("Early (ps)", 6)]))
         lines = []
-        for name, header, body in (
-                ("pins", ["Interface", "Dir", "Ports", "Pins", "Max (ps)", "Min (ps)"], pin_rows),
-                ("clocks", clock_header, clock_rows),
-                ("clock pins", ["Corner", "clk to AXI setup", "clk to AXI hold", "AXI to clk setup",
-                                "AXI to clk hold", "AXI pin later by", "AXI pin earlier by"], skew_rows),
-                ("legs", ["Interface", "Dir", "Slice", "Pins", "R (kOhm)", "C (fF)", "Wire (ps)",
-                          "Slew (ps)", "Top (ps)", "Late (ps)", "Early (ps)", "Mode"], leg_rows)):
-            lines += [f".. site legs table: {name}, run {args.run}", ""]
-            lines += simple_table(header, body)
+        for name, note, header, body, spans in tables:
+            lines += [f".. site legs table: {name}, run {args.run}{note}", ""]
+            lines += simple_table(header, body, spans)
             lines += [""]
         text = "\n".join(lines) + "\n"
         sys.stdout.write(text)
@@ -425,12 +656,23 @@ def main():
             args.out.write_text(text)
         if untimed:
             progress(f"pins with no timed path: {' '.join(sorted(untimed))}")
+        if not args.ports:
+            progress("no port sessions named with --ports, so the slice's side of the budgets is not judged")
         if below:
-            progress(f"{len(below)} of {len(leg_rows)} rows below zero margin:")
+            progress(f"{len(below)} of {len(leg_rows)} leg rows below zero margin:")
             for entry in below:
                 progress(f"  {entry}")
+        if missed:
+            progress(f"{len(missed)} of {len(budget_rows)} budget rows below zero margin:")
+            for entry in missed:
+                progress(f"  {entry}")
+        if unbalanced:
+            progress(f"{len(unbalanced)} site references beyond {args.reference_tolerance:g} ps of the spine's:")
+            for entry in unbalanced:
+                progress(f"  {entry}")
+        if below or missed or unbalanced:
             return 1
-        progress("every timed pin keeps its budget at every site")
+        progress("every timed pin keeps its budget at every site, and every site's reference is balanced")
         return 0
     except Unreadable as error:
         progress(f"cannot make the tables: {error}")

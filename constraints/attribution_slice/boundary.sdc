@@ -24,43 +24,44 @@ if {![info exists ::sdc_no_drivers]} {
 # far-site wire and spine repeater on every output, as the top measures it
 set_load 60 [all_outputs]
 
-# budgets against the mean clock arrival at the registers
+# Budgets against the mean clock arrival at the registers, one interface a
+# group. Each splits the period between the top's part at its worst site
+# and the slice's own path, both measured on the routed layouts of eff714e
+# (slice budgets document, section How the budgets were derived). The top
+# gets at least 25 ps over its part, with its sites balanced to the mean
+# insertion, and where more is left the two sides share it evenly.
 set outside [at_mean_arrival clk]
 
 # reset from the spine pipeline
-set_input_delay {*}$outside -max 330 [get_ports rst]
+set_input_delay {*}$outside -max 295 [get_ports rst]
 set_input_delay {*}$outside -min 0 [get_ports rst]
 
 # records from the crossbar
-set_input_delay {*}$outside -max 330 [get_ports {rec_valid rec_data[*]}]
+set_input_delay {*}$outside -max 430 [get_ports {rec_valid rec_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rec_valid rec_data[*]}]
-set_output_delay {*}$outside -max 330 [get_ports rec_credit]
-set_output_delay {*}$outside -min -15 [get_ports rec_credit]
+set_output_delay {*}$outside -max 395 [get_ports rec_credit]
+set_output_delay {*}$outside -min -25 [get_ports rec_credit]
 
 # table requests
-set_output_delay {*}$outside -max 330 [get_ports {req_valid req_write req_line[*] req_index[*] req_beat req_data[*]}]
-set_output_delay {*}$outside -min -15 [get_ports {req_valid req_write req_line[*] req_index[*] req_beat req_data[*]}]
-set_input_delay {*}$outside -max 330 [get_ports req_credit]
+set_output_delay {*}$outside -max 445 [get_ports {req_valid req_write req_line[*] req_index[*] req_beat req_data[*]}]
+set_output_delay {*}$outside -min -45 [get_ports {req_valid req_write req_line[*] req_index[*] req_beat req_data[*]}]
+set_input_delay {*}$outside -max 420 [get_ports req_credit]
 set_input_delay {*}$outside -min 0 [get_ports req_credit]
 
 # fill responses
-set_input_delay {*}$outside -max 330 [get_ports {rsp_valid rsp_index[*] rsp_beat rsp_data[*]}]
+set_input_delay {*}$outside -max 425 [get_ports {rsp_valid rsp_index[*] rsp_beat rsp_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_index[*] rsp_beat rsp_data[*]}]
 
 # class-change hints
-set_output_delay {*}$outside -max 330 [get_ports {hint_valid hint_data[*]}]
-set_output_delay {*}$outside -min -15 [get_ports {hint_valid hint_data[*]}]
-set_input_delay {*}$outside -max 330 [get_ports hint_credit]
-set_input_delay {*}$outside -min 0 [get_ports hint_credit]
+set_output_delay {*}$outside -max 460 [get_ports {hint_valid hint_data[*]}]
+set_output_delay {*}$outside -min -45 [get_ports {hint_valid hint_data[*]}]
+set_input_delay {*}$outside -max 425 [get_ports hint_credit]
+set_input_delay {*}$outside -min 15 [get_ports hint_credit]
 
 # flush and counter events
-set_input_delay {*}$outside -max 330 [get_ports flush_start]
-set_input_delay {*}$outside -min 0 [get_ports flush_start]
-set_output_delay {*}$outside -max 330 [get_ports {flush_done event_miss event_writeback}]
-set_output_delay {*}$outside -min -15 [get_ports {flush_done event_miss event_writeback}]
+set_input_delay {*}$outside -max 460 [get_ports flush_start]
+set_input_delay {*}$outside -min 25 [get_ports flush_start]
+set_output_delay {*}$outside -max 435 [get_ports {flush_done event_miss event_writeback}]
+set_output_delay {*}$outside -min -30 [get_ports {flush_done event_miss event_writeback}]
 
-# scan
-set_input_delay {*}$outside -max 330 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 330 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -15 [get_ports {scan_out[*]}]
+# The scan pins' budgets depend on the mode, and each mode's file sets them.

@@ -11,3 +11,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/attribution_slice/boundary.sdc
+
+# In the shift mode the top reaches the scan pins from its own scan ports
+# through the chains' hold buffers, so its part is long against the 10 ns
+# shift clock, and the two sides share what is left evenly.
+# scan
+set_input_delay {*}$outside -max 5500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 80 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 5500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 65 [get_ports {scan_out[*]}]
