@@ -385,7 +385,11 @@ near slice's own pins, so the M6 and M7 straps of the cell grid and the vias
 on them are kept out of a band 4 um deep beyond each near slice's pin edge.
 Strap ends at that edge left end-of-line and cut spacing markers on the
 legs. The rows in the band take their supply over the M5 straps from
-beyond it.
+beyond it. Those M5 straps stop 1.2 um short of each near slice's pin edge.
+At the north slice they first ran to 0.18 um from it, against 1.18 um at
+the south ones, and once the slice's pins were kept off the top's M7 strap
+columns (see the *Slice port budgets*) the crowded M5 pins there left 30
+spacing markers after the ECO.
 
 The repeater fields at the channel crossings keep the pieces of the cell
 grid, M5 to M7 included, that lie inside their crossing and at least 1 um

@@ -444,7 +444,15 @@ Slice ports
 The slice ``attribution_slice`` has the parameter ``PENDING_LINES`` (4 to 16,
 default 8). Every output is driven from a flop at the pin, and every input is
 captured in a flop at the pin, except ``clk``, ``rst``, ``scan_en`` and
-``scan_in``. The slice's port budgets are held in its own constraints.
+``scan_in``. The slice's port budgets are held in its own constraints, and
+the *Slice port budgets* give them by interface.
+
+The pins lie on the slice's north edge, on M3 and M5. The top runs M7
+supply straps of 0.544 um over each slice, centred 2.0 um from its west
+edge and every 4.32 um after that, at every site and in both orientations,
+and no slice pin comes within 0.3 um of such a strap. A far slice's legs
+come down to its pins on M7 over the near slice, so a pin under a strap
+would send its leg round it.
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,7 @@ $(TOP_BUILD)/picture.stamp: $(TOP_BUILD)/place.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/picture.tcl $(TOP_SETTINGS),)
 
 $(TOP_BUILD)/check.stamp: $(TOP_BUILD)/finish.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/check.tcl flow/scan_chains.tcl $(TOP_SETTINGS) signoff/$(TOP).limits.toml,)
+	$(call top_stamp,$< $(TOP_FLOW)/check.tcl flow/scan_chains.tcl $(TOP_SETTINGS) flow/attribution_slice/settings.tcl signoff/$(TOP).limits.toml,)
 
 # synthesis, slices as black boxes, on the same CPUs as the layout
 $(TOP_NETLIST): SYNTHESIS_TOOL := $(TOP_PINNED) $(SYNTHESIS_TOOL)
@@ -187,3 +187,16 @@ $(TOP_BUILD)/reports/ir_pdn.rpt: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/ir.tcl $(TOP_S
 $(TOP_BUILD)/reports/ir_final.rpt: $(TOP_BUILD)/final.odb $(TOP_FLOW)/ir.tcl $(TOP_SETTINGS)
 	@mkdir -p $(@D)
 	$(call run_router,$(TOP_FLOW)/ir.tcl,$(TOP_LOGS)/ir_final.log,$(TOP_VARIABLES) IR_DATABASE=$< IR_REPORT=$@ $(TOP_PINNED))
+
+# Far slice legs against their span, and slice pins under the top's M7
+# straps, on the final database
+FAR_LEGS_SCRIPT := flow/far_legs.tcl
+FAR_LEGS_REPORT := $(TOP_BUILD)/reports/far_legs.txt
+
+.PHONY: far-legs
+far-legs: $(FAR_LEGS_REPORT)
+
+$(FAR_LEGS_REPORT): $(TOP_BUILD)/final.odb $(FAR_LEGS_SCRIPT) $(TOP_SETTINGS) flow/attribution_slice/settings.tcl
+	@mkdir -p $(@D) $(TOP_LOGS)
+	$(call run_router,$(FAR_LEGS_SCRIPT),$(TOP_LOGS)/far_legs.log,$(TOP_VARIABLES) FAR_LEGS_DB=$< FAR_LEGS_OUT=$@ $(TOP_PINNED))
+	@grep "^far-legs:" $(TOP_LOGS)/far_legs.log

@@ -128,7 +128,15 @@ foreach {group patterns} $pin_groups members $ports count $counts {
 if {$total != [llength [concat [all_inputs] [all_outputs]]]} {
   error "floorplan: the pin groups hold $total of [llength [concat [all_inputs] [all_outputs]]] ports"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers
+# Close the stretches under the top's strap columns to pins.
+set excluded {}
+for {set centre $top_strap_first} {$centre - $top_strap_width / 2 < $die_width} {set centre [expr {$centre + $top_strap_step}]} {
+  set begin [expr {max(0.0, $centre - $top_strap_width / 2 - $top_strap_keepout)}]
+  set end [expr {min($die_width, $centre + $top_strap_width / 2 + $top_strap_keepout)}]
+  lappend excluded -exclude $pin_edge:[format %.3f $begin]-[format %.3f $end]
+}
+puts "floorplan: [expr {[llength $excluded] / 2}] strap columns of the top closed to pins"
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers {*}$excluded
 
 # save the checkpoint
 write_db $build/floorplan.odb

@@ -37,6 +37,15 @@ set pin_edge top
 set pin_layers {M3 M5}
 set pin_layer_horizontal M4
 set pin_corner_margin 2.0
+# The top's M7 supply straps over a slice stand in columns at a fixed
+# distance from the slice's west edge at every site (R0 and MX keep x), as
+# the interface specification states. A far slice's legs come down to its
+# pins on M7 over the near slice, so a pin under a column sends its leg
+# round the strap. No pin goes within the keep-out of a column.
+set top_strap_first 2.0
+set top_strap_step 4.32
+set top_strap_width 0.544
+set top_strap_keepout 0.3
 set pin_groups {
   records   {rec_valid rec_data* rec_credit}
   requests  {req_valid req_write req_line* req_index* req_beat req_data* req_credit}

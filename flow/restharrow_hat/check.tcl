@@ -329,6 +329,64 @@ foreach net_name [list $supply_net $ground_net] {
 verdict slice_straps [expr {[dict size $strap_counts] > 0 && $same}] \
   "[join $summary {, }] M7 straps over the [dict size $strap_counts] slices[expr {[llength $short] ? " (short: [join $short {, }])" : ""}]"
 
+# Check that no slice signal pin lies under an M7 strap over its slice,
+# widened by the keep-out of the slice pin plan. A far leg that comes down
+# on M7 to such a pin has to go round the strap. The keep-out is read from
+# the slice settings, which place the pins by it.
+set slice_settings flow/attribution_slice/settings.tcl
+set strap_keepout ""
+if {[file readable $slice_settings]} {
+  regexp -line {^set top_strap_keepout ([0-9.]+)} [exec cat $slice_settings] -> strap_keepout
+}
+set pins_checked 0
+set pins_under 0
+set under_by_slice {}
+set bare_slices 0
+if {$strap_keepout ne ""} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    lassign [dict get $slices [$inst getName]] sx0 sy0 sx1 sy1
+    set spans {}
+    foreach net_name [list $supply_net $ground_net] {
+      foreach rect [dict get $m7_straps $net_name] {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 > $sx0 && $x0 < $sx1 && $y1 > $sy0 && $y0 < $sy1} { lappend spans [list $x0 $x1] }
+      }
+    }
+    if {[llength $spans] == 0} {
+      incr bare_slices
+      continue
+    }
+    set transform [$inst getTransform]
+    set under_here 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} { continue }
+      incr pins_checked
+      set under 0
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          $transform apply $rect
+          set px0 [um [$rect xMin]]
+          set px1 [um [$rect xMax]]
+          foreach span $spans {
+            lassign $span x0 x1
+            if {$px1 > $x0 - $strap_keepout + 0.0005 && $px0 < $x1 + $strap_keepout - 0.0005} { set under 1 }
+          }
+        }
+      }
+      if {$under} { incr under_here }
+    }
+    incr pins_under $under_here
+    if {$under_here > 0} { lappend under_by_slice "[$inst getName] $under_here" }
+  }
+}
+set keepout_text [expr {$strap_keepout ne "" ? "$strap_keepout um" : "a keep-out unread from $slice_settings"}]
+verdict pins_off_straps [expr {$strap_keepout ne "" && $pins_checked > 0 && $bare_slices == 0 && $pins_under == 0}] \
+  [format "%d of %d slice signal pins under M7 straps widened by %s, %d slices without straps%s" \
+    $pins_under $pins_checked $keepout_text $bare_slices \
+    [expr {[llength $under_by_slice] ? " ([join $under_by_slice {, }])" : ""}]]
+
 # notch empty
 set notch [list $notch_x $notch_y $die_width $die_height]
 set in_notch 0

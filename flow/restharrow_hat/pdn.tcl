@@ -216,23 +216,27 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
 puts "pdn: $clipped grid shapes clipped out of the slice fields"
 
 # Keep M6 and M7 straps and the vias on them out of a band beyond each
-# near slice's pin edge. The far slices' legs come down there to their
+# near slice's pin edge, and M5 straps out of a narrower strip there. The far slices' legs come down there to their
 # repeaters in the first spine row, beside the near slice's own pins, and
 # the strap ends at the edge left end-of-line and cut spacing markers on
 # the legs that an ECO routed again (47 in a trial on b125172's route). The
 # rows in the band take their supply over M5 from beyond it.
 set pin_band 4.0
 set bands {}
+set strips {}
 dict for {name site} $slice_sites {
   lassign $site column side tier
   if {$tier != 1} { continue }
   set box [[$block findInst $name] getBBox]
   set halo [expr {round($slice_halo * $dbu)}]
   set depth [expr {round($pin_band * $dbu)}]
+  set clearance [expr {round($pin_edge_m5_clearance * $dbu)}]
   if {$side eq "south"} {
     lappend bands [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $depth}]]
+    lappend strips [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $clearance}]]
   } else {
     lappend bands [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $depth}] [expr {[$box xMax] + $halo}] [$box yMin]]
+    lappend strips [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $halo}] [$box yMin]]
   }
 }
 set banded 0
@@ -258,6 +262,10 @@ foreach net [list [$block findNet $supply_net] [$block findNet $ground_net]] {
       if {$level == 7} {
         set pieces [list [list $x0 $y0 $x1 $y1]]
         foreach band $bands { set pieces [cut_out $pieces $band] }
+      } elseif {$level == 5 && [overlaps_any $strips $x0 $y0 $x1 $y1]} {
+        # M5 straps stop short of the pin edge, where the pins on M5 come out
+        set pieces [list [list $x0 $y0 $x1 $y1]]
+        foreach strip $strips { set pieces [cut_out $pieces $strip] }
       } elseif {$level == 6 && [inside_any $bands $x0 [expr {($y0 + $y1) / 2}] $x0 [expr {($y0 + $y1) / 2}]]} {
         # an M6 strap centred in the band goes over the band's width
         set pieces [list [list $x0 $y0 $x1 $y1]]

@@ -40,6 +40,10 @@ set channel_width 10.0
 set channel_width_max 12.0
 set spine_height_east 64.0
 set slice_halo 2.0
+# The spine's M5 straps stopped 0.18 um short of the north near slice's pin
+# edge at first, against 1.18 um at the south ones, and its M5 pins there
+# left 30 spacing markers once the pins were kept off the strap columns.
+set pin_edge_m5_clearance 1.2
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
