@@ -101,6 +101,7 @@ signoff:
 	$(MAKE) -j1 xcheck || echo "xcheck" >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 scan-shift || echo "scan-shift" >> $(SIGNOFF_FAILED)
 	$(MAKE) -j$(FLAT_JOBS) flat-timing || echo "flat-timing" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j4 site-legs || echo "site-legs" >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 correlation || echo "correlation" >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 cell-classes || echo "cell-classes" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: these steps failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi

@@ -25,7 +25,7 @@ slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/routed.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
-slice-views: $(SLICE_BUILD)/views/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib)
+slice-views: $(SLICE_BUILD)/views/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib $(SLICE_BUILD)/views/$(SLICE)_$(corner).insertion)
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
 # that a fresh checkout over an old build folder redoes nothing.
@@ -138,7 +138,7 @@ $(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/fin
 	$(call run_router,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_lef.log,CORNER=SS VIEW=lef $(SLICE_PIN))
 	@grep "^views:" $(SLICE_LOGS)/views_lef.log
 
-$(SLICE_BUILD)/views/$(SLICE)_%.lib: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/final.odb
+$(SLICE_BUILD)/views/$(SLICE)_%.lib $(SLICE_BUILD)/views/$(SLICE)_%.insertion: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/final.odb
 	$(call run_router,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_$*.log,CORNER=$* VIEW=lib $(SLICE_PIN))
 	@grep "^views:" $(SLICE_LOGS)/views_$*.log
 

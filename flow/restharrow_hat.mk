@@ -15,11 +15,15 @@ TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 # slice views, from the slice flow or a stand-in named on the command line
 TOP_SLICE_LEF ?= $(BUILD)/attribution_slice/views/attribution_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/attribution_slice/views/attribution_slice_SS.lib
+TOP_SLICE_INSERTION ?= $(TOP_SLICE_LIB:.lib=.insertion)
+# what the layout stages' budget views of the slice are made from
+TOP_BUDGET_INPUTS = flow/budget_view.py flow/site_legs.py $(sort $(wildcard constraints/attribution_slice/*.sdc)) \
+  $(TOP_SLICE_LIB:_SS.lib=_FF.lib) $(TOP_SLICE_INSERTION) $(TOP_SLICE_INSERTION:_SS.insertion=_FF.insertion)
 
 -include tools/$(TOP).mk
 
 TOP_VARIABLES = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) TOP_MEND_HOOK=$(TOP_MEND_HOOK)
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) TOP_MEND_HOOK=$(TOP_MEND_HOOK)
 TOP_PINNED = taskset -c $(TOP_CPUS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_SLICE_LEF)
@@ -62,13 +66,14 @@ $(TOP_BUILD)/scan.stamp: $(TOP_BUILD)/pdn.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/scan.tcl $(TOP_SETTINGS),)
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/scan.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
+	$(call top_stamp,$< $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_HOOKS) $(TOP_BUDGET_INPUTS),)
 
 $(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/place.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/stitch.tcl flow/scan_chains.tcl $(TOP_SETTINGS),)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/stitch.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) $(TOP_SLICE_LIB:_SS.lib=_FF.lib),)
+	$(call top_stamp,$< $(TOP_FLOW)/cts.tcl flow/tree_view.py $(TOP_SETTINGS) $(TOP_SLICE_LIB:_SS.lib=_FF.lib) \
+	  $(TOP_SLICE_INSERTION) $(TOP_SLICE_INSERTION:_SS.insertion=_FF.insertion),)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)

@@ -23,4 +23,17 @@ write_spef $build/views/${design}_$corner.spef
 read_spef $build/views/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
   puts "views: $build/views/${design}_$corner.lib"
+
+  # Tabulate the mean register clock arrival behind the clock pin against
+  # the slew there. The view's clock tree arcs give the earliest and the
+  # latest register, and the top balances each slice by this mean.
+  set table [open $build/views/${design}_$corner.insertion.new w]
+  foreach slew {0 10 20 30 40 50 60 80 100 150 200 300} {
+    set_input_transition $slew [get_ports $clock_port]
+    set insertion [mean_clock_arrival $clock_port]
+    puts $table "insertion\t$slew\t[format %.2f $insertion]"
+    puts "views: slew $slew ps, mean insertion [format %.1f $insertion] ps"
+  }
+  close $table
+  file rename -force $build/views/${design}_$corner.insertion.new $build/views/${design}_$corner.insertion
 }

@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
     incr cells_in_channels
   } elseif {[[$inst getMaster] getName] eq $tap_master || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     lset crossing_taps $index [expr {[lindex $crossing_taps $index] + 1}]
-  } elseif {[regexp {^u_slice_\d+_clock_(buffer|delay_\d+)$} [$inst getName]]} {
+  } elseif {[regexp {^u_slice_\d+_(clock_buffer|(clock_delay|trim|eco_trim)(_\d+)+)$} [$inst getName]]} {
     continue
   } else {
     lset crossing_cells $index [concat [lindex $crossing_cells $index] [list $inst]]

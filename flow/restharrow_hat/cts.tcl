@@ -2,6 +2,19 @@
 
 source [file dirname [info script]]/settings.tcl
 
+use_budget_views
+
+# Give the tree builder a copy of each corner's slice view whose clock tree
+# arcs carry the mean insertion plus a bias (see the settings).
+file mkdir $build_dir/tree
+foreach corner {SS FF} {
+  set view [string map [list _SS. _${corner}.] $slice_lib]
+  set table [string map [list _SS. _${corner}.] $slice_insertion_file]
+  exec python3 flow/tree_view.py --lib $view --insertion $table --bias $tree_insertion_bias \
+    --out $build_dir/tree/[file tail $view] >@ stdout
+}
+set slice_lib $build_dir/tree/[file tail $slice_lib]
+
 read_db $build_dir/stitched.odb
 read_scenes
 set block [ord::get_db_block]
@@ -98,37 +111,25 @@ while {$axi_arrival < $core_arrival - $clock_root_tolerance && $added < 64} {
 }
 puts "cts: $added delay buffers at the s_axi_aclk root, mean arrival [format %.1f $axi_arrival] ps"
 
-# Delay the clock of each slice that sees its edge, after its own insertion
-# delay, before the spine's registers do. The tree counts the time behind
-# the outer slices' own buffers, but not their insertion delay behind it.
-set insertion [slice_insertion $slice_lib]
+# Delay the clock of each slice until its mean register arrival, the pin's
+# arrival plus the mean insertion at the pin's slew, reaches the slice aim
+# before the spine's mean arrival. The tree counts the time behind the
+# outer slices' own buffers, but not the insertion behind the pin.
 set target [mean_clock_arrival clk func_SS]
+set aim [expr {$target + $slice_clock_aim}]
 foreach name [lsort [dict keys $slice_sites]] {
-  set pin [get_pins $name/$slice_clock_pin]
-  set load $pin
-  set group ""
-  if {[llength [get_cells -quiet ${name}_clock_buffer]]} {
-    set load [get_pins ${name}_clock_buffer/A]
-    set group [[$block findInst ${name}_clock_buffer] getGroup]
-  }
   set added 0
-  set arrival [get_property $pin arrival_max_rise]
-  while {$target - ($arrival + $insertion) > $clock_root_tolerance && $added < 16} {
-    set net [get_full_name [get_nets -of_objects $load]]
-    insert_buffer -buffer_cell $clock_delay_buffer -net $net -load_pins $load \
-      -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_$added
-    set buffer [$block findInst ${name}_clock_delay_$added]
-    if {$group ne "" && $group ne "NULL"} {
-      $group addInst $buffer
-    }
-    set load [get_pins ${name}_clock_delay_$added/A]
+  set reference [slice_reference $name func_SS]
+  set before $reference
+  while {$aim - $reference > $slice_clock_step && $added < 16} {
+    delay_slice_clock $name 1 clock_delay_$added
     incr added
     detailed_placement
     estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
+    set reference [slice_reference $name func_SS]
   }
-  puts [format "cts: %s clock %.1f ps after insertion against %.1f ps, %d delay buffers" $name \
-    [expr {$arrival + $insertion}] $target $added]
+  puts [format "cts: %s mean register arrival %.1f ps, %.1f ps before, against %.1f ps (spine %.1f ps), %d delay buffers" \
+    $name $reference $before $aim $target $added]
 }
 
 # Delay the clock of each head's port registers, behind the head's port

@@ -2,6 +2,10 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# The ECO times the slices by their views, not by the budget views of the
+# stages before it. In a session with the budget views the far legs' slews
+# read 152.0 ps where the views give 263.5 ps (far_repeater_2071/A at r12e,
+# cause not found), and the ECO's slew steps judge those legs.
 read_db $build_dir/routed.odb
 read_scenes
 read_modes
@@ -50,11 +54,135 @@ foreach object $held { $object setDoNotTouch 0 }
 read_modes
 puts "eco: scan enable tree of [dict size $tree_nets] nets repaired"
 
-# Time every net on exact extraction, as the slice's ECO does.
+# Time every net on exact extraction, as the slice's ECO does, with the
+# constraints read again on it, so that the port budgets count from the
+# mean arrival that sign-off finds. Read before the wires were extracted,
+# they put the head ports' reference 10 ps early of sign-off's.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
+read_modes
+read_spef $build_dir/eco.spef
 puts "eco: before, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+
+# Sign-off's extraction read the far slices' clocks 7.4 ps later at SS and
+# 6.1 ps later at FF than this one, and the near slices' 1.9 and 3.1 ps
+# earlier, on the mean of each tier at the first layout balanced here. Each
+# slice is balanced for sign-off's reading, by tier.
+set balance_offsets {1 {-1.9 -3.1} 2 {7.4 6.1}}
+# delay of a delay buffer's threshold over the lowest one's, SS and FF
+set threshold_steps {BUFx4_ASAP7_75t_SL {0 0} BUFx4_ASAP7_75t_L {6 3.5} BUFx4_ASAP7_75t_R {13 7}}
+
+# Balance each slice on exact extraction, where the global routes had read
+# the far slices' clocks up to 50 ps off: swap the thresholds of its chain,
+# then add delay buffers at the pin where it stays early, or take them out
+# where it stays late, route those nets and extract again.
+proc balance_slices {stage} {
+  global slice_sites slice_balance_tolerance slice_trim_step balance_offsets threshold_steps
+  set means [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
+  set changes {}
+  foreach name [lsort [dict keys $slice_sites]] {
+    set targets [lmap mean $means offset [dict get $balance_offsets [lindex [dict get $slice_sites $name] 2]] {
+      expr {$mean - $offset}
+    }]
+    lassign [tune_slice_clock $name $targets] offset_ss offset_ff
+    set cells [lmap inst [slice_clock_chain $name] {[$inst getMaster] getName}]
+    puts [format "eco: %s, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean as sign-off reads it, chain %s" \
+      $stage $name $offset_ss $offset_ff [join $cells { }]]
+    # Where the worse offset is beyond 0.6 of the tolerance, which leaves the
+    # rest to the spread of sign-off's reading, choose how many delay
+    # buffers to add or take out by a model of the chain: a buffer gives
+    # the route stage's step at SS and 0.6 of it at FF, and each buffer's
+    # threshold adds to its lowest one the steps below. The swaps of the
+    # next round then set the thresholds on exact extraction.
+    set limit [expr {$slice_balance_tolerance * 0.6}]
+    set worst [expr {max(abs($offset_ss), abs($offset_ff))}]
+    if {$worst > $limit} {
+      set base_ss $offset_ss
+      set base_ff $offset_ff
+      set buffers 0
+      foreach inst [slice_clock_chain $name] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $threshold_steps $master]} { continue }
+        lassign [dict get $threshold_steps $master] step_ss step_ff
+        set base_ss [expr {$base_ss - $step_ss}]
+        set base_ff [expr {$base_ff - $step_ff}]
+        incr buffers
+      }
+      set best 0
+      set best_worst $worst
+      foreach count {-2 -1 1 2} {
+        set total [expr {$buffers + $count}]
+        if {$total < 0} { continue }
+        set shifted_ss [expr {$base_ss + $count * $slice_trim_step}]
+        set shifted_ff [expr {$base_ff + 0.6 * $count * $slice_trim_step}]
+        for {set middle 0} {$middle <= $total} {incr middle} {
+          for {set high 0} {$middle + $high <= $total} {incr high} {
+            lassign [dict get $threshold_steps BUFx4_ASAP7_75t_L] middle_ss middle_ff
+            lassign [dict get $threshold_steps BUFx4_ASAP7_75t_R] high_ss high_ff
+            set trial [expr {max(abs($shifted_ss + $middle * $middle_ss + $high * $high_ss),
+              abs($shifted_ff + $middle * $middle_ff + $high * $high_ff))}]
+            if {$trial < $best_worst - 1.0} {
+              set best $count
+              set best_worst $trial
+            }
+          }
+        }
+      }
+      if {$best} { dict set changes $name $best }
+    }
+  }
+  return $changes
+}
+
+for {set round 0} {$round < $slice_balance_rounds} {incr round} {
+  set changes [balance_slices "exact extraction, round $round"]
+  if {![dict size $changes]} { break }
+  global_route -start_incremental
+  set touched {}
+  dict for {name count} $changes {
+    for {set index 0} {$index < -$count} {incr index} {
+      set net [shorten_slice_clock $name]
+      if {$net ne ""} { lappend touched [$net getName] }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  dict for {name count} $changes {
+    if {$count <= 0} { continue }
+    foreach buffer [delay_slice_clock $name $count eco_trim_$round] {
+      foreach iterm [[$block findInst $buffer] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
+      }
+    }
+  }
+  detailed_placement
+  foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  dict for {name count} $changes {
+    puts "eco: $name, [expr {$count > 0 ? "$count delay buffers added" : "[expr {-$count}] delay buffers taken out"}]"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
+  if {[info exists ::env(TOP_MEND_HOOK)] && $::env(TOP_MEND_HOOK) ne ""} {
+    source $::env(TOP_MEND_HOOK)
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+}
 
 # Route the far legs near the slew limit again. Their repeaters stand in
 # line with the pins, but the router draws some legs round a crowded track
@@ -65,6 +193,7 @@ puts "eco: before, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.
 set detour_slew_limit [expr {$slew_limit * 0.9}]
 set rerouted {}
 global_route -start_incremental
+
 dict for {name site} $slice_sites {
   if {[lindex $site 2] != 2} { continue }
   foreach iterm [[$block findInst $name] getITerms] {
@@ -186,16 +315,113 @@ if {[llength $spaced] || [llength $rerouted]} {
 } else {
   global_route -end_incremental
 }
+balance_slices "far legs routed again"
 puts "eco: [llength $spaced] far slice nets over [format %.0f $far_leg_product_limit] ps of resistance times coupling spaced on $far_leg_rule, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # repair, route the changes and extract again
+read_modes
+read_spef $build_dir/eco.spef
 if {$eco_hook ne ""} {
   source $eco_hook
 }
+
+# Remove the buffers and inverters that the repair left driving nothing
+# (5 at the first run with budget views), and route their input nets again,
+# so that no stub stays where their pins were.
+# A removed buffer can leave the one before it idle, so they are removed
+# until none is left.
+proc idle_buffers {} {
+  set idle {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![regexp {^(BUF|INV)} [$master getName]] || [$inst isDoNotTouch]} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { continue }
+    lappend idle $inst
+  }
+  return $idle
+}
+set idle [idle_buffers]
+set removed 0
+if {[llength $idle]} {
+  global_route -start_incremental
+  set rerouted_inputs {}
+  while {[llength $idle]} {
+    foreach inst $idle {
+      set output [[$inst findITerm Y] getNet]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      if {$input eq "NULL"} { continue }
+      if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+        odb::dbNet_destroy $input
+      } elseif {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+    }
+    set idle [idle_buffers]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
+  if {[info exists ::env(TOP_MEND_HOOK)] && $::env(TOP_MEND_HOOK) ne ""} {
+    source $::env(TOP_MEND_HOOK)
+  }
+}
+puts "eco: $removed buffers that the repair left idle removed"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
+
+# Route again, spaced, every far leg that the repairs and their routes left
+# over 80% of the slew limit on this extraction. Sign-off read one leg that
+# had kept its route here at 361 ps against 263.5 ps on this extraction
+# (1.37 times, as the fourth attempt of run record top-far-legs had seen).
+proc far_leg_slews {limit} {
+  global slice_sites
+  set block [ord::get_db_block]
+  set over {}
+  dict for {name site} $slice_sites {
+    if {[lindex $site 2] != 2} { continue }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match far_leg_* [$net getName]]} { continue }
+      set slew 0.0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+      }
+      if {$slew > $limit} { lappend over [list $net $slew] }
+    }
+  }
+  return $over
+}
+set over [far_leg_slews [expr {$slew_limit * 0.8}]]
+if {[llength $over]} {
+  global_route -start_incremental
+  foreach entry $over {
+    lassign $entry net slew
+    puts "eco: [$net getName] routed again on $far_leg_rule ([format %.1f $slew] ps)"
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    assign_ndr -ndr $far_leg_rule -net [$net getName]
+    $net setDoNotTouch $kept
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
+  if {[info exists ::env(TOP_MEND_HOOK)] && $::env(TOP_MEND_HOOK) ne ""} {
+    source $::env(TOP_MEND_HOOK)
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+}
 puts "eco: after, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+set targets [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
+foreach name [lsort [dict keys $slice_sites]] {
+  lassign [slice_offsets $name $targets] offset_ss offset_ff
+  puts [format "eco: repaired, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean" $name $offset_ss $offset_ff]
+}
 
 write_db $build_dir/eco.odb
 puts "eco: done"

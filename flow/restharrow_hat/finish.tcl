@@ -34,6 +34,12 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+
+# Read the constraints again on the extracted wires, so that the port
+# budgets count from the mean arrival that sign-off finds, and the
+# parasitics after them, as the timer keeps the nets that it reduced.
+read_modes
+read_spef $build_dir/final.spef
 report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_paths.txt
 report_checks -path_delay min -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_hold_paths.txt
 report_clock_skew -digits 1

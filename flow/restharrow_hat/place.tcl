@@ -3,18 +3,19 @@
 source [file dirname [info script]]/settings.tcl
 
 # read the scan stage
+use_budget_views
 read_libraries
 read_db $build_dir/scan.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # The clock trees will reach the slices' clock pins earlier than the spine's
-# registers by the slices' own insertion delay, which their views put into
+# registers by the slices' mean insertion delay, which their views put into
 # every arc. Model that with ideal clocks, so that placement weighs the paths
 # into and out of the slices as the balanced trees will time them.
-set insertion [slice_insertion $slice_lib]
+set insertion [slice_mean_insertion $slice_clock_slew]
 set_clock_latency [expr {-$insertion}] [get_pins u_slice_*/$slice_clock_pin]
-puts [format "place: slice clock pins %.1f ps early, by the slice view's insertion delay" $insertion]
+puts [format "place: slice clock pins %.1f ps early, by the slice's mean insertion delay" $insertion]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/reports

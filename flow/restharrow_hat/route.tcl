@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 
+use_budget_views
 read_db $build_dir/cts.odb
 read_scenes
 read_modes
@@ -59,6 +60,38 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 puts "route: global routes, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Trim each slice's clock on the global routes until its mean register
+# arrival meets the spine's, before the repairs time the paths across:
+# delay buffers at its pin, measured again after each round, with each
+# slice's own delay a buffer once a round has shown it.
+set target [mean_clock_arrival clk func_SS]
+set steps [dict create]
+set last [dict create]
+for {set round 0} {$round < $slice_trim_rounds} {incr round} {
+  set added 0
+  global_route -start_incremental
+  foreach name [lsort [dict keys $slice_sites]] {
+    set reference [slice_reference $name func_SS]
+    if {[dict exists $last $name]} {
+      lassign [dict get $last $name] before count
+      if {$count > 0 && $reference > $before} {
+        dict set steps $name [expr {($reference - $before) / $count}]
+      }
+    }
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : $slice_trim_step}]
+    set count [expr {max(0, int(round(($target - $reference) / $step)))}]
+    delay_slice_clock $name $count trim_$round
+    dict set last $name [list $reference $count]
+    incr added $count
+    puts [format "route: round %d, %s mean register arrival %+.1f ps from the spine's, %.1f ps a buffer, %d trim buffers" \
+      $round $name [expr {$reference - $target}] $step $count]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$added} { break }
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "route: [remove_idle_buffers] buffers that the repairs left idle removed"
@@ -67,6 +100,14 @@ check_placement -verbose
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $build_dir/reports/global_route_paths.txt
+
+foreach scene {func_SS func_FF} {
+  set target [mean_clock_arrival clk $scene]
+  foreach name [lsort [dict keys $slice_sites]] {
+    puts [format "route: %s at %s, mean register arrival %+.1f ps from the spine's" $name $scene \
+      [expr {[slice_reference $name $scene] - $target}]]
+  }
+}
 puts "route: repaired global routes, wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # route in detail

@@ -8,6 +8,7 @@ set netlist $::env(TOP_NETLIST)
 set sdc_file $::env(TOP_SDC)
 set slice_lef $::env(TOP_SLICE_LEF)
 set slice_lib $::env(TOP_SLICE_LIB)
+set slice_insertion_file [expr {[info exists ::env(TOP_SLICE_INSERTION)] ? $::env(TOP_SLICE_INSERTION) : ""}]
 set slice_master attribution_slice
 
 # Pin the thread count, since results repeat only at a fixed count.
@@ -172,6 +173,13 @@ set setup_margin 0
 
 # clock trees
 set slice_clock_pin clk
+# clock slew at the slices' pins before the trees, as at eff714e (23 to 53 ps)
+set slice_clock_slew 40
+# clock slew at the slices' pins for their budget views, and the top's clock
+# period, setup and hold uncertainty and late and early derates, as its
+# constraints set them
+set budget_view_slews {SS 40 FF 25}
+set budget_view_timing {740.7 22 8 1.05 0.95}
 set slice_clock_master BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -179,6 +187,27 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_root_tolerance 10
+# The tree builder balances the mean arrival of its macro tree, the slices'
+# pins plus their views' insertion, against the registers', and at eff714e
+# its slices came out 0 to 58 ps later than it aimed. Its copy of the view
+# therefore carries the mean insertion plus this bias, so that every slice
+# comes out early, and delay buffers then bring each to the slice aim, some
+# way before the spine's mean. The route stage trims the rest on the final
+# global routes, in rounds, starting from a first guess of a delay buffer's
+# step.
+set tree_insertion_bias 80
+set slice_clock_aim -15
+set slice_clock_step 5
+set slice_trim_step 20
+set slice_trim_rounds 3
+# The slices' delay buffers take the middle threshold, so that the ECO can
+# tune each slice both ways by swapping thresholds on exact extraction,
+# where the global routes had read the far slices' clocks up to 40 ps off.
+set slice_delay_buffer BUFx4_ASAP7_75t_L
+set slice_delay_variants {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set slice_buffer_variants {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+set slice_balance_tolerance 10
+set slice_balance_rounds 2
 set hold_margin 10
 # Repair routed setup to a margin of the largest gap measured between the
 # flow's extraction and sign-off's on the worst paths (16.3 ps at a south
@@ -280,20 +309,181 @@ proc read_modes {} {
   set_mode func
 }
 
-# Return the mean of a slice view's largest clock insertion delays, from
-# the table of its max_clock_tree_path arc.
-proc slice_insertion {lib} {
-  set file [open $lib]
-  set found 0
+# Time the slices in the layout stages by their port budgets instead of
+# their views, so that the top closes its side of every slice pin against
+# the budget and not against what one slice layout leaves it. The copies
+# have constant arcs: an output changes at its late budget in the slow view
+# and at its early budget in the fast one, and an input is checked against
+# its budgets in the same way. Sign-off and the final reports read the views.
+proc use_budget_views {} {
+  global slice_lib slice_insertion_file build_dir budget_view_slews budget_view_timing
+  file mkdir $build_dir/budget
+  lassign $budget_view_timing period setup hold late early
+  foreach corner {SS FF} check {late early} {
+    set view [string map [list _SS. _${corner}.] $slice_lib]
+    set table [string map [list _SS. _${corner}.] $slice_insertion_file]
+    exec python3 flow/budget_view.py --lib $view --insertion $table --slew [dict get $budget_view_slews $corner] \
+      --period $period --setup-uncertainty $setup --hold-uncertainty $hold --late-derate $late --early-derate $early \
+      --check $check --out $build_dir/budget/[file tail $view] >@ stdout
+  }
+  set slice_lib $build_dir/budget/[file tail $slice_lib]
+}
+
+# Return a slice's mean register clock arrival behind its clock pin, at a
+# slew there, from the table that the slice's view session writes.
+proc slice_mean_insertion {slew {corner SS}} {
+  global slice_insertion_file
+  if {$slice_insertion_file eq ""} {
+    error "no slice insertion table: set TOP_SLICE_INSERTION"
+  }
+  set path [string map [list _SS. _${corner}.] $slice_insertion_file]
+  set file [open $path]
+  set table {}
   while {[gets $file line] >= 0} {
-    if {[string match *max_clock_tree_path* $line]} {
-      set found 1
-    } elseif {$found && [regexp {values\("([^"]*)"\)} $line -> values]} {
-      close $file
-      set delays [split $values ,]
-      return [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+    lassign [split $line \t] tag point value
+    if {$tag ne "insertion" || ![string is double -strict $value]} {
+      error "cannot parse '$line' in $path"
     }
+    lappend table [list $point $value]
   }
   close $file
-  error "no max_clock_tree_path arc in $lib"
+  set table [lsort -real -index 0 $table]
+  if {[llength $table] < 2} {
+    error "fewer than two slews in $path"
+  }
+  foreach low [lrange $table 0 end-1] high [lrange $table 1 end] {
+    lassign $low slew0 value0
+    lassign $high slew1 value1
+    if {$slew <= $slew1} { break }
+  }
+  return [expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / double($slew1 - $slew0)}]
+}
+
+# Return a slice's reference in one scene: the mean arrival at its
+# registers, the pin's clock arrival plus the mean insertion at its slew.
+proc slice_reference {name scene} {
+  global slice_clock_pin
+  set pin [get_pins $name/$slice_clock_pin]
+  set corner [lindex [split $scene _] end]
+  return [expr {[clock_arrival_mid $pin $scene] + [slice_mean_insertion [get_property $pin slew_max_rise] $corner]}]
+}
+
+# Delay a slice's clock by a chain of delay buffers at its pin, or at the
+# input of its own clock buffer, each placed at the pin that it drives, and
+# return their names.
+proc delay_slice_clock {name count tag} {
+  global slice_clock_pin slice_delay_buffer
+  set block [ord::get_db_block]
+  set load [get_pins $name/$slice_clock_pin]
+  set group ""
+  if {[llength [get_cells -quiet ${name}_clock_buffer]]} {
+    set load [get_pins ${name}_clock_buffer/A]
+    set group [[$block findInst ${name}_clock_buffer] getGroup]
+  }
+  # With a single load the buffer's name gets a number appended, so it is
+  # found as the new driver of the load.
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set net [get_nets -of_objects $load]
+    insert_buffer -buffer_cell $slice_delay_buffer -net [get_full_name $net] -load_pins $load \
+      -buffer_name ${name}_${tag}_$index -net_name ${name}_${tag}_$index
+    set output [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set buffer [$block findInst [get_full_name [get_cells -of_objects $output]]]
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $slice_delay_buffer} {
+      error "no delay buffer before [get_full_name $load]"
+    }
+    lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$group ne "" && $group ne "NULL"} {
+      $group addInst $buffer
+    }
+    set load [get_pins [$buffer getName]/A]
+    lappend added [$buffer getName]
+  }
+  return $added
+}
+
+# Return a slice's delay buffers and its own clock buffer, from the pin
+# back to the tree.
+proc slice_clock_chain {name} {
+  global slice_clock_pin
+  set block [ord::get_db_block]
+  set chain {}
+  set iterm [[$block findInst $name] findITerm $slice_clock_pin]
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    if {![regexp "^${name}_(clock_buffer|clock_delay_|trim_)" [$inst getName]]} { break }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# Return a slice's offsets from the spine's mean arrival, {SS FF}.
+proc slice_offsets {name targets} {
+  lassign $targets target_ss target_ff
+  return [list [expr {[slice_reference $name func_SS] - $target_ss}] [expr {[slice_reference $name func_FF] - $target_ff}]]
+}
+
+# Swap the thresholds of a slice's chain, one cell at a time, while that
+# brings the worse of its two offsets nearer zero, and return the offsets.
+proc tune_slice_clock {name targets} {
+  global slice_delay_variants slice_buffer_variants
+  set offsets [slice_offsets $name $targets]
+  set worst [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+  while 1 {
+    set best ""
+    foreach inst [slice_clock_chain $name] {
+      set master [[$inst getMaster] getName]
+      set variants [expr {[lsearch -exact $slice_delay_variants $master] >= 0 ? $slice_delay_variants : $slice_buffer_variants}]
+      if {[lsearch -exact $variants $master] < 0} { continue }
+      foreach variant $variants {
+        if {$variant eq $master} { continue }
+        replace_cell [get_cells [$inst getName]] $variant
+        set trial [slice_offsets $name $targets]
+        set trial_worst [tcl::mathfunc::max {*}[lmap value $trial {expr {abs($value)}}]]
+        if {$trial_worst < $worst - 0.05} {
+          set worst $trial_worst
+          set best [list $inst $variant $trial]
+        }
+        replace_cell [get_cells [$inst getName]] $master
+      }
+    }
+    if {$best eq ""} { break }
+    lassign $best inst variant offsets
+    replace_cell [get_cells [$inst getName]] $variant
+  }
+  return $offsets
+}
+
+# Take the delay buffer next to a slice's pin out of its chain, and return
+# the net that now reaches the pin.
+proc shorten_slice_clock {name} {
+  set block [ord::get_db_block]
+  foreach inst [slice_clock_chain $name] {
+    if {[string match ${name}_clock_buffer [$inst getName]]} { continue }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads { $iterm connect $input }
+    odb::dbNet_destroy $output
+    return $input
+  }
+  return ""
+}
+
+# Return a pin's clock arrival in one scene, midway between early and late.
+proc clock_arrival_mid {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
