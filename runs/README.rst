@@ -314,3 +314,21 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0
      - 9515.6
      - 48949
+   * - slice-budgets-sites, slice (development build of 6bcfd2a, sign-off --only)
+     - GDS, sign-off
+     - 13.1
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 9573.4
+     - 63251
+   * - slice-budgets-sites, top, run r12f (development build of 6bcfd2a, sign-off --only)
+     - GDS, sign-off
+     - 3.7 (flow 16.6)
+     - 0
+     - 12.2 (flow 12.3)
+     - 0
+     - 0
+     - 9765.6
+     - 52589
