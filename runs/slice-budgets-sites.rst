@@ -228,4 +228,7 @@ What failed or went unchecked
   budgets were not split again after the sessions moved to the sign-off
   timer.
 * 102 far legs are still drawn over 1.3 times their span, none at a strap:
-  the rest go round crowded M7 tracks.
+  the rest go round crowded M7 tracks. The ECO's steps for far legs stay,
+  since the figures still ask for them: at r12f it routed three legs again
+  (one at 321.6 ps on its own extraction) and spaced 36, and without the
+  last of those steps one leg read 361.4 ps at sign-off (r12d).
