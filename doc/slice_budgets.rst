@@ -41,7 +41,10 @@ scan                           in   scan_en scan_in[*]                          
 scan                           out  scan_out[*]                                                        4     330  -15   5500  65
 =============================  ===  =================================================================  ====  ===  ====  ====  ====
 
-The scan pins' budgets differ by mode. In the functional mode the top holds
+The slice's sign-off configuration (``signoff/attribution_slice.toml``)
+states the same budgets, interface by interface, and its constraint check
+fails on an SDC that is easier than they are. The scan pins' budgets
+differ by mode. In the functional mode the top holds
 its scan enable low, so its side of them has no timed path, and they keep
 the 330 ps of the plan. In the shift mode the top reaches them from its own
 scan ports through the chains' hold buffers against a 10 ns clock.
