@@ -204,6 +204,53 @@ register, which the tree now clocks up to 69 ps before the spine's mean
 setup that this work gave away. The top has 3,640 more cells, the repairs
 of closing against the budget views.
 
+Whole sign-off of the development build
+---------------------------------------
+
+After the runs above, ``signoff run`` with no ``--only`` ran on the
+development build of ``6bcfd2a`` (the slice's configuration as of
+``5bb2e53``), first on the slice and then on the top. It is not the release
+run: that must be one ``make signoff`` call on a clean checkout. Slice::
+
+    PASS  equiv        6 of 6 items passed, 231 s
+    PASS  lvs          7 of 7 items passed, 197 s
+    PASS  slack        36 of 36 items passed, 349 s
+    PASS  drc          3 of 3 items passed, 780 s
+    PASS  ir           2 of 2 items passed, 816 s
+    PASS  mutants      2 of 2 items passed, 913 s
+            note: survivor 6 (all): rtl/clock_gate.sv:9: ...
+            note: survivor 92 (control): rtl/attribution_slice.sv:452: ...
+            note: survivor 104 (control): rtl/attribution_slice.sv:473: ...
+    PASS  sdc          20 of 20 items passed, 940 s
+    SIGNOFF PASS attribution_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+    PASS  slack        36 of 36 items passed, 456 s
+    PASS  electrical   13 of 13 items passed, 452 s
+    PASS  lvs          7 of 7 items passed, 751 s
+    PASS  ir           2 of 2 items passed, 1356 s
+    PASS  clocks       16 of 16 items passed, 1759 s
+    PASS  mutants      2 of 2 items passed, 2526 s
+            note: survivor 19 (all): rtl/tag_ram.sv:32: u_slice_5.u_tag_ram.forward_data[4] stuck at 0 ...
+    PASS  drc          3 of 3 items passed, 3655 s
+    FAIL  record       29 of 31 items passed, 0 s
+            fail cell_area_um2: 9765.7, recorded as 9515.6 (within 190)
+            fail setup_slack_ns: 0.0037, recorded as 0.032434 (within 0.0148)
+    SIGNOFF FAIL restharrow_hat (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the top's layout passes, and the record check fails: it
+holds the top to the figures recorded at ``eff714e`` (``runs/signoff.csv``),
+and the setup slack fell by 28.7 ps against 14.8 ps allowed, and the cell
+area grew by 250.1 um2 against 190. Those are the two figures that this
+work gave away at the top (section Figures), and they keep the top from a
+release until the setup is won back.
+
+The top's mutant check names only survivor 19: mutants 6, 8 and 93 are
+caught by the revised ``review`` test. The slice's survivors are the three
+that change no output (run record *mutants-survivors*). The top's static
+drop is 1.43% on VDD and 1.28% on VSS, as at ``eff714e``.
+
 What failed or went unchecked
 -----------------------------
 
@@ -216,10 +263,8 @@ What failed or went unchecked
   tree unevenly; hanging the slices on the built tree instead, with the
   builder left to the registers, was written and taken back before it ran,
   for lack of time.
-* The sign-off command's whole run, DRC among it, the flat timing, the
-  correlation run, the mutants and the hand-off views did not run on these
-  layouts. The top's ir, clocks and DRC items, and the slice's DRC, are
-  unchecked on them.
+* The flat timing, the correlation run, the hand-off views and the release
+  runs did not run on these layouts.
 * In a session with the budget views, the slew of one far leg read
   152.0 ps where the views give 263.5 ps; the cause is not found, and the
   ECO reads the views.
