@@ -283,14 +283,24 @@ balances each slice by its mean insertion, in four steps:
    estimates.
 3. The route stage trims each slice on the global routes in rounds, each
    slice with the delay a buffer gave it in the round before.
-4. The ECO balances each slice on exact extraction. It swaps the
-   thresholds of the slice's delay buffers and clock buffer one at a time
-   while the worse of its SS and FF offsets falls, and adds or takes out
-   delay buffers where a model of its chain finds that a buffer more or less would bring both nearer, for up to two rounds
-   of routing. It balances for sign-off's reading: at the first layout
-   balanced this way, sign-off's extraction read the far slices' clocks
-   7.4 ps later at SS and 6.1 ps later at FF than the flow's, and the near
-   slices' 1.9 ps and 3.1 ps earlier.
+4. The ECO balances each slice on the open extractor that the sign-off
+   runs use, in a session of that tool on the ECO's design as it stands.
+   It swaps the thresholds of the slice's delay buffers and clock buffer
+   one at a time while the worse of its SS and FF offsets falls, and adds
+   or takes out delay buffers where a model of its chain finds that a
+   buffer more or less would bring both nearer, for up to two rounds of
+   routing. The router's own extraction read the far slices' clocks 3.8 to
+   11.8 ps earlier than sign-off's at run r12f, and 14.1 to 20.4 ps earlier
+   at run r13, by a margin that changed with each slice's route, so a
+   fixed offset for each tier, which the ECO used before, could not stand
+   in for sign-off's reading.
+
+Each far slice's clock, from the tree's leaf buffer in the spine over the
+near slice to the pin, is routed at twice the width and spacing. At r12f
+the far slices' references read 6.3 to 17.7 ps later against the spine's at
+FF than at SS, because so much of that 162 um path is wire, whose delay
+does not follow the corner as a buffer's does; with the wider wire the gap
+was 0.6 to 13.7 ps at r13 (run record *slice-budgets-sites*).
 
 The global routes were no guide for the far slices, whose clocks reach
 them through the repeater fields: their readings moved by up to 40 ps from

@@ -79,7 +79,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS) $(TOP_HOOKS) $(TOP_MEND_HOOK),)
+	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_extract.tcl $(TOP_SETTINGS) $(TOP_HOOKS) $(TOP_MEND_HOOK),)
 
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/eco.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS),)

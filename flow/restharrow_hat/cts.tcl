@@ -132,6 +132,39 @@ foreach name [lsort [dict keys $slice_sites]] {
     $name $reference $before $aim $target $added]
 }
 
+# Route each far slice's clock, from the tree's leaf buffer in the spine to
+# the pin, at twice the width and spacing. Its leg crosses the near slice,
+# 162 um with no rows under it, and at run r12f this wire made the far
+# slices' clocks lag at FF: their references read 12 to 21 ps later
+# against the spine's at FF than at SS, where the near slices' read 4 ps
+# earlier, and u_slice_3 and u_slice_5 missed the 10 ps bound at FF. Half
+# the resistance takes a part of that wire delay out, which a delay buffer
+# cannot, as its own delay follows the corner.
+set far_clock_rule far_clock
+set far_clock_layers M4:M7
+create_ndr -name $far_clock_rule -width [list $far_clock_layers *2] -spacing [list $far_clock_layers *2]
+foreach name [lsort [dict keys $slice_sites]] {
+  if {[lindex [dict get $slice_sites $name] 2] != 2} { continue }
+  set iterm [[$block findInst $name] findITerm $slice_clock_pin]
+  set legs {}
+  while 1 {
+    set net [$iterm getNet]
+    lappend legs $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    if {![regexp "^${name}_(clock_buffer|clock_delay_)" [$inst getName]]} { break }
+    set iterm [$inst findITerm A]
+  }
+  foreach net $legs {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    assign_ndr -ndr $far_clock_rule -net [$net getName]
+    $net setDoNotTouch $kept
+  }
+  puts "cts: $name clock on $far_clock_rule, [join [lmap net $legs {$net getName}] {, }]"
+}
+
 # Delay the clock of each head's port registers, behind the head's port
 # clock gate, until its late arrival is the mean late arrival of the clk
 # registers, which the port budgets count from. The tree builder balances
@@ -188,6 +221,57 @@ foreach gate [$block getInsts] {
   puts [format "cts: %s, %d registers at %.1f ps against %.1f ps, %d delay buffers" [$gate getName] \
     [llength $pins] $arrival $target $added]
 }
+
+# The head inputs also reach registers outside the port clock gates: each
+# head's port_valid. At sign-off of the development build (run r12f), head
+# 7's was the top's worst setup path (+3.7 ps): the top's part of that
+# south head input is 288 ps of its 330 ps budget, and the register's early
+# clock arrival came 69 ps before the reference register's late one (the
+# OCV derates on both, and 35 ps before the mean). Delay the clock pins of
+# these registers alone, on their own leaf nets, until their late arrival
+# is a lead past the mean late arrival, as useful skew: their own paths
+# onward stay inside the head's ingress, and the repair after this step
+# closes them.
+set head_register_lead 30
+set head_input_ports {head*_valid head*_record[*]}
+set register_clock_pin CLK
+set gated [dict create]
+foreach gate [$block getInsts] {
+  if {![string match {g_head*.u_ingress.u_port_gate.u_icg} [$gate getName]]} { continue }
+  foreach pin [gated_registers $gate] { dict set gated [string map {\\ {}} [get_full_name $pin]] 1 }
+}
+set leaves [dict create]
+foreach endpoint [get_fanout -from [get_ports $head_input_ports] -endpoints_only -flat] {
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {[llength $cell] != 1} { continue }
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} { continue }
+  set clock [$inst findITerm $register_clock_pin]
+  if {$clock eq "NULL"} { continue }
+  set name [$inst getName]/$register_clock_pin
+  if {[dict exists $gated [string map {\\ {}} $name]]} { continue }
+  dict set leaves [[$clock getNet] getName] $name 1
+}
+set delayed 0
+dict for {leaf names} $leaves {
+  set pins [get_pins [dict keys $names]]
+  set arrival [late_arrival $pins]
+  set added 0
+  set base [regsub -all {[^A-Za-z0-9]+} [lindex [dict keys $names] 0] _]
+  while {$target + $head_register_lead - $arrival > $clock_root_tolerance && $added < 8} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
+      -buffer_name ${base}_delay_$added -net_name ${base}_delay_$added
+    incr added
+    incr delayed
+    estimate_parasitics -placement
+    set arrival [late_arrival $pins]
+  }
+  if {$added} {
+    puts [format "cts: head input registers on %s, %d at %.1f ps against %.1f ps, %d delay buffers" $leaf \
+      [llength $pins] $arrival [expr {$target + $head_register_lead}] $added]
+  }
+}
+puts "cts: [dict size $leaves] leaf nets with head input registers outside the port gates, $delayed delay buffers"
 detailed_placement
 
 # read the constraints against the trees

@@ -66,11 +66,30 @@ read_spef $build_dir/eco.spef
 puts "eco: before, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 
-# Sign-off's extraction read the far slices' clocks 7.4 ps later at SS and
-# 6.1 ps later at FF than this one, and the near slices' 1.9 and 3.1 ps
-# earlier, on the mean of each tier at the first layout balanced here. Each
-# slice is balanced for sign-off's reading, by tier.
-set balance_offsets {1 {-1.9 -3.1} 2 {7.4 6.1}}
+# Balance the slices on the open extractor that the sign-off runs use, in
+# a session of that tool on the database as it stands. The router's own
+# extraction read the far slices' clocks earlier, by a margin that changed
+# with each slice's route: at run r12f sign-off read them 3.8 to 11.8 ps
+# later at SS, and at run r13, with their clocks on twice the width, 14.1
+# to 20.4 ps later, where the ECO had balanced them by a fixed offset for
+# each tier. The timer reads those parasitics for the balance alone, and
+# the router's extraction again after it.
+proc read_open_parasitics {} {
+  global build_dir threads tech_lef cell_lefs slice_lef
+  write_def $build_dir/balance.def
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} { lappend cuts [$layer getName] [$layer getResistance] }
+  }
+  set ::env(OPEN_EXTRACT_LEFS) [concat [list $tech_lef] $cell_lefs [list $slice_lef]]
+  set ::env(OPEN_EXTRACT_DEF) $build_dir/balance.def
+  set ::env(OPEN_EXTRACT_CUTS) $cuts
+  set ::env(OPEN_EXTRACT_SPEF) $build_dir/balance.spef
+  exec openroad -threads $threads -no_splash -exit flow/restharrow_hat/open_extract.tcl \
+    > $build_dir/logs/open_extract.log 2>@1
+  read_spef $build_dir/balance.spef
+}
+
 # delay of a delay buffer's threshold over the lowest one's, SS and FF
 set threshold_steps {BUFx4_ASAP7_75t_SL {0 0} BUFx4_ASAP7_75t_L {6 3.5} BUFx4_ASAP7_75t_R {13 7}}
 
@@ -79,16 +98,14 @@ set threshold_steps {BUFx4_ASAP7_75t_SL {0 0} BUFx4_ASAP7_75t_L {6 3.5} BUFx4_AS
 # then add delay buffers at the pin where it stays early, or take them out
 # where it stays late, route those nets and extract again.
 proc balance_slices {stage} {
-  global slice_sites slice_balance_tolerance slice_trim_step balance_offsets threshold_steps
-  set means [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
+  global slice_sites slice_balance_tolerance slice_trim_step threshold_steps build_dir
+  read_open_parasitics
+  set targets [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
   set changes {}
   foreach name [lsort [dict keys $slice_sites]] {
-    set targets [lmap mean $means offset [dict get $balance_offsets [lindex [dict get $slice_sites $name] 2]] {
-      expr {$mean - $offset}
-    }]
     lassign [tune_slice_clock $name $targets] offset_ss offset_ff
     set cells [lmap inst [slice_clock_chain $name] {[$inst getMaster] getName}]
-    puts [format "eco: %s, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean as sign-off reads it, chain %s" \
+    puts [format "eco: %s, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean on the open extraction, chain %s" \
       $stage $name $offset_ss $offset_ff [join $cells { }]]
     # Where the worse offset is beyond 0.6 of the tolerance, which leaves the
     # rest to the spread of sign-off's reading, choose how many delay
@@ -133,6 +150,7 @@ proc balance_slices {stage} {
       if {$best} { dict set changes $name $best }
     }
   }
+  read_spef $build_dir/eco.spef
   return $changes
 }
 
@@ -325,6 +343,70 @@ if {$eco_hook ne ""} {
   source $eco_hook
 }
 
+# Take out the hold buffers that the routed design no longer needs where
+# setup is short. The tree stage repairs hold on placement estimates, and
+# at run r13 it had put two on the D pin of head 6's port_valid, the top's
+# worst setup path at sign-off (+7.0 ps, 57 ps of it in those two), while
+# the hold slack through them on this extraction was 59.2 ps at FF. A hold
+# buffer goes where the setup slack through it is below the bound and the
+# hold slack through it, in every mode and corner, keeps the hold margin
+# after the guard, which is over the delay of one such buffer at SS. Of a
+# chain only the first buffer goes in a round; each round is routed and
+# extracted before the next is judged.
+set hold_removal_setup 40
+set hold_removal_guard 30
+set hold_removal_rounds 2
+proc removable_hold_buffers {} {
+  global hold_removal_setup hold_removal_guard hold_margin
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} { continue }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} { continue }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || [string match hold* [[$driver getInst] getName]]} { continue }
+    set pin [get_pins [$inst getName]/Y]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} { continue }
+    if {$setup < $hold_removal_setup && $hold > $hold_margin + $hold_removal_guard} {
+      lappend found [list $inst $driver $setup $hold]
+    }
+  }
+  return $found
+}
+set hold_removed 0
+for {set round 0} {$round < $hold_removal_rounds} {incr round} {
+  set found [removable_hold_buffers]
+  if {![llength $found]} { break }
+  global_route -start_incremental
+  set drivers {}
+  foreach entry $found {
+    lassign $entry inst driver setup hold
+    set name [$inst getName]
+    puts [format "eco: round %d, hold buffer %s out, setup %.1f ps and hold %.1f ps through it" $round $name $setup $hold]
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] != 1} { error "hold buffer $name not found" }
+    remove_buffers $cells
+    lappend drivers $driver
+    incr hold_removed
+  }
+  foreach driver $drivers {
+    set net [$driver getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
+  if {[info exists ::env(TOP_MEND_HOOK)] && $::env(TOP_MEND_HOOK) ne ""} {
+    source $::env(TOP_MEND_HOOK)
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+}
+puts "eco: $hold_removed hold buffers taken out, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
 # Remove the buffers and inverters that the repair left driving nothing
 # (5 at the first run with budget views), and route their input nets again,
 # so that no stub stays where their pins were.
@@ -417,11 +499,13 @@ if {[llength $over]} {
   read_spef $build_dir/eco.spef
 }
 puts "eco: after, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+read_open_parasitics
 set targets [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
 foreach name [lsort [dict keys $slice_sites]] {
   lassign [slice_offsets $name $targets] offset_ss offset_ff
-  puts [format "eco: repaired, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean" $name $offset_ss $offset_ff]
+  puts [format "eco: repaired, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean on the open extraction" $name $offset_ss $offset_ff]
 }
+file delete $build_dir/balance.def
 
 write_db $build_dir/eco.odb
 puts "eco: done"
