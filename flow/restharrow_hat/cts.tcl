@@ -228,11 +228,15 @@ foreach gate [$block getInsts] {
 # south head input is 288 ps of its 330 ps budget, and the register's early
 # clock arrival came 69 ps before the reference register's late one (the
 # OCV derates on both, and 35 ps before the mean). Delay the clock pins of
-# these registers alone, on their own leaf nets, until their late arrival
-# is a lead past the mean late arrival, as useful skew: their own paths
-# onward stay inside the head's ingress, and the repair after this step
-# closes them.
-set head_register_lead 30
+# these registers alone, on their own leaf nets, as useful skew, while
+# their late arrival stays short of a lead past the mean late arrival, and
+# take back a buffer that carries them past it: sign-off holds a port
+# register within 37.0 ps (5% of the period) of its mean arrival, and at
+# run r13c, with a lead of 30 ps and no bound, head 1's read 38.1 ps, 2.6
+# ps more than here. The lead of 27 ps keeps 7 ps of that bound in hand.
+# Their own paths onward stay inside the head's ingress, and the repair
+# after this step closes them.
+set head_register_lead 27
 set head_input_ports {head*_valid head*_record[*]}
 set register_clock_pin CLK
 set gated [dict create]
@@ -261,10 +265,24 @@ dict for {leaf names} $leaves {
   while {$target + $head_register_lead - $arrival > $clock_root_tolerance && $added < 8} {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
       -buffer_name ${base}_delay_$added -net_name ${base}_delay_$added
-    incr added
-    incr delayed
     estimate_parasitics -placement
     set arrival [late_arrival $pins]
+    if {$arrival > $target + $head_register_lead} {
+      set over [expr {$arrival - $target - $head_register_lead}]
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+      set buffer [get_cells -quiet -of_objects $driver]
+      if {[llength $buffer] != 1 || ![string match ${base}_delay_* [get_full_name $buffer]]} {
+        error "no delay buffer before [get_full_name [lindex $pins 0]]"
+      }
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      set arrival [late_arrival $pins]
+      puts [format "cts: head input registers on %s, a delay buffer taken back %.1f ps past the lead, at %.1f ps" \
+        $leaf $over $arrival]
+      break
+    }
+    incr added
+    incr delayed
   }
   if {$added} {
     puts [format "cts: head input registers on %s, %d at %.1f ps against %.1f ps, %d delay buffers" $leaf \
