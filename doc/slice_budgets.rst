@@ -20,7 +20,7 @@ The pins are on the slice's north edge, on M3 and M5, grouped by interface
 as the constraints group them. The maximum and minimum delays are input
 delays for inputs and output delays for outputs.
 
-.. site legs table: pins, run slice-budgets-sites, r12f (development build of 6bcfd2a)
+.. site legs table: pins, run release-1.2 (commit 250fb42)
 
 =============================  ===  =================================================================  ====  ===  ====  ====  ====
 Port group                                                                                                   func (ps)  shift (ps)
@@ -308,19 +308,19 @@ one global route to the next and to the extraction (run record
 *slice-budgets-sites*). A far slice's clock also lags more at FF than at
 SS, because more of its path is wire.
 
-.. site legs table: clocks, run slice-budgets-sites, r12f (development build of 6bcfd2a)
+.. site legs table: clocks, run release-1.2 (commit 250fb42)
 
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 Slice      Site                Pin SS  Slew SS  Reference SS  To top SS  Pin FF  Slew FF  Reference FF  To top FF
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
-u_slice_0  0, north, far, MX   266.5   80.7     502.6         -2.4       178.2   75.5     329.4         +5.6
-u_slice_1  0, north, near, MX  274.3   40.7     505.8         +0.8       176.1   22.0     323.3         -0.6
-u_slice_2  0, south, near, R0  278.7   41.4     510.3         +5.4       178.3   22.7     325.6         +1.7
-u_slice_3  0, south, far, R0   270.3   53.5     503.6         -1.3       185.1   47.2     334.6         +10.7
-u_slice_4  1, south, near, R0  278.7   41.2     510.2         +5.3       178.7   22.4     325.9         +2.0
-u_slice_5  1, south, far, R0   264.5   50.5     497.5         -7.5       184.8   45.6     334.1         +10.2
-u_slice_6  2, south, near, R0  275.5   59.0     509.4         +4.5       170.1   27.7     317.8         -6.1
-u_slice_7  2, south, far, R0   266.9   51.2     499.9         -5.0       176.0   44.7     325.2         +1.3
+u_slice_0  0, north, far, MX   264.0   63.3     498.4         -5.9       176.6   57.6     326.9         +3.3
+u_slice_1  0, north, near, MX  274.5   40.7     506.0         +1.7       176.3   22.0     323.4         -0.1
+u_slice_2  0, south, near, R0  275.6   47.7     508.2         +3.9       170.8   24.6     318.2         -5.4
+u_slice_3  0, south, far, R0   259.6   57.5     493.3         -10.9      185.0   52.8     334.9         +11.3
+u_slice_4  1, south, near, R0  276.3   41.3     507.9         +3.6       176.9   22.4     324.1         +0.5
+u_slice_5  1, south, far, R0   266.8   55.9     500.4         -3.8       179.6   49.5     329.2         +5.7
+u_slice_6  2, south, near, R0  274.6   42.0     506.3         +2.1       170.9   23.1     318.2         -5.4
+u_slice_7  2, south, far, R0   268.6   50.2     501.5         -2.8       178.1   43.7     327.3         +3.7
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 
 Site gives the column, the side of the spine, the tier and the orientation.
@@ -350,187 +350,187 @@ its farthest load, and C the net's whole capacitance, both from the extracted
 parasitics. Each row gives the worst pin of its interface, direction, slice
 and mode.
 
-.. site legs table: legs, run slice-budgets-sites, r12f (development build of 6bcfd2a)
+.. site legs table: legs, run release-1.2 (commit 250fb42)
 
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 Interface                      Dir  Slice      Pins  R (kOhm)  C (fF)  Wire (ps)  Slew (ps)  Top (ps)  Late (ps)  Early (ps)  Mode
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
-reset from the spine pipeline  in   u_slice_0  1     2.31      33.7    56.4       173.5      194.9     100.1      74.9        func
-reset from the spine pipeline  in   u_slice_1  1     0.22      0.5     0.3        15.8       184.2     110.8      47.3        func
-reset from the spine pipeline  in   u_slice_2  1     0.18      0.4     0.2        35.4       171.1     123.9      38.1        func
-reset from the spine pipeline  in   u_slice_3  1     2.28      21.3    33.3       105.2      203.9     91.1       57.7        func
-reset from the spine pipeline  in   u_slice_4  1     0.27      0.8     0.4        18.6       189.4     105.6      44.9        func
-reset from the spine pipeline  in   u_slice_5  1     2.61      37.4    60.6       186.3      250.6     44.4       83.6        func
-reset from the spine pipeline  in   u_slice_6  1     0.17      0.5     0.2        15.9       207.1     87.9       62.2        func
-reset from the spine pipeline  in   u_slice_7  1     2.29      22.6    30.8       101.2      229.0     66.0       73.6        func
-reset from the spine pipeline  in   u_slice_0  1     2.31      33.7    56.4       173.5      194.9     100.1      74.9        shift
-reset from the spine pipeline  in   u_slice_1  1     0.22      0.5     0.3        15.8       184.2     110.8      47.3        shift
-reset from the spine pipeline  in   u_slice_2  1     0.18      0.4     0.2        35.4       171.1     123.9      38.1        shift
-reset from the spine pipeline  in   u_slice_3  1     2.28      21.3    33.3       105.2      203.9     91.1       57.7        shift
-reset from the spine pipeline  in   u_slice_4  1     0.27      0.8     0.4        18.6       189.4     105.6      44.9        shift
-reset from the spine pipeline  in   u_slice_5  1     2.61      37.4    60.6       186.3      250.6     44.4       83.6        shift
-reset from the spine pipeline  in   u_slice_6  1     0.17      0.5     0.2        15.9       207.1     87.9       62.2        shift
-reset from the spine pipeline  in   u_slice_7  1     2.29      22.6    30.8       101.2      229.0     66.0       73.6        shift
-records from the crossbar      in   u_slice_0  43    2.39      34.3    62.6       198.1      327.1     102.9      67.3        func
-records from the crossbar      in   u_slice_1  43    1.77      11.6    9.9        83.5       230.8     199.2      37.6        func
-records from the crossbar      in   u_slice_2  43    1.82      12.7    11.4       95.2       276.3     153.7      31.6        func
-records from the crossbar      in   u_slice_3  43    2.46      33.9    61.8       194.8      310.0     120.0      58.8        func
-records from the crossbar      in   u_slice_4  43    1.23      8.0     7.4        87.7       229.3     200.7      31.0        func
-records from the crossbar      in   u_slice_5  43    2.49      34.1    62.1       198.6      291.3     138.7      60.9        func
-records from the crossbar      in   u_slice_6  43    2.74      21.7    20.8       104.1      341.7     88.3       78.6        func
-records from the crossbar      in   u_slice_7  43    2.64      46.1    84.6       263.1      387.0     43.0       64.9        func
-records from the crossbar      in   u_slice_0  43    2.39      34.3    62.6       198.1      327.1     102.9      67.3        shift
-records from the crossbar      in   u_slice_1  43    1.77      11.6    9.9        83.5       230.8     199.2      37.6        shift
-records from the crossbar      in   u_slice_2  43    1.82      12.7    11.4       95.2       276.3     153.7      31.6        shift
-records from the crossbar      in   u_slice_3  43    2.46      33.9    61.8       194.8      310.0     120.0      58.8        shift
-records from the crossbar      in   u_slice_4  43    1.23      8.0     7.4        87.7       229.3     200.7      31.0        shift
-records from the crossbar      in   u_slice_5  43    2.49      34.1    62.1       198.6      291.3     138.7      60.9        shift
-records from the crossbar      in   u_slice_6  43    2.74      21.7    20.8       104.1      341.7     88.3       78.6        shift
-records from the crossbar      in   u_slice_7  43    2.64      46.1    84.6       263.1      387.0     43.0       64.9        shift
-records from the crossbar      out  u_slice_0  1     2.22      44.2    83.4       130.3      286.9     108.1      156.7       func
-records from the crossbar      out  u_slice_1  1     1.89      10.7    9.9        37.4       228.6     166.4      91.0        func
-records from the crossbar      out  u_slice_2  1     2.81      15.6    18.9       51.0       218.3     176.7      94.2        func
-records from the crossbar      out  u_slice_3  1     2.39      32.2    57.6       95.3       242.9     152.1      134.9       func
-records from the crossbar      out  u_slice_4  1     1.07      9.8     6.0        36.0       249.1     145.9      103.7       func
-records from the crossbar      out  u_slice_5  1     2.41      23.6    39.1       71.7       233.9     161.1      121.1       func
-records from the crossbar      out  u_slice_6  1     2.85      24.7    38.6       76.2       170.1     224.9      70.0        func
-records from the crossbar      out  u_slice_7  1     2.39      18.6    20.8       57.4       232.0     163.0      115.8       func
-records from the crossbar      out  u_slice_0  1     2.22      44.2    83.4       130.3      286.9     108.1      156.7       shift
-records from the crossbar      out  u_slice_1  1     1.89      10.7    9.9        37.4       228.6     166.4      91.0        shift
-records from the crossbar      out  u_slice_2  1     2.81      15.6    18.9       51.0       218.3     176.7      94.2        shift
-records from the crossbar      out  u_slice_3  1     2.39      32.2    57.6       95.3       242.9     152.1      134.9       shift
-records from the crossbar      out  u_slice_4  1     1.07      9.8     6.0        36.0       249.1     145.9      103.7       shift
-records from the crossbar      out  u_slice_5  1     2.41      23.6    39.1       71.7       233.9     161.1      121.1       shift
-records from the crossbar      out  u_slice_6  1     2.85      24.7    38.6       76.2       170.1     224.9      70.0        shift
-records from the crossbar      out  u_slice_7  1     2.39      18.6    20.8       57.4       232.0     163.0      115.8       shift
-table requests                 out  u_slice_0  296   4.02      46.6    86.4       137.2      386.0     59.0       92.7        func
-table requests                 out  u_slice_1  296   5.38      25.6    64.7       83.0       289.0     156.0      33.1        func
-table requests                 out  u_slice_2  296   1.55      7.6     6.3        32.5       265.1     179.9      47.2        func
-table requests                 out  u_slice_3  296   3.96      45.9    85.7       139.4      334.7     110.3      72.9        func
-table requests                 out  u_slice_4  296   1.10      6.6     4.0        28.8       245.3     199.7      50.3        func
-table requests                 out  u_slice_5  296   3.98      48.6    89.7       140.2      337.1     107.9      63.5        func
-table requests                 out  u_slice_6  296   4.93      21.9    59.7       75.6       303.7     141.3      42.7        func
-table requests                 out  u_slice_7  296   4.04      47.7    89.6       141.2      341.8     103.2      67.6        func
-table requests                 out  u_slice_0  296   4.02      46.6    86.4       137.2      386.0     59.0       92.7        shift
-table requests                 out  u_slice_1  296   5.38      25.6    64.7       83.0       289.0     156.0      33.1        shift
-table requests                 out  u_slice_2  296   1.55      7.6     6.3        32.5       265.1     179.9      47.2        shift
-table requests                 out  u_slice_3  296   3.96      45.9    85.7       139.4      334.7     110.3      72.9        shift
-table requests                 out  u_slice_4  296   1.10      6.6     4.0        28.8       245.3     199.7      50.3        shift
-table requests                 out  u_slice_5  296   3.98      48.6    89.7       140.2      337.1     107.9      63.5        shift
-table requests                 out  u_slice_6  296   4.93      21.9    59.7       75.6       303.7     141.3      42.7        shift
-table requests                 out  u_slice_7  296   4.04      47.7    89.6       141.2      341.8     103.2      67.6        shift
-table requests                 in   u_slice_0  1     2.26      21.2    31.7       100.0      240.6     179.4      77.6        func
-table requests                 in   u_slice_1  1     0.90      6.2     4.4        92.3       178.8     241.2      43.2        func
-table requests                 in   u_slice_2  1     0.33      2.1     0.8        57.9       191.5     228.5      46.3        func
-table requests                 in   u_slice_3  1     2.26      20.0    28.1       97.5       256.6     163.4      77.8        func
-table requests                 in   u_slice_4  1     0.61      2.7     1.5        60.5       167.4     252.6      36.8        func
-table requests                 in   u_slice_5  1     2.26      20.9    33.0       112.2      262.6     157.4      78.2        func
-table requests                 in   u_slice_6  1     0.51      3.0     1.4        64.4       191.6     228.4      49.0        func
-table requests                 in   u_slice_7  1     2.23      22.0    35.0       110.8      285.6     134.4      96.9        func
-table requests                 in   u_slice_0  1     2.26      21.2    31.7       100.0      240.6     179.4      77.6        shift
-table requests                 in   u_slice_1  1     0.90      6.2     4.4        92.3       178.8     241.2      43.2        shift
-table requests                 in   u_slice_2  1     0.33      2.1     0.8        57.9       191.5     228.5      46.3        shift
-table requests                 in   u_slice_3  1     2.26      20.0    28.1       97.5       256.6     163.4      77.8        shift
-table requests                 in   u_slice_4  1     0.61      2.7     1.5        60.5       167.4     252.6      36.8        shift
-table requests                 in   u_slice_5  1     2.26      20.9    33.0       112.2      262.6     157.4      78.2        shift
-table requests                 in   u_slice_6  1     0.51      3.0     1.4        64.4       191.6     228.4      49.0        shift
-table requests                 in   u_slice_7  1     2.23      22.0    35.0       110.8      285.6     134.4      96.9        shift
-fill responses                 in   u_slice_0  262   2.96      45.0    84.4       265.9      363.6     61.4       85.5        func
-fill responses                 in   u_slice_1  262   3.29      28.6    25.3       127.2      269.1     155.9      47.0        func
-fill responses                 in   u_slice_2  262   2.76      28.6    20.1       128.1      299.2     125.8      33.8        func
-fill responses                 in   u_slice_3  262   3.21      45.4    84.5       263.9      344.3     80.7       70.4        func
-fill responses                 in   u_slice_4  262   1.07      7.5     5.6        71.7       252.9     172.1      18.8        func
-fill responses                 in   u_slice_5  262   3.18      47.1    82.1       253.7      287.6     137.4      43.2        func
-fill responses                 in   u_slice_6  262   3.39      20.4    30.8       132.8      293.2     131.8      45.6        func
-fill responses                 in   u_slice_7  262   3.06      45.1    85.3       266.9      379.0     46.0       71.5        func
-fill responses                 in   u_slice_0  262   2.96      45.0    84.4       265.9      363.6     61.4       85.5        shift
-fill responses                 in   u_slice_1  262   3.29      28.6    25.3       127.2      269.1     155.9      47.0        shift
-fill responses                 in   u_slice_2  262   2.76      28.6    20.1       128.1      299.2     125.8      33.8        shift
-fill responses                 in   u_slice_3  262   3.21      45.4    84.5       263.9      344.3     80.7       70.4        shift
-fill responses                 in   u_slice_4  262   1.07      7.5     5.6        71.7       252.9     172.1      18.8        shift
-fill responses                 in   u_slice_5  262   3.18      47.1    82.1       253.7      287.6     137.4      43.2        shift
-fill responses                 in   u_slice_6  262   3.39      20.4    30.8       132.8      293.2     131.8      45.6        shift
-fill responses                 in   u_slice_7  262   3.06      45.1    85.3       266.9      379.0     46.0       71.5        shift
-class-change hints             out  u_slice_0  65    3.33      45.1    84.0       142.9      400.8     59.2       128.5       func
-class-change hints             out  u_slice_1  65    5.00      29.6    65.7       94.3       316.8     143.2      42.2        func
-class-change hints             out  u_slice_2  65    5.75      30.2    63.0       93.0       340.8     119.2      55.2        func
-class-change hints             out  u_slice_3  65    3.15      48.6    90.4       141.8      414.8     45.2       136.3       func
-class-change hints             out  u_slice_4  65    3.44      17.4    30.1       66.2       280.4     179.6      33.1        func
-class-change hints             out  u_slice_5  65    3.38      46.9    87.0       142.2      372.3     87.7       76.0        func
-class-change hints             out  u_slice_6  65    7.08      39.0    95.0       108.1      364.2     95.8       42.6        func
-class-change hints             out  u_slice_7  65    3.88      45.3    81.2       130.9      397.2     62.8       127.1       func
-class-change hints             out  u_slice_0  65    3.33      45.1    84.0       142.9      400.8     59.2       128.5       shift
-class-change hints             out  u_slice_1  65    5.00      29.6    65.7       94.3       316.8     143.2      42.2        shift
-class-change hints             out  u_slice_2  65    5.75      30.2    63.0       93.0       340.8     119.2      55.2        shift
-class-change hints             out  u_slice_3  65    3.15      48.6    90.4       141.8      414.8     45.2       136.3       shift
-class-change hints             out  u_slice_4  65    3.44      17.4    30.1       66.2       280.4     179.6      33.1        shift
-class-change hints             out  u_slice_5  65    3.38      46.9    87.0       142.2      372.3     87.7       76.0        shift
-class-change hints             out  u_slice_6  65    7.08      39.0    95.0       108.1      364.2     95.8       42.6        shift
-class-change hints             out  u_slice_7  65    3.88      45.3    81.2       130.9      397.2     62.8       127.1       shift
-class-change hints             in   u_slice_0  1     2.24      21.3    34.9       111.9      230.3     194.7      58.1        func
-class-change hints             in   u_slice_1  1     1.11      10.1    7.0        66.5       272.2     152.8      63.4        func
-class-change hints             in   u_slice_2  1     1.06      12.3    9.0        81.2       310.8     114.2      82.8        func
-class-change hints             in   u_slice_3  1     2.47      20.7    26.3       89.0       257.0     168.0      63.6        func
-class-change hints             in   u_slice_4  1     1.22      10.6    9.0        96.8       290.8     134.2      68.6        func
-class-change hints             in   u_slice_5  1     2.54      35.6    59.6       183.9      311.7     113.3      94.5        func
-class-change hints             in   u_slice_6  1     1.37      16.1    13.0       102.2      298.3     126.7      76.6        func
-class-change hints             in   u_slice_7  1     2.32      44.5    76.0       233.1      331.1     93.9       119.1       func
-class-change hints             in   u_slice_0  1     2.24      21.3    34.9       111.9      230.3     194.7      58.1        shift
-class-change hints             in   u_slice_1  1     1.11      10.1    7.0        66.5       272.2     152.8      63.4        shift
-class-change hints             in   u_slice_2  1     1.06      12.3    9.0        81.2       310.8     114.2      82.8        shift
-class-change hints             in   u_slice_3  1     2.47      20.7    26.3       89.0       257.0     168.0      63.6        shift
-class-change hints             in   u_slice_4  1     1.22      10.6    9.0        96.8       290.8     134.2      68.6        shift
-class-change hints             in   u_slice_5  1     2.54      35.6    59.6       183.9      311.7     113.3      94.5        shift
-class-change hints             in   u_slice_6  1     1.37      16.1    13.0       102.2      298.3     126.7      76.6        shift
-class-change hints             in   u_slice_7  1     2.32      44.5    76.0       233.1      331.1     93.9       119.1       shift
-flush and counter events       in   u_slice_0  1     2.23      22.4    35.7       111.3      370.1     89.9       126.9       func
-flush and counter events       in   u_slice_1  1     0.96      10.3    9.2        81.9       299.1     160.9      88.0        func
-flush and counter events       in   u_slice_2  1     0.72      17.1    8.8        80.4       231.1     228.9      53.5        func
-flush and counter events       in   u_slice_3  1     2.58      23.6    39.2       130.2      316.9     143.1      96.0        func
-flush and counter events       in   u_slice_4  1     0.30      0.9     0.5        23.2       229.7     230.3      48.3        func
-flush and counter events       in   u_slice_5  1     2.36      33.0    52.5       161.6      274.0     186.0      76.9        func
-flush and counter events       in   u_slice_6  1     2.59      24.1    35.9       144.6      263.0     197.0      86.9        func
-flush and counter events       in   u_slice_7  1     2.27      33.4    56.9       180.9      361.1     98.9       142.3       func
-flush and counter events       in   u_slice_0  1     2.23      22.4    35.7       111.3      370.1     89.9       126.9       shift
-flush and counter events       in   u_slice_1  1     0.96      10.3    9.2        81.9       299.1     160.9      88.0        shift
-flush and counter events       in   u_slice_2  1     0.72      17.1    8.8        80.4       231.1     228.9      53.5        shift
-flush and counter events       in   u_slice_3  1     2.58      23.6    39.2       130.2      316.9     143.1      96.0        shift
-flush and counter events       in   u_slice_4  1     0.30      0.9     0.5        23.2       229.7     230.3      48.3        shift
-flush and counter events       in   u_slice_5  1     2.36      33.0    52.5       161.6      274.0     186.0      76.9        shift
-flush and counter events       in   u_slice_6  1     2.59      24.1    35.9       144.6      263.0     197.0      86.9        shift
-flush and counter events       in   u_slice_7  1     2.27      33.4    56.9       180.9      361.1     98.9       142.3       shift
-flush and counter events       out  u_slice_0  3     2.64      33.8    60.5       105.3      289.6     145.4      108.3       func
-flush and counter events       out  u_slice_1  3     1.77      12.9    10.0       46.7       245.3     189.7      94.7        func
-flush and counter events       out  u_slice_2  3     3.61      23.4    40.4       76.0       218.7     216.3      55.9        func
-flush and counter events       out  u_slice_3  3     2.36      46.0    88.7       141.0      336.5     98.5       174.8       func
-flush and counter events       out  u_slice_4  3     1.59      8.3     6.7        32.9       160.5     274.5      56.5        func
-flush and counter events       out  u_slice_5  3     2.42      34.2    62.0       106.5      252.6     182.4      103.5       func
-flush and counter events       out  u_slice_6  3     3.75      31.5    56.6       99.4       220.8     214.2      92.3        func
-flush and counter events       out  u_slice_7  3     2.50      24.6    38.7       78.7       297.5     137.5      133.7       func
-flush and counter events       out  u_slice_0  3     2.64      33.8    60.5       105.3      289.6     145.4      108.3       shift
-flush and counter events       out  u_slice_1  3     1.77      12.9    10.0       46.7       245.3     189.7      94.7        shift
-flush and counter events       out  u_slice_2  3     3.61      23.4    40.4       76.0       218.7     216.3      55.9        shift
-flush and counter events       out  u_slice_3  3     2.36      46.0    88.7       141.0      336.5     98.5       174.8       shift
-flush and counter events       out  u_slice_4  3     1.59      8.3     6.7        32.9       160.5     274.5      56.5        shift
-flush and counter events       out  u_slice_5  3     2.42      34.2    62.0       106.5      252.6     182.4      103.5       shift
-flush and counter events       out  u_slice_6  3     3.75      31.5    56.6       99.4       220.8     214.2      92.3        shift
-flush and counter events       out  u_slice_7  3     2.50      24.6    38.7       78.7       297.5     137.5      133.7       shift
-scan                           in   u_slice_0  5     3.07      33.9    57.8       182.5      924.6     4575.4     158.9       shift
-scan                           in   u_slice_1  5     2.23      12.9    17.1       93.6       857.7     4642.3     102.5       shift
-scan                           in   u_slice_2  5     2.38      12.3    14.4       82.8       975.3     4524.7     143.0       shift
-scan                           in   u_slice_3  5     3.01      42.1    74.0       225.9      1103.0    4397.0     238.8       shift
-scan                           in   u_slice_4  5     1.72      15.7    15.8       103.0      858.7     4641.3     100.2       shift
-scan                           in   u_slice_5  5     2.73      45.7    74.5       227.8      1081.3    4418.7     203.0       shift
-scan                           in   u_slice_6  5     2.63      13.8    19.7       98.3       994.1     4505.9     177.5       shift
-scan                           in   u_slice_7  5     2.72      34.5    52.6       165.8      1161.3    4338.7     259.2       shift
-scan                           out  u_slice_0  4     2.70      37.5    69.2       114.7      985.1     4514.9     212.5       shift
-scan                           out  u_slice_1  4     2.32      8.9     12.6       35.9       863.2     4636.8     128.2       shift
-scan                           out  u_slice_2  4     2.52      14.8    17.6       55.2       1006.4    4493.6     194.9       shift
-scan                           out  u_slice_3  4     2.63      35.5    64.1       110.2      1111.1    4388.9     253.0       shift
-scan                           out  u_slice_4  4     3.09      16.7    20.5       57.3       860.6     4639.4     160.8       shift
-scan                           out  u_slice_5  4     3.14      36.2    65.6       114.2      1073.4    4426.6     209.0       shift
-scan                           out  u_slice_6  4     2.46      14.2    16.2       50.5       1076.5    4423.5     190.7       shift
-scan                           out  u_slice_7  4     3.23      41.3    82.9       124.2      1217.5    4282.5     320.2       shift
+reset from the spine pipeline  in   u_slice_0  1     2.36      23.8    32.6       106.4      135.2     159.8      41.8        func
+reset from the spine pipeline  in   u_slice_1  1     0.20      0.4     0.2        28.8       130.0     165.0      24.2        func
+reset from the spine pipeline  in   u_slice_2  1     0.14      0.5     0.2        36.0       173.7     121.3      45.2        func
+reset from the spine pipeline  in   u_slice_3  1     2.58      24.5    41.9       139.8      250.7     44.3       79.3        func
+reset from the spine pipeline  in   u_slice_4  1     0.17      0.4     0.2        25.2       133.9     161.1      21.1        func
+reset from the spine pipeline  in   u_slice_5  1     2.28      31.6    49.1       155.5      235.3     59.7       83.3        func
+reset from the spine pipeline  in   u_slice_6  1     0.18      0.6     0.2        16.8       221.4     73.6       65.3        func
+reset from the spine pipeline  in   u_slice_7  1     2.33      22.3    34.1       106.3      180.0     115.0      60.1        func
+reset from the spine pipeline  in   u_slice_0  1     2.36      23.8    32.6       106.4      135.2     159.8      41.8        shift
+reset from the spine pipeline  in   u_slice_1  1     0.20      0.4     0.2        28.8       130.0     165.0      24.2        shift
+reset from the spine pipeline  in   u_slice_2  1     0.14      0.5     0.2        36.0       173.7     121.3      45.2        shift
+reset from the spine pipeline  in   u_slice_3  1     2.58      24.5    41.9       139.8      250.7     44.3       79.3        shift
+reset from the spine pipeline  in   u_slice_4  1     0.17      0.4     0.2        25.2       133.9     161.1      21.1        shift
+reset from the spine pipeline  in   u_slice_5  1     2.28      31.6    49.1       155.5      235.3     59.7       83.3        shift
+reset from the spine pipeline  in   u_slice_6  1     0.18      0.6     0.2        16.8       221.4     73.6       65.3        shift
+reset from the spine pipeline  in   u_slice_7  1     2.33      22.3    34.1       106.3      180.0     115.0      60.1        shift
+records from the crossbar      in   u_slice_0  43    2.50      34.0    66.8       238.9      309.7     120.3      65.8        func
+records from the crossbar      in   u_slice_1  43    1.64      12.3    14.4       98.7       233.6     196.4      36.9        func
+records from the crossbar      in   u_slice_2  43    1.81      13.9    13.2       97.2       268.5     161.5      32.5        func
+records from the crossbar      in   u_slice_3  43    2.47      33.8    61.9       195.1      331.0     99.0       65.1        func
+records from the crossbar      in   u_slice_4  43    0.93      7.4     4.7        87.0       221.5     208.5      32.6        func
+records from the crossbar      in   u_slice_5  43    2.52      33.6    64.3       230.1      392.1     37.9       91.3        func
+records from the crossbar      in   u_slice_6  43    2.75      20.8    21.6       111.2      340.8     89.2       80.9        func
+records from the crossbar      in   u_slice_7  43    2.78      45.8    81.7       254.0      338.5     91.5       59.0        func
+records from the crossbar      in   u_slice_0  43    2.50      34.0    66.8       238.9      309.7     120.3      65.8        shift
+records from the crossbar      in   u_slice_1  43    1.64      12.3    14.4       98.7       233.6     196.4      36.9        shift
+records from the crossbar      in   u_slice_2  43    1.81      13.9    13.2       97.2       268.5     161.5      32.5        shift
+records from the crossbar      in   u_slice_3  43    2.47      33.8    61.9       195.1      331.0     99.0       65.1        shift
+records from the crossbar      in   u_slice_4  43    0.93      7.4     4.7        87.0       221.5     208.5      32.6        shift
+records from the crossbar      in   u_slice_5  43    2.52      33.6    64.3       230.1      392.1     37.9       91.3        shift
+records from the crossbar      in   u_slice_6  43    2.75      20.8    21.6       111.2      340.8     89.2       80.9        shift
+records from the crossbar      in   u_slice_7  43    2.78      45.8    81.7       254.0      338.5     91.5       59.0        shift
+records from the crossbar      out  u_slice_0  1     2.22      20.5    32.3       63.4       222.1     172.9      102.9       func
+records from the crossbar      out  u_slice_1  1     1.94      13.0    12.8       43.9       234.8     160.2      96.0        func
+records from the crossbar      out  u_slice_2  1     2.40      18.5    22.0       59.7       224.7     170.3      92.1        func
+records from the crossbar      out  u_slice_3  1     2.39      24.8    42.4       75.9       225.5     169.5      125.8       func
+records from the crossbar      out  u_slice_4  1     1.01      10.0    5.6        36.0       249.9     145.1      98.4        func
+records from the crossbar      out  u_slice_5  1     2.32      23.6    39.4       72.2       241.5     153.5      114.7       func
+records from the crossbar      out  u_slice_6  1     3.97      22.2    40.2       67.6       164.6     230.4      69.4        func
+records from the crossbar      out  u_slice_7  1     2.31      23.8    40.3       73.1       252.8     142.2      130.5       func
+records from the crossbar      out  u_slice_0  1     2.22      20.5    32.3       63.4       222.1     172.9      102.9       shift
+records from the crossbar      out  u_slice_1  1     1.94      13.0    12.8       43.9       234.8     160.2      96.0        shift
+records from the crossbar      out  u_slice_2  1     2.40      18.5    22.0       59.7       224.7     170.3      92.1        shift
+records from the crossbar      out  u_slice_3  1     2.39      24.8    42.4       75.9       225.5     169.5      125.8       shift
+records from the crossbar      out  u_slice_4  1     1.01      10.0    5.6        36.0       249.9     145.1      98.4        shift
+records from the crossbar      out  u_slice_5  1     2.32      23.6    39.4       72.2       241.5     153.5      114.7       shift
+records from the crossbar      out  u_slice_6  1     3.97      22.2    40.2       67.6       164.6     230.4      69.4        shift
+records from the crossbar      out  u_slice_7  1     2.31      23.8    40.3       73.1       252.8     142.2      130.5       shift
+table requests                 out  u_slice_0  296   3.89      47.5    88.9       136.9      380.9     64.1       99.0        func
+table requests                 out  u_slice_1  296   5.26      27.0    54.5       84.1       295.9     149.1      36.2        func
+table requests                 out  u_slice_2  296   1.61      7.9     6.4        31.6       264.8     180.2      40.6        func
+table requests                 out  u_slice_3  296   3.96      47.5    89.0       138.4      287.9     157.1      68.8        func
+table requests                 out  u_slice_4  296   1.25      6.8     4.5        28.8       240.7     204.3      55.4        func
+table requests                 out  u_slice_5  296   3.99      49.8    91.2       143.4      295.2     149.8      69.7        func
+table requests                 out  u_slice_6  296   3.18      34.1    63.3       114.8      297.5     147.5      44.5        func
+table requests                 out  u_slice_7  296   3.47      46.7    89.4       141.0      344.2     100.8      65.3        func
+table requests                 out  u_slice_0  296   3.89      47.5    88.9       136.9      380.9     64.1       99.0        shift
+table requests                 out  u_slice_1  296   5.26      27.0    54.5       84.1       295.9     149.1      36.2        shift
+table requests                 out  u_slice_2  296   1.61      7.9     6.4        31.6       264.8     180.2      40.6        shift
+table requests                 out  u_slice_3  296   3.96      47.5    89.0       138.4      287.9     157.1      68.8        shift
+table requests                 out  u_slice_4  296   1.25      6.8     4.5        28.8       240.7     204.3      55.4        shift
+table requests                 out  u_slice_5  296   3.99      49.8    91.2       143.4      295.2     149.8      69.7        shift
+table requests                 out  u_slice_6  296   3.18      34.1    63.3       114.8      297.6     147.4      44.5        shift
+table requests                 out  u_slice_7  296   3.47      46.7    89.4       141.0      344.2     100.8      65.3        shift
+table requests                 in   u_slice_0  1     2.32      44.5    74.5       228.4      276.4     143.6      112.1       func
+table requests                 in   u_slice_1  1     0.83      7.0     5.2        102.5      182.9     237.1      44.8        func
+table requests                 in   u_slice_2  1     0.36      1.5     0.6        51.2       186.6     233.4      50.4        func
+table requests                 in   u_slice_3  1     2.24      30.9    50.9       165.7      282.8     137.2      93.6        func
+table requests                 in   u_slice_4  1     0.46      2.7     1.1        59.9       167.8     252.2      38.0        func
+table requests                 in   u_slice_5  1     2.29      22.8    36.9       121.4      308.6     111.4      108.8       func
+table requests                 in   u_slice_6  1     0.50      2.8     1.3        61.8       191.0     229.0      46.7        func
+table requests                 in   u_slice_7  1     2.24      19.4    29.2       123.0      227.2     192.8      68.8        func
+table requests                 in   u_slice_0  1     2.32      44.5    74.5       228.4      276.4     143.6      112.1       shift
+table requests                 in   u_slice_1  1     0.83      7.0     5.2        102.5      182.9     237.1      44.8        shift
+table requests                 in   u_slice_2  1     0.36      1.5     0.6        51.2       186.6     233.4      50.4        shift
+table requests                 in   u_slice_3  1     2.24      30.9    50.9       165.7      282.8     137.2      93.6        shift
+table requests                 in   u_slice_4  1     0.46      2.7     1.1        59.9       167.8     252.2      38.0        shift
+table requests                 in   u_slice_5  1     2.29      22.8    36.9       121.4      308.6     111.4      108.8       shift
+table requests                 in   u_slice_6  1     0.50      2.8     1.3        61.8       191.0     229.0      46.7        shift
+table requests                 in   u_slice_7  1     2.24      19.4    29.2       123.0      227.2     192.8      68.8        shift
+fill responses                 in   u_slice_0  262   3.77      43.6    78.9       256.9      353.8     71.2       71.9        func
+fill responses                 in   u_slice_1  262   3.04      30.2    27.5       146.6      247.4     177.6      30.0        func
+fill responses                 in   u_slice_2  262   2.54      30.2    19.9       143.4      285.7     139.3      29.1        func
+fill responses                 in   u_slice_3  262   3.09      46.2    84.5       282.0      349.3     75.7       67.3        func
+fill responses                 in   u_slice_4  262   0.76      7.0     4.5        67.0       252.6     172.4      16.8        func
+fill responses                 in   u_slice_5  262   4.13      48.0    85.8       259.0      398.1     26.9       59.6        func
+fill responses                 in   u_slice_6  262   3.13      19.7    27.1       145.9      305.7     119.3      39.1        func
+fill responses                 in   u_slice_7  262   3.92      45.2    77.4       242.7      329.5     95.5       69.8        func
+fill responses                 in   u_slice_0  262   3.77      43.6    78.9       256.9      353.8     71.2       71.9        shift
+fill responses                 in   u_slice_1  262   3.04      30.2    27.5       146.6      247.4     177.6      30.0        shift
+fill responses                 in   u_slice_2  262   2.54      30.2    19.9       143.4      285.7     139.3      29.1        shift
+fill responses                 in   u_slice_3  262   3.09      46.2    84.5       282.0      349.3     75.7       67.3        shift
+fill responses                 in   u_slice_4  262   0.76      7.0     4.5        67.0       252.6     172.4      16.8        shift
+fill responses                 in   u_slice_5  262   4.13      48.0    85.8       259.0      398.1     26.9       59.6        shift
+fill responses                 in   u_slice_6  262   3.13      19.7    27.1       145.9      305.7     119.3      39.1        shift
+fill responses                 in   u_slice_7  262   3.92      45.2    77.4       242.7      329.5     95.5       69.8        shift
+class-change hints             out  u_slice_0  65    4.05      47.8    89.6       123.8      348.7     111.3      126.8       func
+class-change hints             out  u_slice_1  65    6.59      29.3    80.5       87.4       280.8     179.2      44.7        func
+class-change hints             out  u_slice_2  65    5.57      36.0    64.4       94.6       318.9     141.1      51.9        func
+class-change hints             out  u_slice_3  65    4.00      47.0    96.5       140.2      329.7     130.3      113.5       func
+class-change hints             out  u_slice_4  65    3.21      17.9    30.1       69.7       278.0     182.0      33.2        func
+class-change hints             out  u_slice_5  65    3.59      46.3    93.0       144.1      358.7     101.3      97.9        func
+class-change hints             out  u_slice_6  65    6.73      42.3    99.8       125.3      332.4     127.6      42.0        func
+class-change hints             out  u_slice_7  65    3.24      45.1    84.8       126.3      364.0     96.0       140.6       func
+class-change hints             out  u_slice_0  65    4.05      47.8    89.6       123.8      348.7     111.3      126.8       shift
+class-change hints             out  u_slice_1  65    6.59      29.3    80.5       87.4       280.8     179.2      44.7        shift
+class-change hints             out  u_slice_2  65    5.57      36.0    64.4       94.6       318.9     141.1      51.9        shift
+class-change hints             out  u_slice_3  65    4.00      47.0    96.5       140.2      329.7     130.3      113.5       shift
+class-change hints             out  u_slice_4  65    3.21      17.9    30.1       69.7       278.0     182.0      33.2        shift
+class-change hints             out  u_slice_5  65    3.59      46.3    93.0       144.1      358.7     101.3      97.9        shift
+class-change hints             out  u_slice_6  65    6.73      42.3    99.8       125.3      332.4     127.6      42.0        shift
+class-change hints             out  u_slice_7  65    3.24      45.1    84.8       126.3      364.0     96.0       140.6       shift
+class-change hints             in   u_slice_0  1     2.30      22.6    37.8       120.2      230.6     194.4      60.7        func
+class-change hints             in   u_slice_1  1     1.12      9.0     6.6        61.5       273.3     151.7      63.5        func
+class-change hints             in   u_slice_2  1     1.39      17.2    15.3       84.9       297.3     127.7      82.6        func
+class-change hints             in   u_slice_3  1     2.53      24.7    41.3       131.4      277.7     147.3      74.0        func
+class-change hints             in   u_slice_4  1     0.97      10.5    6.9        94.4       279.8     145.2      61.9        func
+class-change hints             in   u_slice_5  1     3.02      32.3    55.5       172.9      381.8     43.2       127.6       func
+class-change hints             in   u_slice_6  1     1.47      14.0    12.3       91.0       294.0     131.0      72.9        func
+class-change hints             in   u_slice_7  1     2.78      28.8    44.9       138.8      287.4     137.6      87.9        func
+class-change hints             in   u_slice_0  1     2.30      22.6    37.8       120.2      230.6     194.4      60.7        shift
+class-change hints             in   u_slice_1  1     1.12      9.0     6.6        61.5       273.3     151.7      63.5        shift
+class-change hints             in   u_slice_2  1     1.39      17.2    15.3       84.9       297.3     127.7      82.6        shift
+class-change hints             in   u_slice_3  1     2.53      24.7    41.3       131.4      277.7     147.3      74.0        shift
+class-change hints             in   u_slice_4  1     0.97      10.5    6.9        94.4       279.8     145.2      61.9        shift
+class-change hints             in   u_slice_5  1     3.02      32.3    55.5       172.9      381.8     43.2       127.6       shift
+class-change hints             in   u_slice_6  1     1.47      14.0    12.3       91.0       294.0     131.0      72.9        shift
+class-change hints             in   u_slice_7  1     2.78      28.8    44.9       138.8      287.4     137.6      87.9        shift
+flush and counter events       in   u_slice_0  1     2.44      24.6    41.2       130.7      312.4     147.6      104.2       func
+flush and counter events       in   u_slice_1  1     0.98      10.4    7.9        36.8       239.3     220.7      61.1        func
+flush and counter events       in   u_slice_2  1     0.74      16.0    8.2        47.5       198.4     261.6      43.2        func
+flush and counter events       in   u_slice_3  1     2.89      36.3    66.9       211.9      316.7     143.3      99.8        func
+flush and counter events       in   u_slice_4  1     0.45      16.3    5.8        58.2       190.8     269.2      27.0        func
+flush and counter events       in   u_slice_5  1     2.27      24.2    33.6       113.0      304.5     155.5      80.6        func
+flush and counter events       in   u_slice_6  1     2.05      18.7    27.2       126.5      280.5     179.5      82.2        func
+flush and counter events       in   u_slice_7  1     2.28      21.8    32.0       100.8      344.7     115.3      114.8       func
+flush and counter events       in   u_slice_0  1     2.44      24.6    41.2       130.7      312.4     147.6      104.2       shift
+flush and counter events       in   u_slice_1  1     0.98      10.4    7.9        36.8       239.3     220.7      61.1        shift
+flush and counter events       in   u_slice_2  1     0.74      16.0    8.2        47.5       198.4     261.6      43.2        shift
+flush and counter events       in   u_slice_3  1     2.89      36.3    66.9       211.9      316.7     143.3      99.8        shift
+flush and counter events       in   u_slice_4  1     0.45      16.3    5.8        58.2       190.8     269.2      27.0        shift
+flush and counter events       in   u_slice_5  1     2.27      24.2    33.6       113.0      304.5     155.5      80.6        shift
+flush and counter events       in   u_slice_6  1     2.05      18.7    27.2       126.5      280.5     179.5      82.2        shift
+flush and counter events       in   u_slice_7  1     2.28      21.8    32.0       100.8      344.7     115.3      114.8       shift
+flush and counter events       out  u_slice_0  3     2.31      31.8    55.0       100.0      288.0     147.0      100.6       func
+flush and counter events       out  u_slice_1  3     1.61      14.5    11.7       51.7       226.7     208.3      53.7        func
+flush and counter events       out  u_slice_2  3     3.22      18.9    28.4       65.2       139.6     295.4      46.2        func
+flush and counter events       out  u_slice_3  3     2.42      45.8    87.1       140.8      298.9     136.1      144.7       func
+flush and counter events       out  u_slice_4  3     1.42      8.5     5.7        33.2       158.3     276.7      55.0        func
+flush and counter events       out  u_slice_5  3     2.71      46.0    88.1       139.8      291.6     143.4      93.8        func
+flush and counter events       out  u_slice_6  3     3.47      32.3    52.5       102.7      208.6     226.4      94.2        func
+flush and counter events       out  u_slice_7  3     2.84      41.5    79.5       126.8      327.0     108.0      153.6       func
+flush and counter events       out  u_slice_0  3     2.31      31.8    55.0       100.0      288.0     147.0      100.6       shift
+flush and counter events       out  u_slice_1  3     1.61      14.5    11.7       51.7       226.7     208.3      53.7        shift
+flush and counter events       out  u_slice_2  3     3.22      18.9    28.4       65.2       139.6     295.4      46.2        shift
+flush and counter events       out  u_slice_3  3     2.42      45.8    87.1       140.8      298.9     136.1      144.7       shift
+flush and counter events       out  u_slice_4  3     1.42      8.5     5.7        33.2       158.3     276.7      55.0        shift
+flush and counter events       out  u_slice_5  3     2.71      46.0    88.1       139.8      291.6     143.4      93.8        shift
+flush and counter events       out  u_slice_6  3     3.47      32.3    52.5       102.7      208.6     226.4      94.2        shift
+flush and counter events       out  u_slice_7  3     2.84      41.5    79.5       126.8      327.0     108.0      153.6       shift
+scan                           in   u_slice_0  5     3.12      32.1    55.6       174.5      969.5     4530.5     162.7       shift
+scan                           in   u_slice_1  5     2.19      11.7    12.2       106.6      882.1     4617.9     113.2       shift
+scan                           in   u_slice_2  5     2.26      16.6    13.2       105.9      1040.9    4459.1     177.2       shift
+scan                           in   u_slice_3  5     2.82      31.2    47.0       147.0      1128.5    4371.5     233.6       shift
+scan                           in   u_slice_4  5     1.98      15.1    17.0       102.2      873.4     4626.6     98.5        shift
+scan                           in   u_slice_5  5     2.81      40.0    68.2       208.9      1082.6    4417.4     225.3       shift
+scan                           in   u_slice_6  5     2.76      14.2    21.6       107.2      982.3     4517.7     183.0       shift
+scan                           in   u_slice_7  5     3.06      31.6    53.4       165.4      1192.8    4307.2     263.0       shift
+scan                           out  u_slice_0  4     3.13      43.2    87.9       133.2      1057.1    4442.9     214.5       shift
+scan                           out  u_slice_1  4     1.57      9.5     9.3        38.0       864.6     4635.4     137.3       shift
+scan                           out  u_slice_2  4     3.24      14.8    18.6       51.9       971.3     4528.7     188.1       shift
+scan                           out  u_slice_3  4     2.59      34.4    62.0       112.4      1135.5    4364.5     265.8       shift
+scan                           out  u_slice_4  4     3.05      16.4    21.0       56.1       899.8     4600.2     152.8       shift
+scan                           out  u_slice_5  4     3.00      40.9    80.8       123.7      1118.4    4381.6     206.4       shift
+scan                           out  u_slice_6  4     2.26      12.8    14.5       49.9       1050.2    4449.8     211.3       shift
+scan                           out  u_slice_7  4     2.44      34.4    61.4       109.7      1272.6    4227.4     308.8       shift
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 
 ``scan_en`` is held by case analysis in both modes and has no timed path,
@@ -545,60 +545,76 @@ worst part and where it occurs, what the slice accepts at its worst pin
 (its sign-off netlist and parasitics, in the sign-off timer), and the margin
 that each side keeps.
 
-.. site legs table: budgets, run slice-budgets-sites, r12f (development build of 6bcfd2a)
+.. site legs table: budgets, run release-1.2 (commit 250fb42)
 
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
 Budget                                     Late (ps)                                                      Early (ps)
 -----------------------------------------  -------------------------------------------------------------  -----------------------------------------------------------
 Interface                      Dir  Mode   Max   Top      At            Slice   Top margin  Slice margin  Min  Top      At            Slice  Top margin  Slice margin
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
-reset from the spine pipeline  in   func   295   250.6    u_slice_5 SS  337.4   44.4        42.4          0    38.1     u_slice_2 FF  -35.6  38.1        35.6
-reset from the spine pipeline  in   shift  295   250.6    u_slice_5 SS  9596.7  44.4        9301.7        0    38.1     u_slice_2 FF  -35.6  38.1        35.6
-records from the crossbar      in   func   430   387.0    u_slice_7 SS  498.6   43.0        68.6          0    31.0     u_slice_4 FF  -28.7  31.0        28.7
-records from the crossbar      in   shift  430   387.0    u_slice_7 SS  9757.9  43.0        9327.9        0    31.0     u_slice_4 FF  -28.7  31.0        28.7
-records from the crossbar      out  func   395   286.9    u_slice_0 SS  511.4   108.1       116.4         -25  45.0     u_slice_6 FF  -83.9  70.0        58.9
-records from the crossbar      out  shift  395   286.9    u_slice_0 SS  9770.7  108.1       9375.7        -25  45.0     u_slice_6 FF  -83.9  70.0        58.9
-table requests                 out  func   445   386.0    u_slice_0 SS  475.0   59.0        30.0          -45  -11.9    u_slice_1 SS  -87.8  33.1        42.8
-table requests                 out  shift  445   386.0    u_slice_0 SS  9734.3  59.0        9289.3        -45  -11.9    u_slice_1 SS  -87.8  33.1        42.8
-table requests                 in   func   420   285.6    u_slice_7 SS  518.5   134.4       98.5          0    36.8     u_slice_4 FF  -28.2  36.8        28.2
-table requests                 in   shift  420   285.6    u_slice_7 SS  9777.8  134.4       9357.8        0    36.8     u_slice_4 FF  -28.2  36.8        28.2
-fill responses                 in   func   425   379.0    u_slice_7 SS  494.6   46.0        69.6          0    18.8     u_slice_4 FF  -22.9  18.8        22.9
-fill responses                 in   shift  425   379.0    u_slice_7 SS  9753.9  46.0        9328.9        0    18.8     u_slice_4 FF  -22.9  18.8        22.9
-class-change hints             out  func   460   414.8    u_slice_3 SS  492.5   45.2        32.5          -45  -11.9    u_slice_4 SS  -79.6  33.1        34.6
-class-change hints             out  shift  460   414.8    u_slice_3 SS  9751.8  45.2        9291.8        -45  -11.9    u_slice_4 SS  -79.6  33.1        34.6
-class-change hints             in   func   425   331.1    u_slice_7 SS  555.6   93.9        130.6         15   73.1     u_slice_0 FF  -11.3  58.1        26.3
-class-change hints             in   shift  425   331.1    u_slice_7 SS  9815.0  93.9        9390.0        15   73.1     u_slice_0 FF  -11.3  58.1        26.3
-flush and counter events       in   func   460   370.1    u_slice_0 SS  582.4   89.9        122.4         25   73.3     u_slice_4 FF  0.6    48.3        24.4
-flush and counter events       in   shift  460   370.1    u_slice_0 SS  9841.7  89.9        9381.7        25   73.3     u_slice_4 FF  0.6    48.3        24.4
-flush and counter events       out  func   435   336.5    u_slice_3 SS  506.1   98.5        71.1          -30  25.9     u_slice_2 FF  -87.1  55.9        57.1
-flush and counter events       out  shift  435   336.5    u_slice_3 SS  9765.4  98.5        9330.4        -30  25.9     u_slice_2 FF  -87.1  55.9        57.1
+reset from the spine pipeline  in   func   295   250.7    u_slice_3 SS  337.4   44.3        42.4          0    21.1     u_slice_4 FF  -35.6  21.1        35.6
+reset from the spine pipeline  in   shift  295   250.7    u_slice_3 SS  9596.7  44.3        9301.7        0    21.1     u_slice_4 FF  -35.6  21.1        35.6
+records from the crossbar      in   func   430   392.1    u_slice_5 SS  498.6   37.9        68.6          0    32.5     u_slice_2 FF  -28.7  32.5        28.7
+records from the crossbar      in   shift  430   392.1    u_slice_5 SS  9757.9  37.9        9327.9        0    32.5     u_slice_2 FF  -28.7  32.5        28.7
+records from the crossbar      out  func   395   252.8    u_slice_7 SS  511.4   142.2       116.4         -25  44.4     u_slice_6 FF  -83.9  69.4        58.9
+records from the crossbar      out  shift  395   252.8    u_slice_7 SS  9770.7  142.2       9375.7        -25  44.4     u_slice_6 FF  -83.9  69.4        58.9
+table requests                 out  func   445   380.9    u_slice_0 SS  475.0   64.1        30.0          -45  -8.8     u_slice_1 SS  -87.8  36.2        42.8
+table requests                 out  shift  445   380.9    u_slice_0 SS  9734.3  64.1        9289.3        -45  -8.8     u_slice_1 SS  -87.8  36.2        42.8
+table requests                 in   func   420   308.6    u_slice_5 SS  518.5   111.4       98.5          0    38.0     u_slice_4 FF  -28.2  38.0        28.2
+table requests                 in   shift  420   308.6    u_slice_5 SS  9777.8  111.4       9357.8        0    38.0     u_slice_4 FF  -28.2  38.0        28.2
+fill responses                 in   func   425   398.1    u_slice_5 SS  494.6   26.9        69.6          0    16.8     u_slice_4 FF  -22.9  16.8        22.9
+fill responses                 in   shift  425   398.1    u_slice_5 SS  9753.9  26.9        9328.9        0    16.8     u_slice_4 FF  -22.9  16.8        22.9
+class-change hints             out  func   460   364.0    u_slice_7 SS  492.5   96.0        32.5          -45  -11.8    u_slice_4 SS  -79.6  33.2        34.6
+class-change hints             out  shift  460   364.0    u_slice_7 SS  9751.8  96.0        9291.8        -45  -11.8    u_slice_4 SS  -79.6  33.2        34.6
+class-change hints             in   func   425   381.8    u_slice_5 SS  555.6   43.2        130.6         15   75.7     u_slice_0 FF  -11.3  60.7        26.3
+class-change hints             in   shift  425   381.8    u_slice_5 SS  9815.0  43.2        9390.0        15   75.7     u_slice_0 FF  -11.3  60.7        26.3
+flush and counter events       in   func   460   344.7    u_slice_7 SS  582.4   115.3       122.4         25   52.0     u_slice_4 FF  0.6    27.0        24.4
+flush and counter events       in   shift  460   344.7    u_slice_7 SS  9841.7  115.3       9381.7        25   52.0     u_slice_4 FF  0.6    27.0        24.4
+flush and counter events       out  func   435   327.0    u_slice_7 SS  506.1   108.0       71.1          -30  16.2     u_slice_2 FF  -87.1  46.2        57.1
+flush and counter events       out  shift  435   327.0    u_slice_7 SS  9765.4  108.0       9330.4        -30  16.2     u_slice_2 FF  -87.1  46.2        57.1
 scan                           in   func   330   no path                490.2   no path     160.2         0    no path                -26.7  no path     26.7
-scan                           in   shift  5500  1161.3   u_slice_7 SS  9749.5  4338.7      4249.5        80   180.2    u_slice_4 FF  -26.7  100.2       106.7
+scan                           in   shift  5500  1192.8   u_slice_7 SS  9749.5  4307.2      4249.5        80   178.5    u_slice_4 FF  -26.7  98.5        106.7
 scan                           out  func   330   no path                444.6   no path     114.6         -15  no path                -79.1  no path     64.1
-scan                           out  shift  5500  1217.5   u_slice_7 SS  9703.9  4282.5      4203.9        65   193.2    u_slice_1 FF  -79.1  128.2       144.1
+scan                           out  shift  5500  1272.6   u_slice_7 SS  9703.9  4227.4      4203.9        65   202.3    u_slice_1 FF  -79.1  137.3       144.1
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
 
 What the margins show
 ---------------------
 
-On the development build of ``6bcfd2a`` (run record
-*slice-budgets-sites*, run r12f) every row of the legs and budgets tables
-holds, late and early, in both modes at SS and FF, at every site. The
-worst margins on the top's side are 43.0 ps late (records into
-``u_slice_7`` at SS) and 18.8 ps early (fill responses into
-``u_slice_4`` at FF); on
-the slice's side they are 30.0 ps late (table requests out) and 22.9 ps
+On the layout of release 1.2 (commit ``250fb42``, run record
+*release-1.2*) every row of the legs and budgets tables holds, late and
+early, in both modes at SS and FF, at every site. The worst margins on
+the top's side are 26.9 ps late (fill responses into ``u_slice_5`` at SS)
+and 16.2 ps early (flush and counter events out of ``u_slice_2`` at FF);
+on the slice's side they are 30.0 ps late (table requests out) and 22.9 ps
 early (fill responses in). The scan pins keep over 4 ns in the shift mode.
 
-Two of the sixteen references miss the 10 ps: ``u_slice_3`` at +10.7 ps
-and ``u_slice_5`` at +10.2 ps, both at FF, so ``make site-legs`` fails on
-that layout. Both are far slices, whose clocks lag more at FF than at SS
-because more of their path is wire (12.0 ps and 17.7 ps of gap at the run
-before), and delay buffers and thresholds move both corners in the ratio
-of cell delays. Their SS references are -1.3 ps and -7.5 ps. Three
-attempts (a biased tree with delay buffers, trims on the global routes,
-and the ECO's balance on exact extraction in three versions) did not bring
-them inside; a shorter wire share on the far slices' clock paths would.
+One site misses the 10 ps of the clock references: ``u_slice_3``, at
+-10.9 ps at SS and +11.3 ps at FF, so ``make site-legs`` fails on that
+layout. Its reference reads 22.2 ps later against the spine's at FF than
+at SS; the other far slices read 6.5 to 9.5 ps, the near ones 1.8 to 9.3
+ps earlier. Delay buffers and thresholds move both corners in about the
+ratio of cell delays, so no setting of its chain brings both within 10 ps.
+Three attempts were made, each on its own cause (run record
+*slice-budgets-sites*):
+
+1. Balance on the router's extraction with a fixed offset for each tier
+   (run r12f): ``u_slice_3`` +10.7 ps and ``u_slice_5`` +10.2 ps at FF.
+2. The far slices' clock legs at twice the width and spacing (r13): the
+   FF-to-SS gap of ``u_slice_5`` fell from 17.7 to 1.1 ps, and of
+   ``u_slice_0`` from 8.0 to 0.6 ps, but that of ``u_slice_3`` stayed at
+   13.7 ps, and the ECO's offsets no longer matched sign-off.
+3. Balance on the open extractor that sign-off runs (r13c, r13d): the
+   ECO's reading and the site table agree within 2.2 ps, and every slice but
+   ``u_slice_3`` lies within 6 ps; ``u_slice_3`` read +10.6 ps at FF (r13c)
+   and -10.9 ps and +11.3 ps (r13d).
+
+Why ``u_slice_3``'s gap is the largest was not found. Its leg from the
+spine and its pin net are drawn like the other far slices' (about 158 um
+on M7 and 62 um on M6 at r13), and its leaf hangs from the same buffer of
+the tree's first level as ``u_slice_0``'s. The budgets at its pins do not
+depend on the reference alone: every leg and budget row holds with the
+reference as measured.
 
 Regenerating the tables
 -----------------------

@@ -332,3 +332,39 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0
      - 9765.6
      - 52589
+   * - slice-budgets-sites, top, run r13c (development build of 5dea7cf, sign-off --only)
+     - GDS, sign-off
+     - 35.4 (flow 35.4)
+     - 0
+     - 8.7 (flow 10.0)
+     - 0
+     - 0
+     -
+     - 52801
+   * - slice-budgets-sites, top, run r13d (development build of 250fb42, sign-off --only)
+     - GDS, sign-off
+     - 10.7 (flow 23.2)
+     - 0
+     - 9.6 (flow 10.1)
+     - 0
+     - 0
+     - 9840.0
+     - 52890
+   * - release-1.2, slice (commit 250fb42)
+     - GDS, sign-off
+     - 13.1
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 9596.8
+     - 63251
+   * - release-1.2, top (commit 250fb42)
+     - GDS, sign-off
+     - 10.7
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 9840.0
+     - 52890

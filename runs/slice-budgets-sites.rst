@@ -9,9 +9,11 @@ covers the work that makes the budgets hold at every site: budgets split
 again from the measured layouts, a top that closes against them, the slices
 balanced to their mean insertion, and a slice pin plan that keeps the pins
 off the top's strap columns. Every figure comes from the development build
-of this work, runs r12 to r12f below, with the sign-off parasitics of a
+of this work, runs r12 to r13d below, with the sign-off parasitics of a
 ``signoff run --only`` run of each layout (``slack,electrical``, at the
-slice also ``ir``). None of it is a release run.
+slice also ``ir``, at the top from r13 also ``clocks``). None of it is a
+release run; the layout of r13d is the one that the release run rebuilt
+(the same final DEF at both levels), in run record *release-1.2*.
 
 Checks seen failing first
 -------------------------
@@ -101,6 +103,41 @@ Top runs
      - every leg and budget row holds; 14 of 16 references within 10 ps,
        ``u_slice_3`` +10.7 ps and ``u_slice_5`` +10.2 ps at FF; sign-off
        slack and electrical pass; 2 far legs routed again
+   * - r13 (tree stage and later)
+     - each far slice's clock leg, from the leaf buffer in the spine to the
+       pin, on twice the width and spacing; each head's ``port_valid``
+       clock delayed to 30 ps past the mean late arrival
+     - sign-off setup +7.0 ps (``head6_valid`` into ``port_valid``, with two
+       hold buffers of 57 ps that the tree stage's hold repair had put on
+       its D pin); the far slices' FF-to-SS gaps 0.6, 13.7, 1.1 and 3.9 ps
+       (r12f: 8.0, 12.0, 17.7 and 6.3 ps), but sign-off read them 14.1 to
+       20.4 ps later than the ECO's extraction against the 7.4 ps and 6.1
+       ps that the ECO allowed: ``u_slice_3`` +13.5 ps at FF, ``u_slice_5``
+       +11.2 ps at SS and +12.3 ps at FF
+   * - r13b (ECO only)
+     - hold buffers taken out where the setup slack through them is under
+       40 ps and the hold slack keeps the margin after 30 ps
+     - 6 taken out, the flow's setup from +22.9 ps to +35.4 ps; stopped
+       after the ECO for r13c
+   * - r13c (ECO only, commit ``5dea7cf``)
+     - the ECO balances the slices on the open extractor that sign-off
+       runs (a DEF of its design, the session's cut resistances), without
+       offsets by tier
+     - sign-off setup +35.4 ps (``head6_valid``), hold +8.7 ps (a head 2
+       record input at FF); on the open extraction every slice within
+       7.5 ps of the spine's mean but ``u_slice_3`` at FF (+11.0 ps, -7.5
+       ps at SS), whose FF-to-SS gap of 18.5 ps no threshold or buffer
+       count narrows; 7 hold buffers taken out
+   * - r13d (tree stage and later, commit ``250fb42``, the release's layout)
+     - the head ``port_valid`` delay bounded to a lead of 27 ps past the
+       mean late arrival, a buffer that carries a register past it taken
+       back (at r13c head 1's read 38.1 ps past sign-off's mean, over the
+       37.0 ps that the clock check allows, which failed it)
+     - sign-off setup +10.7 ps (``hint_ready`` into the hint port's
+       ``hint_transfer``), +17.4 ps at ``head6_valid``, hold +9.6 ps (a head
+       2 record input at FF); the flow reads setup +23.2 ps; on the open
+       extraction ``u_slice_3`` -9.8 ps at SS and +11.7 ps at FF, every
+       other slice within 5.0 ps; 14 hold buffers taken out
 
 The global routes were no guide for the far slices' clocks: between the
 rounds of the route stage and the second global route after the repairs,
@@ -254,17 +291,22 @@ drop is 1.43% on VDD and 1.28% on VSS, as at ``eff714e``.
 What failed or went unchecked
 -----------------------------
 
-* Two references stay over 10 ps at FF (``u_slice_3`` +10.7 ps,
-  ``u_slice_5`` +10.2 ps), so ``make site-legs`` fails on r12f. The cause
-  is the wire share of the far slices' clock paths, which no delay buffer
-  or threshold evens out.
-* The top's setup is +3.7 ps against +32.4 ps at ``eff714e``. The tree
-  builder's view with the mean insertion plus 80 ps delays the register
-  tree unevenly; hanging the slices on the built tree instead, with the
-  builder left to the registers, was written and taken back before it ran,
-  for lack of time.
+* At r12f two references stayed over 10 ps at FF (``u_slice_3`` +10.7
+  ps, ``u_slice_5`` +10.2 ps). After the runs r13 to r13d one stays over:
+  ``u_slice_3``, -10.9 ps at SS and +11.3 ps at FF on the release's layout
+  (r13d), so ``make site-legs`` fails there. Its FF-to-SS gap of 22.2 ps
+  is the largest of the far slices, and why was not found (*Slice port
+  budgets*, section What the margins show).
+* The top's setup was +3.7 ps at r12f. It came back to +35.4 ps at r13c,
+  whose head ``port_valid`` registers stood past the port register skew
+  that sign-off allows; with that bounded, the release's layout (r13d)
+  gives +10.7 ps, on ``hint_ready`` into the hint port (+20.9 ps on the
+  same path at r12f), against +32.4 ps at ``eff714e``. Hanging the slices
+  on the built tree instead, with the builder left to the registers, was
+  not tried.
 * The flat timing, the correlation run, the hand-off views and the release
-  runs did not run on these layouts.
+  runs ran on the release's layout (r13d) only, in run record
+  *release-1.2*.
 * In a session with the budget views, the slew of one far leg read
   152.0 ps where the views give 263.5 ps; the cause is not found, and the
   ECO reads the views.
