@@ -334,8 +334,55 @@ ran the machine out of memory (section Own checks): the kernel stopped the
 top's run and the slice's was stopped by hand. Both were started again at
 05:07 UTC, after the call, with ``-j 4`` at the slice and ``-j 6`` at the
 top to leave memory for ``make handoff`` and the flat sessions beside
-them. They had not ended when this record was written; every check that
-had ended by then passed. Their verdicts are not on record here.
+them. Under the release bars an open item fails, and the record check
+compares the figures with ``runs/signoff.csv`` of the call.
+
+Slice (05:07 to 05:40 UTC)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  lvs          7 of 7 items passed, 206 s
+    PASS  crossings    2 of 2 items passed, 372 s
+    PASS  equiv        6 of 6 items passed, 436 s
+    PASS  electrical   13 of 13 items passed, 796 s
+    PASS  parasitics   3 of 3 items passed, 799 s
+    PASS  corners      11 of 11 items passed, 800 s
+    PASS  slack        36 of 36 items passed, 801 s
+    PASS  bench        15 of 15 items passed, 869 s
+    PASS  routing      6 of 6 items passed, 976 s
+    PASS  coverage     4 of 4 items passed, 983 s
+    PASS  rtl          7 of 7 items passed, 1027 s
+    PASS  macros       11 of 11 items passed, 1480 s
+    PASS  exceptions   3 of 3 items passed, 1525 s
+    PASS  constrained  19 of 19 items passed, 1526 s
+    PASS  clocks       10 of 10 items passed, 1526 s
+    PASS  sdc          20 of 20 items passed, 1527 s
+    PASS  power        3 of 3 items passed, 1673 s
+    PASS  drc          3 of 3 items passed, 1726 s
+    PASS  ir           2 of 2 items passed, 1764 s
+    PASS  gatesim      24 of 24 items passed, 1817 s
+    PASS  mutants      2 of 2 items passed, 1968 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS attribution_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check names a survivor that the call's run did not: slice
+mutant 2, bit 0 of ``added_increment | item_increment[i]`` stuck at 1 in
+lane 3's ``slot_result`` (``rtl/entry_merge_apply.sv``, line 63). A release
+counts only the design's own bench; the call's run also counted the
+project's other benches, one of which catches it. It needs a case in the
+slice's own bench, which was not written in this work.
+
+Top: @TOPRELEASE@
 
 What failed or went unchecked
 -----------------------------
@@ -355,3 +402,5 @@ What failed or went unchecked
   over the route stage's 16 ps margin.
 * ``make flat-timing`` did not pass inside the call (above), a fault of
   how the runs were scheduled, not of the design.
+* Slice mutant 2 survives the slice's own bench in the release run; no
+  case for it was written (section Release runs).
