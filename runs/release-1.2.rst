@@ -382,7 +382,9 @@ counts only the design's own bench; the call's run also counted the
 project's other benches, one of which catches it. It needs a case in the
 slice's own bench, which was not written in this work.
 
-Top: @TOPRELEASE@
+Top: the run had not ended when this record was written; every check
+that had ended by then (through ``gatesim`` at 2,006 s) passed. Its
+verdict is not on record here.
 
 What failed or went unchecked
 -----------------------------
