@@ -383,7 +383,7 @@ project's other benches, one of which catches it. It needs a case in the
 slice's own bench, which was not written in this work.
 
 Top: the run had not ended when this record was written; every check
-that had ended by then (through ``gatesim`` at 2,006 s) passed. Its
+that had ended by 06:12 UTC (through ``sdc`` at 2,376 s; ``mutants`` and ``drc`` still running) passed. Its
 verdict is not on record here.
 
 What failed or went unchecked
