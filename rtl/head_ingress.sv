@@ -34,6 +34,9 @@ module head_ingress
   logic [LINE_BITS-1:0]          port_line;
   logic [2:0]                    port_slice;
   logic                          port_enabled;
+  logic                          port_new;
+  logic                          port_lookup;
+  logic                          port_enabled_held;
 
   logic                          skid_valid;
   logic [SLICE_RECORD_BITS-1:0]  skid_record;
@@ -76,8 +79,17 @@ module head_ingress
     end
   end
 
-  // look up the tenant
-  assign port_enabled = tenant_enable[port_record[9:2]];
+  // Look up the tenant in the cycle after the record enters the port
+  // register, and hold that value while the record waits there, so that a
+  // tenant-enable write does not filter a waiting record again.
+  assign port_lookup = tenant_enable[port_record[9:2]];
+  assign port_enabled = port_new ? port_lookup : port_enabled_held;
+
+  always_ff @(posedge clk) begin
+    if (port_new) begin
+      port_enabled_held <= port_lookup;
+    end
+  end
 
   // The skid register copies the port register, with its hash and lookup,
   // in every cycle that it is empty, so its clock enable is a flop.
@@ -118,10 +130,12 @@ module head_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid <= 1'b0;
+      port_new <= 1'b0;
       skid_valid <= 1'b0;
       head_ready <= 1'b0;
     end else begin
       port_valid <= (head_ready && head_valid) || port_kept;
+      port_new <= head_ready && head_valid;
       skid_valid <= move || skid_kept;
       head_ready <= !((move || skid_kept) && (head_ready || port_kept));
     end
