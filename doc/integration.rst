@@ -245,7 +245,10 @@ Configuration bus
 =================
 
 The AXI4-Lite port has a budget of 810 ps against ``s_axi_aclk`` on every
-input and output. It accepts one access at a time. While the core domain is in
+input and output. It holds one write address, one write data and one read
+address and runs one access at a time, a write first when its address and
+data are both there, so reads can be taken and answered while a write waits
+for its address or data. While the core domain is in
 reset it holds its readies low, and it answers an access that a core reset
 interrupts with SLVERR. Software that writes ``TENANT_ENABLE`` can rely on
 every record accepted after the write's B response being filtered by the new

@@ -231,7 +231,8 @@ Table requests
    is answered with two beats. A write carries one half line and gets no
    response. The two beats of a writeback leave as beat 0 and then beat 1,
    and they always leave before the fill read of the miss that evicted the
-   line. Their tag carries the index of that miss, or index 0 during a flush.
+   line. Their tag carries the index of that miss. The writebacks of the
+   flush itself carry index 0.
 
 Table responses
    The block takes one response beat in every cycle, so ``table_rsp_ready``
@@ -244,10 +245,12 @@ Hints
    wait too. No hint is lost.
 
 AXI4-Lite
-   The slave takes one access at a time. It accepts a write's address and
-   data in either order or together, and answers every write with one B and
-   every read with one R. It takes no new address until the previous response
-   has been transferred.
+   The slave holds one write address, one write data and one read address,
+   and runs one access at a time, a write first when its address and data
+   are both there. It can take and answer reads while a write waits for its
+   address or data. No ready is high while an access runs or a response
+   waits. It accepts a write's address and data in either order or
+   together, and answers every write with one B and every read with one R.
 
 Port timing
 ===========
@@ -348,7 +351,8 @@ Reserved bits read 0, and writes to them are ignored.
      - ``RECORDS``
      - RO
      - 0
-     - records steered to slices
+     - records steered to slices, counted when the record enters its
+       slice's queue in the ingress, which a busy slice can delay
    * - 0x014
      - ``DROPPED_OP``
      - RO
@@ -389,13 +393,15 @@ Reserved bits read 0, and writes to them are ignored.
 
 The counters are 32 bits wide and wrap, and a core reset clears them. A
 counter lags its events by up to three cycles, so a read can miss the events
-of the last three cycles before the registers take it.
+of the last three cycles before the registers take it. The registers take a
+read at the first ``clk`` edge after its AR handshake, or after the access
+ahead of it.
 
 An access gets SLVERR, and has no effect, when its address is not in the map,
 when it writes a read-only register, or when the core domain is in reset. A
 read with SLVERR returns 0. ``s_axi_wstrb`` selects the byte lanes written in
 a RW register, and ``CONTROL.FLUSH`` is in lane 0. A write with no lane set
-gets OKAY and changes nothing.
+to a RW register gets OKAY and changes nothing.
 
 Resets at the ports
 ===================
@@ -434,6 +440,7 @@ low.
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - the eighth ``s_axi_aclk`` edge at the latest
 
+An output that is high from edge N can first transfer at edge N+1.
 The AXI readies stay low while a response is still waiting for its master. An
 access that is offered in the first cycle after a reset ends waits for its
 ready and then completes normally.
@@ -635,7 +642,8 @@ Flush against records and fills
    that reaches S0 after ``flush_start`` starts a fill during the flush.
    Records that are still on their way to S0 wait and are processed after the
    flush. Which of the records in flight at the time of the ``CONTROL`` write
-   fall on either side is free. After the flush every line is invalid.
+   fall on either side is free. A record accepted at a head port after the
+   ``CONTROL`` write's B response reaches S0 after ``flush_start``. After the flush every line is invalid.
 
 The end of a flush
    ``CONTROL.FLUSH`` reads 0 once every slice has handed its last write beat
@@ -659,14 +667,15 @@ A flush with ``hint_ready`` held low
 
 A tenant-enable write with records in flight
    A record is filtered by the value that holds in the cycle after it enters
-   the head port register. A record accepted at a head port after the write's
-   B response is therefore filtered by the new value, and a record accepted
-   earlier may be filtered by either value.
+   the head port register. A record accepted before the write's first
+   handshake is filtered by the old value, one accepted after its B response
+   by the new value, and one accepted between them by either.
 
 AXI accesses during a core reset
    The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
    low while the core domain is in reset. An access that it accepted before
-   it saw the reset and that the reset interrupts gets SLVERR. Whatever the
+   it saw the reset and that the reset interrupts gets SLVERR. A read
+   answered OKAY returns the values from before the reset. Whatever the
    response, the registers hold their reset values after the core reset.
 
 AXI accesses during an AXI reset
@@ -678,13 +687,15 @@ Both resets together
    free. The slave opens when both domains are out of reset.
 
 A read and a write offered together
-   The slave takes them one at a time, and their order is free.
+   The slave can take both addresses at one edge. It runs them one at a
+   time, and their order is free.
 
 Hints of one page
    Between core resets, the hints of one page leave in the order of its class
    changes. Each hint's old class is the new class of the page's previous
-   hint, or the class fetched from the table for the first hint after a fill,
-   and when the block is idle the last hint's new class is the page's class.
+   hint since the last core reset, and the first hint after a core reset has
+   the class fetched from the table. When the block is idle the last hint's
+   new class is the page's class.
    A merge hint is never overtaken by a later hint of its page. The order
    between hints of different pages is free, for hints raised in the same
    cycle too.

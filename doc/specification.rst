@@ -692,8 +692,8 @@ write of one half line (four entries) chosen by ``table_req_beat``. A reset
 between two writeback beats therefore leaves no partial burst at the
 neighbour (finding R7). The table tag is {slice, pending index}. A fill read
 carries the index of its pending line and beat 0. A writeback beat carries the
-index of the miss that evicted the line, or index 0 during a flush, and gets
-no response.
+index of the miss that evicted the line, a writeback of the flush itself
+carries index 0, and neither gets a response.
 
 Each slice column has a request arbiter in the spine, and the table port
 serves the three columns round-robin. Neither reorders the requests of one
