@@ -78,7 +78,8 @@
       "+test=reset_both",
       "+test=vectors",
       "+test=random +random_sets +seed=7",
-      "+test=limits"
+      "+test=limits",
+      "+test=tenant_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,8 @@ The plan of Restharrow-HAT was reviewed in two rounds, the first before any
 design work, and each finding came with a failing case worked through the
 plan. The first round gave R1 to R15 and the second C1 to C5. R16 to R18 come
 from later work on the specification, R19 to R25 from the RTL and the
-first layouts, and R26 from the top's gate-level runs after the RTL freeze.
+first layouts, R26 from the top's gate-level runs after the RTL freeze, and
+R27 from a directed case of the top bench after the freeze.
 The table keeps each finding with its severity, the fix or the reason for
 none, and the runs that cover it.
 
@@ -343,3 +344,18 @@ the bench runs and placements that the README's status section names.
        credit overflow that fails ``request_credits_bounded`` (run record
        *gatesim-reset-arming*)
      - fixed in the RTL after the freeze, checks only
+   * - R27
+     - Heads 0 to 3 hold records of tenant 9 in their port registers, with
+       the skid registers full and slice 2 taking no records, when a write
+       of TENANT_ENABLE disables tenant 9. The ingress looked the tenant up
+       again in every cycle that a record waited there, so the four records
+       were dropped although the tenant was enabled in the cycle after they
+       entered. RECORDS came out four short and DROPPED_TENANT four high,
+       and no fill read was made for their lines.
+     - serious
+     - A flop for each head takes the lookup in the cycle after a record
+       enters the port register and holds it while the record waits there.
+       The skid register copies that value.
+     - ``+test=tenant_hold`` of the top bench, which fails on the ingress
+       before the fix
+     - fixed in the RTL after the freeze

@@ -358,8 +358,9 @@ Head ingress
 ------------
 
 The ingress looks up the tenant and checks the op of a record in the cycle
-after the record enters the head port register. Records of op 3 and records
-of disabled tenants are dropped there. Every other record goes to the queue
+after the record enters the head port register, and a record that waits
+there or in the skid register keeps the result of that lookup. Records of
+op 3 and records of disabled tenants are dropped there. Every other record goes to the queue
 of its slice. When a record waits in the skid register because its slice's
 queue is full, the younger record in the port register may pass it if it is
 bound for another slice. The order that you can observe is given in the

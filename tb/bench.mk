@@ -12,7 +12,8 @@ TOP_BENCH_FILES := tb/hat_tb_pkg.sv tb/hat_tb.sv
 
 # A run names a test, and further plusargs follow it joined by '+', so random+seed=2 runs
 # +test=random +seed=2. The core clock's +period_ns comes last, as in the sign-off runs.
-TOP_RUNS := workload latency random review review2 ports reset_core reset_axi reset_both vectors random+random_sets+seed=7 limits
+TOP_RUNS := workload latency random review review2 ports reset_core reset_axi reset_both vectors random+random_sets+seed=7 limits \
+	tenant_hold
 
 SLICE_BENCH_FILES := $(sort $(wildcard tb/slice_tb_*.sv)) tb/slice_tb.sv
 SLICE_RUNS ?= workload random random+seed=2 pending c1 c2 c2+seed=4 hints saturate flush reset stalls r18 flush_done

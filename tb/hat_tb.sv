@@ -3230,6 +3230,173 @@ module hat_tb;
     wait_heads_idle();
   endtask
 
+  // tenant-enable write against records held in the head port registers
+  localparam int HOLD_SLICE = 2;
+  localparam int HOLD_HEADS = 4;
+  localparam int HOLD_ROUND_TRIP = 1200;
+  localparam int HOLD_WRITE_EDGE = 1000;
+  localparam int HOLD_LATE_EDGE = 994;
+  localparam logic [7:0] HOLD_TENANT = 8'd9;
+  localparam logic [31:0] HOLD_ENABLE = 32'hFFFF_FDFF;
+
+  // last transfer at each head port, and the first edge with ready high after it
+  longint head_transfer_cycle [HEADS];
+  longint head_free_cycle [HEADS];
+
+  initial begin
+    for (int head = 0; head < head_count; head++) begin
+      head_transfer_cycle[head] = -1;
+      head_free_cycle[head] = NEVER;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int head = 0; head < head_count; head++) begin
+      if (head_ready[head] === 1'b1 && head_valid[head]) begin
+        head_transfer_cycle[head] = cycle;
+        head_free_cycle[head] = NEVER;
+      end else if (head_ready[head] === 1'b1 && head_free_cycle[head] == NEVER) begin
+        head_free_cycle[head] = cycle;
+      end
+    end
+  end
+
+  function automatic logic [32:0] hold_line(int set);
+    logic [32:0] line;
+    line = fresh_line(HOLD_SLICE, set);
+    if (line_slice(line) != HOLD_SLICE) begin
+      fail($sformatf("tenant hold: line %09h hashes to slice %0d, not %0d", line, line_slice(line), HOLD_SLICE));
+    end
+    return line;
+  endfunction
+
+  task automatic test_tenant_hold();
+    logic [32:0] read_lines [HEADS];
+    logic [32:0] held_lines [HOLD_HEADS];
+    logic [32:0] dropped_lines [HEADS];
+    logic [32:0] line;
+    int writes [HOLD_HEADS];
+    int write_total;
+    int set;
+    longint first;
+    longint accepted;
+    longint handshake;
+    longint entered [HOLD_HEADS];
+    initial_pattern = PATTERN_COLD;
+    watchdog_cycles = 20000;
+    // The slice and its record link take seven writes before the stream stalls, so head 0 sends one
+    // more than heads 1 and 2. Head 3 fills its own queue, skid and port registers.
+    writes = '{7, 6, 6, 4};
+    write_total = 0;
+    set = 0;
+
+    // take every pending line of the slice and hold back its fills
+    round_trip = HOLD_ROUND_TRIP;
+    @(negedge clk);
+    for (int head = 0; head < head_count; head++) begin
+      read_lines[head] = hold_line(set++);
+      offer(head, make_record(make_page(read_lines[head], head), 4'(head), HOLD_TENANT, OP_READ));
+    end
+    wait_heads_idle();
+    first = head_transfer_cycle[0];
+    for (int head = 0; head < head_count; head++) begin
+      wait_fill_accepted(read_lines[head], accepted);
+    end
+    round_trip = ROUND_TRIP;
+    $display("cycle %0d: tenant hold: eight reads of slice %0d taken at cycle %0d (edge 0 below), fills held for %0d cycles",
+             cycle, HOLD_SLICE, first, HOLD_ROUND_TRIP);
+
+    // fill heads 0 to 2 up to their port registers
+    for (int head = 0; head < HOLD_HEADS - 1; head++) begin
+      for (int count = 0; count < writes[head]; count++) begin
+        line = hold_line(set++);
+        offer(head, make_record(make_page(line, count), 4'(head), HOLD_TENANT, OP_WRITE));
+      end
+      held_lines[head] = line;
+      write_total += writes[head];
+    end
+
+    // fill head 3 just before the write
+    until_cycle(first + HOLD_LATE_EDGE);
+    for (int count = 0; count < writes[HOLD_HEADS - 1]; count++) begin
+      line = hold_line(set++);
+      offer(HOLD_HEADS - 1, make_record(make_page(line, count), 4'(HOLD_HEADS - 1), HOLD_TENANT, OP_WRITE));
+    end
+    held_lines[HOLD_HEADS - 1] = line;
+    write_total += writes[HOLD_HEADS - 1];
+
+    // note the edge at which each held record entered
+    until_cycle(first + HOLD_WRITE_EDGE);
+    for (int head = 0; head < HOLD_HEADS; head++) begin
+      entered[head] = head_transfer_cycle[head];
+      if (head_queue[head].size() != 0 || head_valid[head]) begin
+        fail($sformatf("tenant hold: head %0d still offers records before the write", head));
+      end
+    end
+
+    // disable tenant 9 while the records wait
+    $display("cycle %0d: tenant hold: TENANT_ENABLE[0] write of %08h", cycle, HOLD_ENABLE);
+    write_tenant_word(0, HOLD_ENABLE);
+    handshake = (axi_address_cycle > axi_data_cycle) ? axi_address_cycle : axi_data_cycle;
+    $display("cycle %0d: tenant hold: write address at edge %0d, data at edge %0d, response at edge %0d", cycle,
+             axi_address_cycle - first, axi_data_cycle - first, axi_write_answer_cycle - first);
+
+    // check that each record sat in its port register through the handshakes
+    for (int head = 0; head < HOLD_HEADS; head++) begin
+      $display("cycle %0d: tenant hold: head %0d record for line %09h entered at edge %0d, ready high again at %0s",
+               cycle, head, held_lines[head], entered[head] - first,
+               head_free_cycle[head] == NEVER ? "no edge yet" : $sformatf("edge %0d", head_free_cycle[head] - first));
+      if (head_transfer_cycle[head] != entered[head] || entered[head] >= handshake ||
+          head_free_cycle[head] <= handshake) begin
+        fail($sformatf("tenant hold: head %0d record of edge %0d did not wait in the port register through edge %0d",
+                       head, entered[head] - first, handshake - first));
+      end
+    end
+    foreach (reads_waiting[tag]) begin
+      if (reads_waiting[tag].due <= axi_write_answer_cycle) begin
+        fail($sformatf("tenant hold: fill of line %09h due before the write response", reads_waiting[tag].line));
+      end
+    end
+    if (reads_waiting.num() != HEADS) begin
+      fail($sformatf("tenant hold: %0d fills outstanding at the write response, expected %0d", reads_waiting.num(),
+                     HEADS));
+    end
+
+    // offer records that the new value drops
+    for (int head = 0; head < head_count; head++) begin
+      dropped_lines[head] = hold_line(set++);
+      offer(head, make_record(make_page(dropped_lines[head], head), 4'(head), HOLD_TENANT, OP_READ));
+    end
+    wait_heads_idle();
+    for (int head = 0; head < head_count; head++) begin
+      $display("cycle %0d: tenant hold: head %0d record for line %09h entered at edge %0d", cycle, head,
+               dropped_lines[head], head_transfer_cycle[head] - first);
+      if (head_transfer_cycle[head] <= axi_write_answer_cycle) begin
+        fail($sformatf("tenant hold: head %0d took a record for the new value before the write response", head));
+      end
+    end
+    wait_quiet(40);
+    $display("cycle %0d: tenant hold: stream drained", cycle);
+
+    // check the counters and fill reads against the rule
+    expect_counter(REG_RECORDS, HEADS + write_total, "RECORDS");
+    expect_counter(REG_DROPPED_TENANT, HEADS, "DROPPED_TENANT");
+    expect_counter(REG_DROPPED_OP, 0, "DROPPED_OP");
+    for (int head = 0; head < HOLD_HEADS; head++) begin
+      if (!line_reads.exists(held_lines[head]) || line_reads[held_lines[head]] != 1) begin
+        fail($sformatf("tenant hold: line %09h of the record held at head %0d fetched %0d times, expected once",
+                       held_lines[head], head, line_reads.exists(held_lines[head]) ? line_reads[held_lines[head]] : 0));
+      end
+    end
+    for (int head = 0; head < head_count; head++) begin
+      if (line_reads.exists(dropped_lines[head])) begin
+        fail($sformatf("tenant hold: line %09h of a record dropped at head %0d was fetched", dropped_lines[head],
+                       head));
+      end
+    end
+    $display("cycle %0d: tenant hold: counters and fill reads checked", cycle);
+  endtask
+
   // records and expected table from the reference model
   logic [55:0] case_stream [0:65535];
   logic [99:0] case_table [0:16383];
@@ -3328,7 +3495,7 @@ module hat_tb;
   endtask
 
   string test_names [] = '{"workload", "latency", "random", "review", "review2", "ports", "reset_core", "reset_axi", "reset_both", "vectors",
-                          "limits"};
+                          "limits", "tenant_hold"};
 
   // start, tests and verdict
   bit test_started = 1'b0;
@@ -3482,6 +3649,16 @@ module hat_tb;
         @(negedge clk);
       end
       test_limits();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    if (selected("tenant_hold")) begin
+      while (!test_started) begin
+        @(negedge clk);
+      end
+      test_tenant_hold();
       test_done = 1;
     end
   end
