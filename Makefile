@@ -22,6 +22,7 @@ include tools/eqcheck.mk
 -include flow/handoff.mk
 -include flow/site_legs.mk
 -include flow/cells.mk
+-include flow/register_files.mk
 -include tb/coverage.mk
 
 .PHONY: help ci ci-model ci-parallel ci-function ci-flow ci-after ci-equivalence ci-early ci-check ci-scan
@@ -36,6 +37,7 @@ help:
 	@echo "make signoff         every level to GDS, the sign-off command and the own checks"
 	@echo "make handoff         the hand-off views of both levels, read back, with a manifest"
 	@echo "make correlation     the flow's extraction against the open extractor on the final layouts"
+	@echo "make register-files  the clock to output, setup and hold that the slice's slack leaves the register files"
 
 # checks of every landing, in the order that fails soonest; the sign-off
 # command's function checks run beside the flow, on CPUs of their own
