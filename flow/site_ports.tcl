@@ -13,7 +13,10 @@ set legs_dir $::env(SITE_LEGS_DIR)
 set slice_netlist $::env(SLICE_FINAL)
 set slice_spef $::env(SLICE_SPEF_DIR)/$corner.spef
 set slice_sdc constraints/attribution_slice/$mode.sdc
-file mkdir $legs_dir/liberty_$corner
+# Each session writes its own copies, since the sessions of one corner run
+# side by side.
+set liberty_dir $legs_dir/liberty_${mode}_$corner
+file mkdir $liberty_dir
 
 # check the inputs
 foreach file [concat [corner_libraries $corner] $slice_netlist $slice_spef $slice_sdc] {
@@ -33,7 +36,7 @@ foreach lib [corner_libraries $corner] {
     read_liberty $lib
     continue
   }
-  set copy $legs_dir/liberty_$corner/[file tail $lib]
+  set copy $liberty_dir/[file tail $lib]
   set source [open $lib]
   set target [open $copy w]
   set group {}
