@@ -860,8 +860,8 @@ buffer. The timing ECO gives the far slices' nets with the largest product
 of resistance and coupling twice the spacing on M6 and M7, and routes again
 the legs that read over 90% of the slew limit (run record *top-far-legs*).
 
-Every port except ``rst_n`` and ``s_axi_aresetn`` meets a buffer beside its
-pin before any logic, the two reset pins among them. The placement puts a
+Every signal port meets a buffer beside its pin before any logic, the two
+reset pins among them. The placement puts a
 BUFx4 there and keeps it, with the net between it and the pin, through
 every later stage; the floorplan check fails on a port that meets logic
 without one. The clock ports meet the root buffers of their trees, and the
