@@ -78,8 +78,7 @@
       "+test=reset_both",
       "+test=vectors",
       "+test=random +random_sets +seed=7",
-      "+test=limits",
-      "+test=tenant_hold"
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

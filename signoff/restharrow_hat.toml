@@ -16,6 +16,13 @@ sdc = ["constraints/restharrow_hat/func.sdc"]
 name = "shift"
 sdc = ["constraints/restharrow_hat/shift.sdc"]
 
+# Directed cases beyond the twelve runs that the design description allows
+[[extra_bench]]
+top = "hat_tb"
+files = ["tb/hat_tb_pkg.sv", "tb/hat_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tenant_hold"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
