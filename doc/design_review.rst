@@ -358,4 +358,5 @@ the bench runs and placements that the README's status section names.
        The skid register copies that value.
      - ``+test=tenant_hold`` of the top bench, which fails on the ingress
        before the fix
-     - fixed in the RTL after the freeze
+     - fixed in the RTL after the freeze, and the top laid out again
+       (run record *release-1.3*)

@@ -4,18 +4,22 @@ Restharrow-HAT integration notes
 
 Restharrow-HAT sits between the eight heads of the memory expander, the DRAM
 controller's scheduler, which serves its vector-table port, the placement
-engine, which takes its hints, and the configuration bus. Its outline is the
-L that the RTL freeze fixed. The bounding box is 391.104 x 782.840 um, and
-the northeast notch at x 195.552 to 391.104 um and y 391.420 to 782.840 um
-is left out of it, which leaves 229,629 um2. The scheduler fills the notch,
-so the vector-table port is on the notch edges next to it. The sizes are derived in the *Top-level
+engine, which takes its hints, and the configuration bus. Its outline is an
+L. The bounding box is 390.204 x 780.680 um, and the northeast notch at x
+195.102 to 390.204 um and y 390.340 to 780.680 um is left out of it, which
+leaves 228,468 um2. The scheduler fills the notch, so the vector-table port
+is on the notch edges next to it. The outline lies inside the one that the
+RTL freeze fixed (391.104 x 782.840 um, notch from x 195.552 um and y
+391.420 um), because the slice came out 118.044 x 154.170 um, smaller than
+the freeze's 118.368 x 154.710 um. The sizes are derived in the *Top-level
 floorplan*, section Outline at RTL freeze. The ports, their timing and the
 outcome at each of them are given in the *Restharrow-HAT interface
 specification*.
 
-The figures below come from the layouts of run *signoff-closed* (commit
-``eff714e``), and from the runs named beside them. Both levels are signed
-off there, and ``signoff/pending`` is empty.
+The figures below come from the layouts of run *release-1.3* (the top of
+commit ``9697d79`` with the slice of release 1.2), and from the runs named
+beside them. Both levels are signed off there, and ``signoff/pending`` is
+empty.
 
 Outline and pins
 ================
@@ -32,31 +36,31 @@ Every signal pin lies on an edge of the L, on the layers below.
    * - ``head0`` to ``head3``
      - west
      - M4, M6
-     - y 354.0 to 440.0, the four heads interleaved
+     - y 357.7 to 406.8, the four heads interleaved
    * - ``head4``, ``head5``
      - south
      - M5, M7
-     - x 126.6 to 133.9, in the channel between the first two slice columns
+     - x 126.3 to 132.8, in the channel between the first two slice columns
    * - ``head6``, ``head7``
      - south
      - M5, M7
-     - x 255.0 to 260.7, in the channel between the second and third columns
+     - x 254.4 to 260.0, in the channel between the second and third columns
    * - ``table_req_*``, ``table_req_ready``
-     - notch south edge, y 391.420
+     - notch south edge, y 390.340
      - M5
-     - x 196.6 to 239.7, every third track from the inner corner east
+     - x 196.1 to 239.2, every third track from the inner corner east
    * - ``clk``, ``rst_n``, ``table_rsp_*``, ``table_rsp_ready``
-     - notch west edge, x 195.552
+     - notch west edge, x 195.102
      - M4
-     - y 392.5 to 431.0, ``clk`` first from the inner corner north
+     - y 391.4 to 429.8, ``clk`` first from the inner corner north
    * - ``hint_*``, ``s_axi_*``
      - north
      - M5, M7
-     - x 136.5 to 168.8, above the branch
+     - x 136.1 to 192.8, above the branch
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - north
      - M5, M7 (``scan_en`` on M7)
-     - x 8.1 to 126.4, above the north slices
+     - x 8.1 to 126.1, above the north slices
 
 The notch pins stand 0.1 um inside the notch edges, because the router
 counts the notch as an obstruction. Connect them from the notch side on
@@ -64,10 +68,13 @@ their own layer, with a wire that crosses the edge. The scheduler's pins
 should face them, so that the port's wires stay short enough for its 260 ps
 budget.
 
-The block keeps its cells and rows 7.5 um and its supply straps at least
-7.2 um inside every edge of the L. Only the pins and the wires that leave
-them reach the edge, so the chip needs no keep-out of its own outside the
-outline. Inside the outline the block uses M1 to M9, and the chip must place
+The block keeps its cells and rows 7.5 um inside every edge of the L, and
+its supply straps at least 7.2 um inside the four outer edges. Along the
+notch's two edges the straps come closer, to within 0.1 um of its west
+edge on M5 and M6 and within 0.6 um of its south edge on M5 to M7.
+Only the pins, the wires that leave them and the straps reach that close,
+so the chip needs no keep-out of its own outside the outline. Inside the
+outline the block uses M1 to M9, and the chip must place
 no shape there except the wires that meet the pins and its connections to
 the M9 supply straps. Note that the block's DRC ran on the block alone, so
 the spacing between its edge pins and the chip's shapes is not checked.
@@ -84,26 +91,26 @@ and the skew that they allow at the pins, in ps. It comes from the timer
 sessions of the *Slice port budgets* (section Regenerating the tables) on the
 top's final database.
 
-.. site legs table: clock pins, run top-far-legs, fifth attempt (layout of eff714e)
+.. site legs table: clock pins, run release-1.3 (layout of commit 9697d79)
 
 ======  ================  ===============  ================  ===============  ================  ==================
 Corner  clk to AXI setup  clk to AXI hold  AXI to clk setup  AXI to clk hold  AXI pin later by  AXI pin earlier by
 ======  ================  ===============  ================  ===============  ================  ==================
-SS      235.3             79.2             48.3              145.1            48.3              145.1
-FF      445.7             34.7             314.4             77.7             34.7              77.7
+SS      111.8             141.7            87.6              107.1            87.6              107.1
+FF      376.8             54.9             329.7             40.6             54.9              40.6
 ======  ================  ===============  ================  ===============  ================  ==================
 
 The rising edge of ``s_axi_aclk`` may therefore reach its pin at most
-34.7 ps after and at most 77.7 ps before the rising edge of ``clk`` at its
+54.9 ps after and at most 40.6 ps before the rising edge of ``clk`` at its
 pin. Both bounds are set at FF by hold: the lag by paths from ``clk`` into
 the AXI side, and the earlier edge by paths from the AXI side into ``clk``.
-At SS the lag is bounded by setup from the AXI side into ``clk`` (48.3 ps).
+At SS the lag is bounded by setup from the AXI side into ``clk`` (87.6 ps).
 
 The block's own insertion delay, from each clock pin to the mean clock arrival
-at the spine's registers, is below (the flat timing of run *signoff-closed*;
+at the spine's registers, is below (the flat timing of run *release-1.3*;
 TT was not timed there). The registers of both levels see ``clk`` between
-395.6 and 482.5 ps at SS and between 262.2 and 323.2 ps at FF. The skew
-across both trees and both levels is 86.9 ps at SS and 61.0 ps at FF, against
+457.2 and 510.3 ps at SS and between 285.7 and 340.6 ps at FF. The skew
+across both trees and both levels is 53.1 ps at SS and 54.9 ps at FF, against
 the 120 ps that the specification allows.
 
 .. list-table::
@@ -114,16 +121,18 @@ the 120 ps that the specification allows.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 432.8
+     - 482.0
      - not timed
-     - 279.4
+     - 305.5
    * - ``s_axi_aclk``
-     - 450.8
+     - 498.0
      - not timed
-     - 289.3
+     - 323.9
 
-The slice's timing view has a minimum period of 735.3 ps at SS, so the top's
-sign-off leaves only 5.4 ps of period margin at the slice clock pins.
+The slice's timing view of run *release-1.3* has a minimum period of 732.5
+ps at SS, so the top's sign-off leaves 8.2 ps of period margin at the slice
+clock pins. The view rests on the register files' typical view (section
+What the views rest on).
 
 In scan shift, drive both clocks from one 100 MHz source, and hold
 ``scan_en`` high. ``scan_en`` also drives SE of every clock gate. Hold
@@ -175,9 +184,8 @@ after a reset, and a late response would otherwise merge into a new line. As a
 second guard, a response whose tag is not outstanding is dropped and counted
 in ``STALE_RESPONSES``.
 
-Both reset pins reach their synchronizers with no port buffer, because a
-repair after placement removed the buffers, and their wires are bounded to
-370 ps. This is open in ``signoff/pending``.
+Each reset pin meets a port buffer beside the pin, as every signal port
+does, and its wire to the synchronizers is bounded to 370 ps.
 
 Vector-table port and the DRAM scheduler
 ========================================
@@ -229,7 +237,7 @@ see ``headK_ready`` low. The workload keeps class changes below one in 16
 records.
 
 The head ports have a budget of 330 ps, which every head port meets at the
-top's sign-off (run *signoff-closed*): the south head legs carry three times
+top's sign-off (run *release-1.3*): the south head legs carry three times
 the spacing of their neighbours (run record *top-south-legs*).
 
 Placement engine
@@ -297,19 +305,19 @@ sign-off runs analysed it at 0.7 V with each level's power on its workload.
      - Run
    * - slice
      - 1.0%
-     - 0.79% (5.55 mV)
-     - 0.90% (6.31 mV)
-     - *signoff-closed*
+     - 0.77% (5.38 mV)
+     - 0.84% (5.90 mV)
+     - *release-1.3*
    * - top
      - 2.0%
-     - 1.43% (10.0 mV)
-     - 1.28% (8.93 mV)
-     - *signoff-closed*
+     - 1.44% (10.0 mV)
+     - 1.29% (9.0 mV)
+     - *release-1.3*
 
 The top's analysis counts each slice instance at the power of the slice's
-own run (108.2 mW) and puts it on the grid at the slice's centre, so the
+own run (108.5 mW) and puts it on the grid at the slice's centre, so the
 top's figure holds the slices' current through the top's M7 to M9 grid.
-Its worst node is at the centre of ``u_slice_6``.
+Its worst node is at the centre of ``u_slice_7``.
 
 The power on the workload at TT, from each level's own sign-off run:
 
@@ -320,13 +328,13 @@ The power on the workload at TT, from each level's own sign-off run:
      - Power
      - Of it in the register files
    * - slice (one of eight), slice bench workload
-     - 108.2 mW
+     - 108.5 mW
      - 84.7 mW
    * - top, top bench workload, the slices at their own run's power
-     - 884.7 mW
-     - 865.2 mW in the eight slices
+     - 887.3 mW
+     - 867.6 mW in the eight slices
 
-The top's own cells take 19.5 mW of it. The figure is an estimate made of
+The top's own cells take 19.7 mW of it. The figure is an estimate made of
 two runs, the slice's and the top's, not a measurement of the assembled
 design on one workload.
 
@@ -356,32 +364,73 @@ a flop with only an inverted output, so a chain of odd length inverts.
      - ``clk``
    * - 32 to 35
      - the top's own
-     - 4,066
+     - 4,070
      - ``clk``
    * - 36
      - the top's own
      - 163, inverting
      - ``s_axi_aclk``
 
-The 37 chains hold 112,459 flops, and the scan shift simulation passed every
-chain on the final netlists (run *scan-shift*). ``scan_en`` is one pin that
+The 37 chains hold 112,475 flops, and the scan shift simulation passed every
+chain on the final netlists (run *release-1.3*). ``scan_en`` is one pin that
 drives SE of every scan flop and clock gate. Shift at 100 MHz. In the shift
 mode the scan ports have 330 ps of input and output delay against the shift
 clock. ``scan_en`` reaches every slice pin and spine region through a
 buffer tree built by the flow and kept as built, and its nets meet the slew
 limit with ``scan_en`` free in both modes (run record
-*top-scan-enable-ports*; sign-off's electrical check of *signoff-closed*
-finds none of them over it, the worst ``u_slice_3/scan_en`` at 298.7 ps
-against its 305.0 ps).
+*top-scan-enable-ports*; sign-off's electrical check of *release-1.3*
+finds no pin over its limit, the slices' ``scan_en`` pins among them).
 
 What the views rest on
 ======================
 
-The register files have a typical view only. Every figure that rests on
-them is an estimate: the tag word's 218 ps after the clock, the slice paths
-through the macros (timed with 10% derate in place of 5%), the slice's
-timing views that the top is timed with, the slice's power and its static
-drop.
+The register files have a typical view only, at 0.7 V and 25 C: 218 ps from
+``rclk`` to ``rdata_out`` at any load, and 50 ps of setup and 50 ps of hold
+at every input. The slice's constraints derate their delays by 0.90 early
+and 1.10 late and leave their checks at the typical values, while the
+kit's standard cells are about 1.3 to 1.6 times as slow at SS as at TT and
+0.7 to 0.8 times as fast at FF (BUFx4 in RVT: 1.45 and 0.74). Every figure
+that rests on the register files is therefore an estimate: the slice's
+setup and hold, the slice's timing views that the top is timed with and
+their minimum period, the flat timing through the slices, the slice's
+power and its static drop.
+
+The memory that takes the register files' place must meet the bounds
+below, which are what the slack of the released slice allows (``make
+register-files`` on the layout of run *release-1.3*, the worst of both
+modes). At a clock to output of 1.3 to 1.6 times the typical 218 ps at SS,
+the slice would miss setup by about 30 to 95 ps, so these bounds are
+requirements on the memory, not margins that the kit's spread is known to
+keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Bound
+     - Timed with
+     - Binding path
+   * - clock to output
+     - SS
+     - at most 252.5 ps
+     - 239.8 ps
+     - ``g_macro[0].u_entry_ram.u_macro/rdata_out[49]`` to a merge register
+   * - setup
+     - SS
+     - at most 92.2 ps
+     - 50.0 ps
+     - a flush state register to ``g_macro[2].u_entry_ram.u_macro/raddr_in[1]``
+   * - hold
+     - FF
+     - at most 71.3 ps
+     - 50.0 ps
+     - a write buffer register to ``g_macro[0].u_entry_ram.u_macro/wdata_in[5]``
+   * - clock to output
+     - FF
+     - at least 1.0 ps
+     - 196.2 ps
+     - ``g_macro[0].u_entry_ram.u_macro/rdata_out[9]`` to a request queue register
 
 Not yet measured
 ================

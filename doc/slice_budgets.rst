@@ -20,7 +20,7 @@ The pins are on the slice's north edge, on M3 and M5, grouped by interface
 as the constraints group them. The maximum and minimum delays are input
 delays for inputs and output delays for outputs.
 
-.. site legs table: pins, run release-1.2 (commit 250fb42)
+.. site legs table: pins, run release-1.3 (layout of commit 9697d79)
 
 =============================  ===  =================================================================  ====  ===  ====  ====  ====
 Port group                                                                                                   func (ps)  shift (ps)
@@ -308,19 +308,19 @@ one global route to the next and to the extraction (run record
 *slice-budgets-sites*). A far slice's clock also lags more at FF than at
 SS, because more of its path is wire.
 
-.. site legs table: clocks, run release-1.2 (commit 250fb42)
+.. site legs table: clocks, run release-1.3 (layout of commit 9697d79)
 
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 Slice      Site                Pin SS  Slew SS  Reference SS  To top SS  Pin FF  Slew FF  Reference FF  To top FF
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
-u_slice_0  0, north, far, MX   264.0   63.3     498.4         -5.9       176.6   57.6     326.9         +3.3
-u_slice_1  0, north, near, MX  274.5   40.7     506.0         +1.7       176.3   22.0     323.4         -0.1
-u_slice_2  0, south, near, R0  275.6   47.7     508.2         +3.9       170.8   24.6     318.2         -5.4
-u_slice_3  0, south, far, R0   259.6   57.5     493.3         -10.9      185.0   52.8     334.9         +11.3
-u_slice_4  1, south, near, R0  276.3   41.3     507.9         +3.6       176.9   22.4     324.1         +0.5
-u_slice_5  1, south, far, R0   266.8   55.9     500.4         -3.8       179.6   49.5     329.2         +5.7
-u_slice_6  2, south, near, R0  274.6   42.0     506.3         +2.1       170.9   23.1     318.2         -5.4
-u_slice_7  2, south, far, R0   268.6   50.2     501.5         -2.8       178.1   43.7     327.3         +3.7
+u_slice_0  0, north, far, MX   245.6   60.8     479.7         -2.3       160.8   52.0     310.6         +5.1
+u_slice_1  0, north, near, MX  251.0   41.1     482.6         +0.6       155.6   22.5     302.8         -2.7
+u_slice_2  0, south, near, R0  250.3   42.0     482.0         -0.0       157.7   23.3     305.0         -0.5
+u_slice_3  0, south, far, R0   246.3   63.8     480.7         -1.3       169.0   58.9     319.3         +13.8
+u_slice_4  1, south, near, R0  250.4   42.1     482.1         +0.1       157.7   23.2     305.0         -0.5
+u_slice_5  1, south, far, R0   237.9   53.2     471.1         -10.9      167.3   47.9     316.8         +11.3
+u_slice_6  2, south, near, R0  251.1   57.5     484.9         +2.9       152.5   26.4     300.1         -5.4
+u_slice_7  2, south, far, R0   238.8   49.0     471.5         -10.5      167.9   43.8     317.1         +11.6
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 
 Site gives the column, the side of the spine, the tier and the orientation.
@@ -350,187 +350,187 @@ its farthest load, and C the net's whole capacitance, both from the extracted
 parasitics. Each row gives the worst pin of its interface, direction, slice
 and mode.
 
-.. site legs table: legs, run release-1.2 (commit 250fb42)
+.. site legs table: legs, run release-1.3 (layout of commit 9697d79)
 
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 Interface                      Dir  Slice      Pins  R (kOhm)  C (fF)  Wire (ps)  Slew (ps)  Top (ps)  Late (ps)  Early (ps)  Mode
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
-reset from the spine pipeline  in   u_slice_0  1     2.36      23.8    32.6       106.4      135.2     159.8      41.8        func
-reset from the spine pipeline  in   u_slice_1  1     0.20      0.4     0.2        28.8       130.0     165.0      24.2        func
-reset from the spine pipeline  in   u_slice_2  1     0.14      0.5     0.2        36.0       173.7     121.3      45.2        func
-reset from the spine pipeline  in   u_slice_3  1     2.58      24.5    41.9       139.8      250.7     44.3       79.3        func
-reset from the spine pipeline  in   u_slice_4  1     0.17      0.4     0.2        25.2       133.9     161.1      21.1        func
-reset from the spine pipeline  in   u_slice_5  1     2.28      31.6    49.1       155.5      235.3     59.7       83.3        func
-reset from the spine pipeline  in   u_slice_6  1     0.18      0.6     0.2        16.8       221.4     73.6       65.3        func
-reset from the spine pipeline  in   u_slice_7  1     2.33      22.3    34.1       106.3      180.0     115.0      60.1        func
-reset from the spine pipeline  in   u_slice_0  1     2.36      23.8    32.6       106.4      135.2     159.8      41.8        shift
-reset from the spine pipeline  in   u_slice_1  1     0.20      0.4     0.2        28.8       130.0     165.0      24.2        shift
-reset from the spine pipeline  in   u_slice_2  1     0.14      0.5     0.2        36.0       173.7     121.3      45.2        shift
-reset from the spine pipeline  in   u_slice_3  1     2.58      24.5    41.9       139.8      250.7     44.3       79.3        shift
-reset from the spine pipeline  in   u_slice_4  1     0.17      0.4     0.2        25.2       133.9     161.1      21.1        shift
-reset from the spine pipeline  in   u_slice_5  1     2.28      31.6    49.1       155.5      235.3     59.7       83.3        shift
-reset from the spine pipeline  in   u_slice_6  1     0.18      0.6     0.2        16.8       221.4     73.6       65.3        shift
-reset from the spine pipeline  in   u_slice_7  1     2.33      22.3    34.1       106.3      180.0     115.0      60.1        shift
-records from the crossbar      in   u_slice_0  43    2.50      34.0    66.8       238.9      309.7     120.3      65.8        func
-records from the crossbar      in   u_slice_1  43    1.64      12.3    14.4       98.7       233.6     196.4      36.9        func
-records from the crossbar      in   u_slice_2  43    1.81      13.9    13.2       97.2       268.5     161.5      32.5        func
-records from the crossbar      in   u_slice_3  43    2.47      33.8    61.9       195.1      331.0     99.0       65.1        func
-records from the crossbar      in   u_slice_4  43    0.93      7.4     4.7        87.0       221.5     208.5      32.6        func
-records from the crossbar      in   u_slice_5  43    2.52      33.6    64.3       230.1      392.1     37.9       91.3        func
-records from the crossbar      in   u_slice_6  43    2.75      20.8    21.6       111.2      340.8     89.2       80.9        func
-records from the crossbar      in   u_slice_7  43    2.78      45.8    81.7       254.0      338.5     91.5       59.0        func
-records from the crossbar      in   u_slice_0  43    2.50      34.0    66.8       238.9      309.7     120.3      65.8        shift
-records from the crossbar      in   u_slice_1  43    1.64      12.3    14.4       98.7       233.6     196.4      36.9        shift
-records from the crossbar      in   u_slice_2  43    1.81      13.9    13.2       97.2       268.5     161.5      32.5        shift
-records from the crossbar      in   u_slice_3  43    2.47      33.8    61.9       195.1      331.0     99.0       65.1        shift
-records from the crossbar      in   u_slice_4  43    0.93      7.4     4.7        87.0       221.5     208.5      32.6        shift
-records from the crossbar      in   u_slice_5  43    2.52      33.6    64.3       230.1      392.1     37.9       91.3        shift
-records from the crossbar      in   u_slice_6  43    2.75      20.8    21.6       111.2      340.8     89.2       80.9        shift
-records from the crossbar      in   u_slice_7  43    2.78      45.8    81.7       254.0      338.5     91.5       59.0        shift
-records from the crossbar      out  u_slice_0  1     2.22      20.5    32.3       63.4       222.1     172.9      102.9       func
-records from the crossbar      out  u_slice_1  1     1.94      13.0    12.8       43.9       234.8     160.2      96.0        func
-records from the crossbar      out  u_slice_2  1     2.40      18.5    22.0       59.7       224.7     170.3      92.1        func
-records from the crossbar      out  u_slice_3  1     2.39      24.8    42.4       75.9       225.5     169.5      125.8       func
-records from the crossbar      out  u_slice_4  1     1.01      10.0    5.6        36.0       249.9     145.1      98.4        func
-records from the crossbar      out  u_slice_5  1     2.32      23.6    39.4       72.2       241.5     153.5      114.7       func
-records from the crossbar      out  u_slice_6  1     3.97      22.2    40.2       67.6       164.6     230.4      69.4        func
-records from the crossbar      out  u_slice_7  1     2.31      23.8    40.3       73.1       252.8     142.2      130.5       func
-records from the crossbar      out  u_slice_0  1     2.22      20.5    32.3       63.4       222.1     172.9      102.9       shift
-records from the crossbar      out  u_slice_1  1     1.94      13.0    12.8       43.9       234.8     160.2      96.0        shift
-records from the crossbar      out  u_slice_2  1     2.40      18.5    22.0       59.7       224.7     170.3      92.1        shift
-records from the crossbar      out  u_slice_3  1     2.39      24.8    42.4       75.9       225.5     169.5      125.8       shift
-records from the crossbar      out  u_slice_4  1     1.01      10.0    5.6        36.0       249.9     145.1      98.4        shift
-records from the crossbar      out  u_slice_5  1     2.32      23.6    39.4       72.2       241.5     153.5      114.7       shift
-records from the crossbar      out  u_slice_6  1     3.97      22.2    40.2       67.6       164.6     230.4      69.4        shift
-records from the crossbar      out  u_slice_7  1     2.31      23.8    40.3       73.1       252.8     142.2      130.5       shift
-table requests                 out  u_slice_0  296   3.89      47.5    88.9       136.9      380.9     64.1       99.0        func
-table requests                 out  u_slice_1  296   5.26      27.0    54.5       84.1       295.9     149.1      36.2        func
-table requests                 out  u_slice_2  296   1.61      7.9     6.4        31.6       264.8     180.2      40.6        func
-table requests                 out  u_slice_3  296   3.96      47.5    89.0       138.4      287.9     157.1      68.8        func
-table requests                 out  u_slice_4  296   1.25      6.8     4.5        28.8       240.7     204.3      55.4        func
-table requests                 out  u_slice_5  296   3.99      49.8    91.2       143.4      295.2     149.8      69.7        func
-table requests                 out  u_slice_6  296   3.18      34.1    63.3       114.8      297.5     147.5      44.5        func
-table requests                 out  u_slice_7  296   3.47      46.7    89.4       141.0      344.2     100.8      65.3        func
-table requests                 out  u_slice_0  296   3.89      47.5    88.9       136.9      380.9     64.1       99.0        shift
-table requests                 out  u_slice_1  296   5.26      27.0    54.5       84.1       295.9     149.1      36.2        shift
-table requests                 out  u_slice_2  296   1.61      7.9     6.4        31.6       264.8     180.2      40.6        shift
-table requests                 out  u_slice_3  296   3.96      47.5    89.0       138.4      287.9     157.1      68.8        shift
-table requests                 out  u_slice_4  296   1.25      6.8     4.5        28.8       240.7     204.3      55.4        shift
-table requests                 out  u_slice_5  296   3.99      49.8    91.2       143.4      295.2     149.8      69.7        shift
-table requests                 out  u_slice_6  296   3.18      34.1    63.3       114.8      297.6     147.4      44.5        shift
-table requests                 out  u_slice_7  296   3.47      46.7    89.4       141.0      344.2     100.8      65.3        shift
-table requests                 in   u_slice_0  1     2.32      44.5    74.5       228.4      276.4     143.6      112.1       func
-table requests                 in   u_slice_1  1     0.83      7.0     5.2        102.5      182.9     237.1      44.8        func
-table requests                 in   u_slice_2  1     0.36      1.5     0.6        51.2       186.6     233.4      50.4        func
-table requests                 in   u_slice_3  1     2.24      30.9    50.9       165.7      282.8     137.2      93.6        func
-table requests                 in   u_slice_4  1     0.46      2.7     1.1        59.9       167.8     252.2      38.0        func
-table requests                 in   u_slice_5  1     2.29      22.8    36.9       121.4      308.6     111.4      108.8       func
-table requests                 in   u_slice_6  1     0.50      2.8     1.3        61.8       191.0     229.0      46.7        func
-table requests                 in   u_slice_7  1     2.24      19.4    29.2       123.0      227.2     192.8      68.8        func
-table requests                 in   u_slice_0  1     2.32      44.5    74.5       228.4      276.4     143.6      112.1       shift
-table requests                 in   u_slice_1  1     0.83      7.0     5.2        102.5      182.9     237.1      44.8        shift
-table requests                 in   u_slice_2  1     0.36      1.5     0.6        51.2       186.6     233.4      50.4        shift
-table requests                 in   u_slice_3  1     2.24      30.9    50.9       165.7      282.8     137.2      93.6        shift
-table requests                 in   u_slice_4  1     0.46      2.7     1.1        59.9       167.8     252.2      38.0        shift
-table requests                 in   u_slice_5  1     2.29      22.8    36.9       121.4      308.6     111.4      108.8       shift
-table requests                 in   u_slice_6  1     0.50      2.8     1.3        61.8       191.0     229.0      46.7        shift
-table requests                 in   u_slice_7  1     2.24      19.4    29.2       123.0      227.2     192.8      68.8        shift
-fill responses                 in   u_slice_0  262   3.77      43.6    78.9       256.9      353.8     71.2       71.9        func
-fill responses                 in   u_slice_1  262   3.04      30.2    27.5       146.6      247.4     177.6      30.0        func
-fill responses                 in   u_slice_2  262   2.54      30.2    19.9       143.4      285.7     139.3      29.1        func
-fill responses                 in   u_slice_3  262   3.09      46.2    84.5       282.0      349.3     75.7       67.3        func
-fill responses                 in   u_slice_4  262   0.76      7.0     4.5        67.0       252.6     172.4      16.8        func
-fill responses                 in   u_slice_5  262   4.13      48.0    85.8       259.0      398.1     26.9       59.6        func
-fill responses                 in   u_slice_6  262   3.13      19.7    27.1       145.9      305.7     119.3      39.1        func
-fill responses                 in   u_slice_7  262   3.92      45.2    77.4       242.7      329.5     95.5       69.8        func
-fill responses                 in   u_slice_0  262   3.77      43.6    78.9       256.9      353.8     71.2       71.9        shift
-fill responses                 in   u_slice_1  262   3.04      30.2    27.5       146.6      247.4     177.6      30.0        shift
-fill responses                 in   u_slice_2  262   2.54      30.2    19.9       143.4      285.7     139.3      29.1        shift
-fill responses                 in   u_slice_3  262   3.09      46.2    84.5       282.0      349.3     75.7       67.3        shift
-fill responses                 in   u_slice_4  262   0.76      7.0     4.5        67.0       252.6     172.4      16.8        shift
-fill responses                 in   u_slice_5  262   4.13      48.0    85.8       259.0      398.1     26.9       59.6        shift
-fill responses                 in   u_slice_6  262   3.13      19.7    27.1       145.9      305.7     119.3      39.1        shift
-fill responses                 in   u_slice_7  262   3.92      45.2    77.4       242.7      329.5     95.5       69.8        shift
-class-change hints             out  u_slice_0  65    4.05      47.8    89.6       123.8      348.7     111.3      126.8       func
-class-change hints             out  u_slice_1  65    6.59      29.3    80.5       87.4       280.8     179.2      44.7        func
-class-change hints             out  u_slice_2  65    5.57      36.0    64.4       94.6       318.9     141.1      51.9        func
-class-change hints             out  u_slice_3  65    4.00      47.0    96.5       140.2      329.7     130.3      113.5       func
-class-change hints             out  u_slice_4  65    3.21      17.9    30.1       69.7       278.0     182.0      33.2        func
-class-change hints             out  u_slice_5  65    3.59      46.3    93.0       144.1      358.7     101.3      97.9        func
-class-change hints             out  u_slice_6  65    6.73      42.3    99.8       125.3      332.4     127.6      42.0        func
-class-change hints             out  u_slice_7  65    3.24      45.1    84.8       126.3      364.0     96.0       140.6       func
-class-change hints             out  u_slice_0  65    4.05      47.8    89.6       123.8      348.7     111.3      126.8       shift
-class-change hints             out  u_slice_1  65    6.59      29.3    80.5       87.4       280.8     179.2      44.7        shift
-class-change hints             out  u_slice_2  65    5.57      36.0    64.4       94.6       318.9     141.1      51.9        shift
-class-change hints             out  u_slice_3  65    4.00      47.0    96.5       140.2      329.7     130.3      113.5       shift
-class-change hints             out  u_slice_4  65    3.21      17.9    30.1       69.7       278.0     182.0      33.2        shift
-class-change hints             out  u_slice_5  65    3.59      46.3    93.0       144.1      358.7     101.3      97.9        shift
-class-change hints             out  u_slice_6  65    6.73      42.3    99.8       125.3      332.4     127.6      42.0        shift
-class-change hints             out  u_slice_7  65    3.24      45.1    84.8       126.3      364.0     96.0       140.6       shift
-class-change hints             in   u_slice_0  1     2.30      22.6    37.8       120.2      230.6     194.4      60.7        func
-class-change hints             in   u_slice_1  1     1.12      9.0     6.6        61.5       273.3     151.7      63.5        func
-class-change hints             in   u_slice_2  1     1.39      17.2    15.3       84.9       297.3     127.7      82.6        func
-class-change hints             in   u_slice_3  1     2.53      24.7    41.3       131.4      277.7     147.3      74.0        func
-class-change hints             in   u_slice_4  1     0.97      10.5    6.9        94.4       279.8     145.2      61.9        func
-class-change hints             in   u_slice_5  1     3.02      32.3    55.5       172.9      381.8     43.2       127.6       func
-class-change hints             in   u_slice_6  1     1.47      14.0    12.3       91.0       294.0     131.0      72.9        func
-class-change hints             in   u_slice_7  1     2.78      28.8    44.9       138.8      287.4     137.6      87.9        func
-class-change hints             in   u_slice_0  1     2.30      22.6    37.8       120.2      230.6     194.4      60.7        shift
-class-change hints             in   u_slice_1  1     1.12      9.0     6.6        61.5       273.3     151.7      63.5        shift
-class-change hints             in   u_slice_2  1     1.39      17.2    15.3       84.9       297.3     127.7      82.6        shift
-class-change hints             in   u_slice_3  1     2.53      24.7    41.3       131.4      277.7     147.3      74.0        shift
-class-change hints             in   u_slice_4  1     0.97      10.5    6.9        94.4       279.8     145.2      61.9        shift
-class-change hints             in   u_slice_5  1     3.02      32.3    55.5       172.9      381.8     43.2       127.6       shift
-class-change hints             in   u_slice_6  1     1.47      14.0    12.3       91.0       294.0     131.0      72.9        shift
-class-change hints             in   u_slice_7  1     2.78      28.8    44.9       138.8      287.4     137.6      87.9        shift
-flush and counter events       in   u_slice_0  1     2.44      24.6    41.2       130.7      312.4     147.6      104.2       func
-flush and counter events       in   u_slice_1  1     0.98      10.4    7.9        36.8       239.3     220.7      61.1        func
-flush and counter events       in   u_slice_2  1     0.74      16.0    8.2        47.5       198.4     261.6      43.2        func
-flush and counter events       in   u_slice_3  1     2.89      36.3    66.9       211.9      316.7     143.3      99.8        func
-flush and counter events       in   u_slice_4  1     0.45      16.3    5.8        58.2       190.8     269.2      27.0        func
-flush and counter events       in   u_slice_5  1     2.27      24.2    33.6       113.0      304.5     155.5      80.6        func
-flush and counter events       in   u_slice_6  1     2.05      18.7    27.2       126.5      280.5     179.5      82.2        func
-flush and counter events       in   u_slice_7  1     2.28      21.8    32.0       100.8      344.7     115.3      114.8       func
-flush and counter events       in   u_slice_0  1     2.44      24.6    41.2       130.7      312.4     147.6      104.2       shift
-flush and counter events       in   u_slice_1  1     0.98      10.4    7.9        36.8       239.3     220.7      61.1        shift
-flush and counter events       in   u_slice_2  1     0.74      16.0    8.2        47.5       198.4     261.6      43.2        shift
-flush and counter events       in   u_slice_3  1     2.89      36.3    66.9       211.9      316.7     143.3      99.8        shift
-flush and counter events       in   u_slice_4  1     0.45      16.3    5.8        58.2       190.8     269.2      27.0        shift
-flush and counter events       in   u_slice_5  1     2.27      24.2    33.6       113.0      304.5     155.5      80.6        shift
-flush and counter events       in   u_slice_6  1     2.05      18.7    27.2       126.5      280.5     179.5      82.2        shift
-flush and counter events       in   u_slice_7  1     2.28      21.8    32.0       100.8      344.7     115.3      114.8       shift
-flush and counter events       out  u_slice_0  3     2.31      31.8    55.0       100.0      288.0     147.0      100.6       func
-flush and counter events       out  u_slice_1  3     1.61      14.5    11.7       51.7       226.7     208.3      53.7        func
-flush and counter events       out  u_slice_2  3     3.22      18.9    28.4       65.2       139.6     295.4      46.2        func
-flush and counter events       out  u_slice_3  3     2.42      45.8    87.1       140.8      298.9     136.1      144.7       func
-flush and counter events       out  u_slice_4  3     1.42      8.5     5.7        33.2       158.3     276.7      55.0        func
-flush and counter events       out  u_slice_5  3     2.71      46.0    88.1       139.8      291.6     143.4      93.8        func
-flush and counter events       out  u_slice_6  3     3.47      32.3    52.5       102.7      208.6     226.4      94.2        func
-flush and counter events       out  u_slice_7  3     2.84      41.5    79.5       126.8      327.0     108.0      153.6       func
-flush and counter events       out  u_slice_0  3     2.31      31.8    55.0       100.0      288.0     147.0      100.6       shift
-flush and counter events       out  u_slice_1  3     1.61      14.5    11.7       51.7       226.7     208.3      53.7        shift
-flush and counter events       out  u_slice_2  3     3.22      18.9    28.4       65.2       139.6     295.4      46.2        shift
-flush and counter events       out  u_slice_3  3     2.42      45.8    87.1       140.8      298.9     136.1      144.7       shift
-flush and counter events       out  u_slice_4  3     1.42      8.5     5.7        33.2       158.3     276.7      55.0        shift
-flush and counter events       out  u_slice_5  3     2.71      46.0    88.1       139.8      291.6     143.4      93.8        shift
-flush and counter events       out  u_slice_6  3     3.47      32.3    52.5       102.7      208.6     226.4      94.2        shift
-flush and counter events       out  u_slice_7  3     2.84      41.5    79.5       126.8      327.0     108.0      153.6       shift
-scan                           in   u_slice_0  5     3.12      32.1    55.6       174.5      969.5     4530.5     162.7       shift
-scan                           in   u_slice_1  5     2.19      11.7    12.2       106.6      882.1     4617.9     113.2       shift
-scan                           in   u_slice_2  5     2.26      16.6    13.2       105.9      1040.9    4459.1     177.2       shift
-scan                           in   u_slice_3  5     2.82      31.2    47.0       147.0      1128.5    4371.5     233.6       shift
-scan                           in   u_slice_4  5     1.98      15.1    17.0       102.2      873.4     4626.6     98.5        shift
-scan                           in   u_slice_5  5     2.81      40.0    68.2       208.9      1082.6    4417.4     225.3       shift
-scan                           in   u_slice_6  5     2.76      14.2    21.6       107.2      982.3     4517.7     183.0       shift
-scan                           in   u_slice_7  5     3.06      31.6    53.4       165.4      1192.8    4307.2     263.0       shift
-scan                           out  u_slice_0  4     3.13      43.2    87.9       133.2      1057.1    4442.9     214.5       shift
-scan                           out  u_slice_1  4     1.57      9.5     9.3        38.0       864.6     4635.4     137.3       shift
-scan                           out  u_slice_2  4     3.24      14.8    18.6       51.9       971.3     4528.7     188.1       shift
-scan                           out  u_slice_3  4     2.59      34.4    62.0       112.4      1135.5    4364.5     265.8       shift
-scan                           out  u_slice_4  4     3.05      16.4    21.0       56.1       899.8     4600.2     152.8       shift
-scan                           out  u_slice_5  4     3.00      40.9    80.8       123.7      1118.4    4381.6     206.4       shift
-scan                           out  u_slice_6  4     2.26      12.8    14.5       49.9       1050.2    4449.8     211.3       shift
-scan                           out  u_slice_7  4     2.44      34.4    61.4       109.7      1272.6    4227.4     308.8       shift
+reset from the spine pipeline  in   u_slice_0  1     2.27      22.7    38.0       120.1      182.0     113.0      61.5        func
+reset from the spine pipeline  in   u_slice_1  1     0.16      0.4     0.2        15.5       135.0     160.0      33.3        func
+reset from the spine pipeline  in   u_slice_2  1     0.12      0.3     0.1        33.3       169.2     125.8      40.3        func
+reset from the spine pipeline  in   u_slice_3  1     2.26      43.3    90.9       311.7      223.4     71.6       85.2        func
+reset from the spine pipeline  in   u_slice_4  1     0.26      0.6     0.3        27.6       144.1     150.9      29.4        func
+reset from the spine pipeline  in   u_slice_5  1     2.71      27.7    50.4       190.0      204.4     90.6       61.7        func
+reset from the spine pipeline  in   u_slice_6  1     0.17      0.4     0.2        25.3       137.7     157.3      33.9        func
+reset from the spine pipeline  in   u_slice_7  1     3.53      37.5    67.1       205.7      240.8     54.2       92.2        func
+reset from the spine pipeline  in   u_slice_0  1     2.27      22.7    38.0       120.1      182.0     113.0      61.5        shift
+reset from the spine pipeline  in   u_slice_1  1     0.16      0.4     0.2        15.5       135.0     160.0      33.3        shift
+reset from the spine pipeline  in   u_slice_2  1     0.12      0.3     0.1        33.3       169.2     125.8      40.3        shift
+reset from the spine pipeline  in   u_slice_3  1     2.26      43.3    90.9       311.7      223.4     71.6       85.2        shift
+reset from the spine pipeline  in   u_slice_4  1     0.26      0.6     0.3        27.6       144.1     150.9      29.4        shift
+reset from the spine pipeline  in   u_slice_5  1     2.71      27.7    50.4       190.0      204.4     90.6       61.7        shift
+reset from the spine pipeline  in   u_slice_6  1     0.17      0.4     0.2        25.3       137.7     157.3      33.9        shift
+reset from the spine pipeline  in   u_slice_7  1     3.53      37.5    67.1       205.7      240.8     54.2       92.2        shift
+records from the crossbar      in   u_slice_0  43    2.43      43.8    72.5       236.9      316.2     113.8      73.7        func
+records from the crossbar      in   u_slice_1  43    1.69      10.1    10.2       99.5       244.2     185.8      46.5        func
+records from the crossbar      in   u_slice_2  43    1.04      4.5     3.0        87.2       217.1     212.9      35.4        func
+records from the crossbar      in   u_slice_3  43    2.48      34.3    67.3       240.8      324.3     105.7      53.6        func
+records from the crossbar      in   u_slice_4  43    1.43      8.9     8.0        101.2      225.5     204.5      36.4        func
+records from the crossbar      in   u_slice_5  43    2.41      43.7    82.4       256.6      304.0     126.0      58.1        func
+records from the crossbar      in   u_slice_6  43    2.85      17.7    25.6       122.8      325.5     104.5      80.8        func
+records from the crossbar      in   u_slice_7  43    2.75      46.5    78.8       250.4      352.1     77.9       68.9        func
+records from the crossbar      in   u_slice_0  43    2.43      43.8    72.5       236.9      316.2     113.8      73.7        shift
+records from the crossbar      in   u_slice_1  43    1.69      10.1    10.2       99.5       244.2     185.8      46.5        shift
+records from the crossbar      in   u_slice_2  43    1.04      4.5     3.0        87.2       217.1     212.9      35.4        shift
+records from the crossbar      in   u_slice_3  43    2.48      34.3    67.3       240.8      324.3     105.7      53.6        shift
+records from the crossbar      in   u_slice_4  43    1.43      8.9     8.0        101.2      225.5     204.5      36.4        shift
+records from the crossbar      in   u_slice_5  43    2.41      43.7    82.4       256.6      304.0     126.0      58.1        shift
+records from the crossbar      in   u_slice_6  43    2.85      17.7    25.6       122.8      325.5     104.5      80.8        shift
+records from the crossbar      in   u_slice_7  43    2.75      46.5    78.8       250.4      352.1     77.9       68.9        shift
+records from the crossbar      out  u_slice_0  1     2.27      44.1    81.5       129.5      274.0     121.0      153.2       func
+records from the crossbar      out  u_slice_1  1     1.54      12.9    10.2       43.3       236.3     158.7      90.8        func
+records from the crossbar      out  u_slice_2  1     3.53      18.6    27.4       58.3       115.4     279.6      60.1        func
+records from the crossbar      out  u_slice_3  1     2.25      23.2    38.4       70.8       234.4     160.6      126.0       func
+records from the crossbar      out  u_slice_4  1     1.34      8.8     5.9        33.2       153.5     241.5      50.1        func
+records from the crossbar      out  u_slice_5  1     2.21      21.5    35.8       67.1       186.4     208.6      99.9        func
+records from the crossbar      out  u_slice_6  1     4.49      29.5    64.0       88.4       198.2     196.8      92.0        func
+records from the crossbar      out  u_slice_7  1     2.25      33.1    59.6       99.2       270.4     124.6      155.0       func
+records from the crossbar      out  u_slice_0  1     2.27      44.1    81.5       129.5      274.0     121.0      153.2       shift
+records from the crossbar      out  u_slice_1  1     1.54      12.9    10.2       43.3       236.3     158.7      90.8        shift
+records from the crossbar      out  u_slice_2  1     3.53      18.6    27.4       58.3       115.4     279.6      60.1        shift
+records from the crossbar      out  u_slice_3  1     2.25      23.2    38.4       70.8       234.4     160.6      126.0       shift
+records from the crossbar      out  u_slice_4  1     1.34      8.8     5.9        33.2       153.5     241.5      50.1        shift
+records from the crossbar      out  u_slice_5  1     2.21      21.5    35.8       67.1       186.4     208.6      99.9        shift
+records from the crossbar      out  u_slice_6  1     4.49      29.5    64.0       88.4       198.2     196.8      92.0        shift
+records from the crossbar      out  u_slice_7  1     2.25      33.1    59.6       99.2       270.4     124.6      155.0       shift
+table requests                 out  u_slice_0  296   4.02      47.7    90.2       146.3      373.5     71.5       77.7        func
+table requests                 out  u_slice_1  296   4.86      26.9    49.7       77.7       326.0     119.0      22.8        func
+table requests                 out  u_slice_2  296   3.37      18.2    31.3       71.0       337.2     107.8      23.6        func
+table requests                 out  u_slice_3  296   3.70      46.5    87.5       133.3      319.2     125.8      67.8        func
+table requests                 out  u_slice_4  296   1.12      5.8     4.5        30.5       231.8     213.2      45.3        func
+table requests                 out  u_slice_5  296   4.27      48.3    92.4       147.4      315.1     129.9      65.9        func
+table requests                 out  u_slice_6  296   1.47      6.7     5.6        32.5       286.7     158.3      50.1        func
+table requests                 out  u_slice_7  296   4.39      48.0    93.0       140.1      362.8     82.2       57.2        func
+table requests                 out  u_slice_0  296   4.02      47.7    90.2       146.3      373.5     71.5       77.7        shift
+table requests                 out  u_slice_1  296   4.86      26.9    49.7       77.7       326.0     119.0      22.8        shift
+table requests                 out  u_slice_2  296   3.37      18.2    31.3       71.0       337.2     107.8      23.6        shift
+table requests                 out  u_slice_3  296   3.70      46.5    87.5       133.3      319.2     125.8      67.8        shift
+table requests                 out  u_slice_4  296   1.12      5.8     4.5        30.5       231.8     213.2      45.3        shift
+table requests                 out  u_slice_5  296   4.27      48.3    92.4       147.4      315.1     129.9      65.9        shift
+table requests                 out  u_slice_6  296   1.47      6.7     5.6        32.5       286.7     158.3      50.1        shift
+table requests                 out  u_slice_7  296   4.39      48.0    93.0       140.1      362.8     82.2       57.2        shift
+table requests                 in   u_slice_0  1     3.01      22.2    32.6       158.8      283.9     136.1      90.1        func
+table requests                 in   u_slice_1  1     1.32      5.5     5.7        77.5       173.7     246.3      43.9        func
+table requests                 in   u_slice_2  1     0.83      4.7     2.9        78.8       197.8     222.2      53.3        func
+table requests                 in   u_slice_3  1     2.23      22.2    38.8       129.6      223.6     196.4      64.1        func
+table requests                 in   u_slice_4  1     0.13      0.3     0.1        15.0       204.1     215.9      50.2        func
+table requests                 in   u_slice_5  1     2.26      22.7    33.9       106.0      245.9     174.1      67.2        func
+table requests                 in   u_slice_6  1     0.58      3.4     1.7        62.0       181.2     238.8      49.7        func
+table requests                 in   u_slice_7  1     2.26      20.5    34.8       137.7      268.5     151.5      73.2        func
+table requests                 in   u_slice_0  1     3.01      22.2    32.6       158.8      283.9     136.1      90.1        shift
+table requests                 in   u_slice_1  1     1.32      5.5     5.7        77.5       173.7     246.3      43.9        shift
+table requests                 in   u_slice_2  1     0.83      4.7     2.9        78.8       197.8     222.2      53.3        shift
+table requests                 in   u_slice_3  1     2.23      22.2    38.8       129.6      223.6     196.4      64.1        shift
+table requests                 in   u_slice_4  1     0.13      0.3     0.1        15.0       204.1     215.9      50.2        shift
+table requests                 in   u_slice_5  1     2.26      22.7    33.9       106.0      245.9     174.1      67.2        shift
+table requests                 in   u_slice_6  1     0.58      3.4     1.7        62.0       181.2     238.8      49.7        shift
+table requests                 in   u_slice_7  1     2.26      20.5    34.8       137.7      268.5     151.5      73.2        shift
+fill responses                 in   u_slice_0  262   3.64      45.0    88.9       310.7      361.9     63.1       64.7        func
+fill responses                 in   u_slice_1  262   3.18      30.8    30.6       123.6      257.1     167.9      29.1        func
+fill responses                 in   u_slice_2  262   2.63      30.8    22.4       134.3      276.0     149.0      25.9        func
+fill responses                 in   u_slice_3  262   3.55      46.9    86.5       274.6      342.0     83.0       49.2        func
+fill responses                 in   u_slice_4  262   0.97      8.2     5.6        76.2       239.7     185.3      27.1        func
+fill responses                 in   u_slice_5  262   4.42      46.1    89.4       272.6      306.4     118.6      50.0        func
+fill responses                 in   u_slice_6  262   4.00      19.2    42.8       163.0      263.6     161.4      32.1        func
+fill responses                 in   u_slice_7  262   3.84      44.3    80.1       264.6      340.4     84.6       66.8        func
+fill responses                 in   u_slice_0  262   3.64      45.0    88.9       310.7      361.9     63.1       64.7        shift
+fill responses                 in   u_slice_1  262   3.18      30.8    30.6       123.6      257.1     167.9      29.1        shift
+fill responses                 in   u_slice_2  262   2.63      30.8    22.4       134.3      276.0     149.0      25.9        shift
+fill responses                 in   u_slice_3  262   3.55      46.9    86.5       274.6      342.0     83.0       49.2        shift
+fill responses                 in   u_slice_4  262   0.97      8.2     5.6        76.2       239.7     185.3      27.1        shift
+fill responses                 in   u_slice_5  262   4.42      46.1    89.4       272.6      306.4     118.6      50.0        shift
+fill responses                 in   u_slice_6  262   4.00      19.2    42.8       163.0      263.6     161.4      32.1        shift
+fill responses                 in   u_slice_7  262   3.84      44.3    80.1       264.6      340.4     84.6       66.8        shift
+class-change hints             out  u_slice_0  65    3.76      46.0    92.9       142.9      347.7     112.3      96.9        func
+class-change hints             out  u_slice_1  65    2.96      19.9    25.4       66.9       361.8     98.2       23.0        func
+class-change hints             out  u_slice_2  65    5.72      30.9    71.4       98.5       302.7     157.3      42.3        func
+class-change hints             out  u_slice_3  65    4.15      45.7    83.3       116.5      389.4     70.6       138.2       func
+class-change hints             out  u_slice_4  65    4.24      21.3    40.3       73.8       313.9     146.1      21.9        func
+class-change hints             out  u_slice_5  65    3.26      49.8    96.5       156.9      347.3     112.7      105.4       func
+class-change hints             out  u_slice_6  65    5.57      32.3    78.5       107.8      346.4     113.6      49.6        func
+class-change hints             out  u_slice_7  65    4.02      45.7    86.5       143.1      369.8     90.2       144.0       func
+class-change hints             out  u_slice_0  65    3.76      46.0    92.9       142.9      347.7     112.3      96.9        shift
+class-change hints             out  u_slice_1  65    2.96      19.9    25.4       66.9       361.8     98.2       23.0        shift
+class-change hints             out  u_slice_2  65    5.72      30.9    71.4       98.5       302.7     157.3      42.3        shift
+class-change hints             out  u_slice_3  65    4.15      45.7    83.3       116.5      389.4     70.6       138.2       shift
+class-change hints             out  u_slice_4  65    4.24      21.3    40.3       73.8       313.9     146.1      21.9        shift
+class-change hints             out  u_slice_5  65    3.26      49.8    96.5       156.9      347.3     112.7      105.4       shift
+class-change hints             out  u_slice_6  65    5.57      32.3    78.5       107.8      346.4     113.6      49.6        shift
+class-change hints             out  u_slice_7  65    4.02      45.7    86.5       143.1      369.8     90.2       144.0       shift
+class-change hints             in   u_slice_0  1     2.29      22.6    29.8       96.3       235.7     189.3      60.0        func
+class-change hints             in   u_slice_1  1     1.31      6.1     5.6        44.6       188.7     236.3      34.2        func
+class-change hints             in   u_slice_2  1     0.99      5.6     4.4        55.3       184.1     240.9      30.4        func
+class-change hints             in   u_slice_3  1     2.73      27.1    47.6       153.0      234.1     190.9      68.3        func
+class-change hints             in   u_slice_4  1     1.69      7.6     8.2        74.6       254.1     170.9      56.0        func
+class-change hints             in   u_slice_5  1     2.37      22.3    35.8       120.0      272.5     152.5      64.4        func
+class-change hints             in   u_slice_6  1     1.30      11.7    9.0        58.9       220.8     204.2      62.7        func
+class-change hints             in   u_slice_7  1     2.35      22.4    35.6       116.2      222.5     202.5      60.1        func
+class-change hints             in   u_slice_0  1     2.29      22.6    29.8       96.3       235.7     189.3      60.0        shift
+class-change hints             in   u_slice_1  1     1.31      6.1     5.6        44.6       188.7     236.3      34.2        shift
+class-change hints             in   u_slice_2  1     0.99      5.6     4.4        55.3       184.1     240.9      30.4        shift
+class-change hints             in   u_slice_3  1     2.73      27.1    47.6       153.0      234.1     190.9      68.3        shift
+class-change hints             in   u_slice_4  1     1.69      7.6     8.2        74.6       254.1     170.9      56.0        shift
+class-change hints             in   u_slice_5  1     2.37      22.3    35.8       120.0      272.5     152.5      64.4        shift
+class-change hints             in   u_slice_6  1     1.30      11.7    9.0        58.9       220.8     204.2      62.7        shift
+class-change hints             in   u_slice_7  1     2.35      22.4    35.6       116.2      222.5     202.5      60.1        shift
+flush and counter events       in   u_slice_0  1     2.40      24.9    40.0       129.5      295.1     164.9      90.1        func
+flush and counter events       in   u_slice_1  1     1.24      21.0    10.6       112.9      221.3     238.7      50.2        func
+flush and counter events       in   u_slice_2  1     1.33      21.0    10.1       112.6      221.4     238.6      47.6        func
+flush and counter events       in   u_slice_3  1     2.39      23.6    42.6       164.0      320.7     139.3      88.7        func
+flush and counter events       in   u_slice_4  1     0.26      0.7     0.4        18.9       237.1     222.9      59.6        func
+flush and counter events       in   u_slice_5  1     2.40      22.8    34.5       107.6      258.9     201.1      66.7        func
+flush and counter events       in   u_slice_6  1     2.37      28.5    35.4       117.9      247.2     212.8      84.1        func
+flush and counter events       in   u_slice_7  1     2.31      33.8    62.3       219.2      367.4     92.6       137.1       func
+flush and counter events       in   u_slice_0  1     2.40      24.9    40.0       129.5      295.1     164.9      90.1        shift
+flush and counter events       in   u_slice_1  1     1.24      21.0    10.6       112.9      221.3     238.7      50.2        shift
+flush and counter events       in   u_slice_2  1     1.33      21.0    10.1       112.6      221.4     238.6      47.6        shift
+flush and counter events       in   u_slice_3  1     2.39      23.6    42.6       164.0      320.7     139.3      88.7        shift
+flush and counter events       in   u_slice_4  1     0.26      0.7     0.4        18.9       237.1     222.9      59.6        shift
+flush and counter events       in   u_slice_5  1     2.40      22.8    34.5       107.6      258.9     201.1      66.7        shift
+flush and counter events       in   u_slice_6  1     2.37      28.5    35.4       117.9      247.2     212.8      84.1        shift
+flush and counter events       in   u_slice_7  1     2.31      33.8    62.3       219.2      367.4     92.6       137.1       shift
+flush and counter events       out  u_slice_0  3     2.31      34.3    60.7       107.0      323.6     111.4      98.4        func
+flush and counter events       out  u_slice_1  3     2.91      18.9    28.2       65.6       248.2     186.8      61.0        func
+flush and counter events       out  u_slice_2  3     2.85      23.0    27.1       75.9       128.2     306.8      40.6        func
+flush and counter events       out  u_slice_3  3     2.59      34.9    63.8       108.9      334.5     100.5      155.8       func
+flush and counter events       out  u_slice_4  3     1.49      10.1    7.3        38.1       184.4     250.6      49.2        func
+flush and counter events       out  u_slice_5  3     2.94      39.7    75.5       122.0      281.8     153.2      116.8       func
+flush and counter events       out  u_slice_6  3     5.03      31.5    70.1       96.2       247.5     187.5      96.7        func
+flush and counter events       out  u_slice_7  3     2.68      27.5    47.1       87.5       288.6     146.4      156.9       func
+flush and counter events       out  u_slice_0  3     2.31      34.3    60.7       107.0      323.6     111.4      98.4        shift
+flush and counter events       out  u_slice_1  3     2.91      18.9    28.2       65.6       248.2     186.8      61.0        shift
+flush and counter events       out  u_slice_2  3     2.85      23.0    27.1       75.9       128.2     306.8      40.6        shift
+flush and counter events       out  u_slice_3  3     2.59      34.9    63.8       108.9      334.5     100.5      155.8       shift
+flush and counter events       out  u_slice_4  3     1.49      10.1    7.3        38.1       184.4     250.6      49.2        shift
+flush and counter events       out  u_slice_5  3     2.94      39.7    75.5       122.0      281.8     153.2      116.8       shift
+flush and counter events       out  u_slice_6  3     5.03      31.5    70.1       96.2       247.5     187.5      96.7        shift
+flush and counter events       out  u_slice_7  3     2.68      27.5    47.1       87.5       288.6     146.4      156.9       shift
+scan                           in   u_slice_0  5     2.68      32.7    54.4       168.7      1007.8    4492.2     176.4       shift
+scan                           in   u_slice_1  5     1.18      11.6    10.4       82.2       855.2     4644.8     112.6       shift
+scan                           in   u_slice_2  5     2.72      12.5    19.8       96.6       1020.5    4479.5     192.5       shift
+scan                           in   u_slice_3  5     3.14      35.4    56.7       174.4      1126.4    4373.6     239.8       shift
+scan                           in   u_slice_4  5     1.96      14.7    16.7       97.9       832.7     4667.3     98.1        shift
+scan                           in   u_slice_5  5     2.87      35.1    57.9       178.4      1019.9    4480.1     143.9       shift
+scan                           in   u_slice_6  5     2.64      16.0    21.4       112.0      938.9     4561.1     167.0       shift
+scan                           in   u_slice_7  5     2.64      45.4    56.1       175.0      1217.3    4282.7     259.2       shift
+scan                           out  u_slice_0  4     2.40      44.5    83.6       134.0      1021.2    4478.8     216.2       shift
+scan                           out  u_slice_1  4     2.17      9.1     10.7       39.3       884.5     4615.5     148.2       shift
+scan                           out  u_slice_2  4     3.06      18.4    23.6       65.5       1018.8    4481.2     202.7       shift
+scan                           out  u_slice_3  4     2.38      34.8    62.8       110.4      1164.7    4335.3     280.5       shift
+scan                           out  u_slice_4  4     3.04      17.5    27.4       63.1       980.4     4519.6     130.5       shift
+scan                           out  u_slice_5  4     3.27      33.4    60.0       105.6      1120.4    4379.6     272.5       shift
+scan                           out  u_slice_6  4     2.61      13.3    16.5       51.1       1040.7    4459.3     222.0       shift
+scan                           out  u_slice_7  4     3.10      46.4    86.7       146.8      1242.8    4257.2     312.4       shift
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 
 ``scan_en`` is held by case analysis in both modes and has no timed path,
@@ -545,57 +545,63 @@ worst part and where it occurs, what the slice accepts at its worst pin
 (its sign-off netlist and parasitics, in the sign-off timer), and the margin
 that each side keeps.
 
-.. site legs table: budgets, run release-1.2 (commit 250fb42)
+.. site legs table: budgets, run release-1.3 (layout of commit 9697d79)
 
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
 Budget                                     Late (ps)                                                      Early (ps)
 -----------------------------------------  -------------------------------------------------------------  -----------------------------------------------------------
 Interface                      Dir  Mode   Max   Top      At            Slice   Top margin  Slice margin  Min  Top      At            Slice  Top margin  Slice margin
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
-reset from the spine pipeline  in   func   295   250.7    u_slice_3 SS  337.4   44.3        42.4          0    21.1     u_slice_4 FF  -35.6  21.1        35.6
-reset from the spine pipeline  in   shift  295   250.7    u_slice_3 SS  9596.7  44.3        9301.7        0    21.1     u_slice_4 FF  -35.6  21.1        35.6
-records from the crossbar      in   func   430   392.1    u_slice_5 SS  498.6   37.9        68.6          0    32.5     u_slice_2 FF  -28.7  32.5        28.7
-records from the crossbar      in   shift  430   392.1    u_slice_5 SS  9757.9  37.9        9327.9        0    32.5     u_slice_2 FF  -28.7  32.5        28.7
-records from the crossbar      out  func   395   252.8    u_slice_7 SS  511.4   142.2       116.4         -25  44.4     u_slice_6 FF  -83.9  69.4        58.9
-records from the crossbar      out  shift  395   252.8    u_slice_7 SS  9770.7  142.2       9375.7        -25  44.4     u_slice_6 FF  -83.9  69.4        58.9
-table requests                 out  func   445   380.9    u_slice_0 SS  475.0   64.1        30.0          -45  -8.8     u_slice_1 SS  -87.8  36.2        42.8
-table requests                 out  shift  445   380.9    u_slice_0 SS  9734.3  64.1        9289.3        -45  -8.8     u_slice_1 SS  -87.8  36.2        42.8
-table requests                 in   func   420   308.6    u_slice_5 SS  518.5   111.4       98.5          0    38.0     u_slice_4 FF  -28.2  38.0        28.2
-table requests                 in   shift  420   308.6    u_slice_5 SS  9777.8  111.4       9357.8        0    38.0     u_slice_4 FF  -28.2  38.0        28.2
-fill responses                 in   func   425   398.1    u_slice_5 SS  494.6   26.9        69.6          0    16.8     u_slice_4 FF  -22.9  16.8        22.9
-fill responses                 in   shift  425   398.1    u_slice_5 SS  9753.9  26.9        9328.9        0    16.8     u_slice_4 FF  -22.9  16.8        22.9
-class-change hints             out  func   460   364.0    u_slice_7 SS  492.5   96.0        32.5          -45  -11.8    u_slice_4 SS  -79.6  33.2        34.6
-class-change hints             out  shift  460   364.0    u_slice_7 SS  9751.8  96.0        9291.8        -45  -11.8    u_slice_4 SS  -79.6  33.2        34.6
-class-change hints             in   func   425   381.8    u_slice_5 SS  555.6   43.2        130.6         15   75.7     u_slice_0 FF  -11.3  60.7        26.3
-class-change hints             in   shift  425   381.8    u_slice_5 SS  9815.0  43.2        9390.0        15   75.7     u_slice_0 FF  -11.3  60.7        26.3
-flush and counter events       in   func   460   344.7    u_slice_7 SS  582.4   115.3       122.4         25   52.0     u_slice_4 FF  0.6    27.0        24.4
-flush and counter events       in   shift  460   344.7    u_slice_7 SS  9841.7  115.3       9381.7        25   52.0     u_slice_4 FF  0.6    27.0        24.4
-flush and counter events       out  func   435   327.0    u_slice_7 SS  506.1   108.0       71.1          -30  16.2     u_slice_2 FF  -87.1  46.2        57.1
-flush and counter events       out  shift  435   327.0    u_slice_7 SS  9765.4  108.0       9330.4        -30  16.2     u_slice_2 FF  -87.1  46.2        57.1
+reset from the spine pipeline  in   func   295   240.8    u_slice_7 SS  337.4   54.2        42.4          0    29.4     u_slice_4 FF  -35.6  29.4        35.6
+reset from the spine pipeline  in   shift  295   240.8    u_slice_7 SS  9596.7  54.2        9301.7        0    29.4     u_slice_4 FF  -35.6  29.4        35.6
+records from the crossbar      in   func   430   352.1    u_slice_7 SS  498.6   77.9        68.6          0    35.4     u_slice_2 FF  -28.7  35.4        28.7
+records from the crossbar      in   shift  430   352.1    u_slice_7 SS  9757.9  77.9        9327.9        0    35.4     u_slice_2 FF  -28.7  35.4        28.7
+records from the crossbar      out  func   395   274.0    u_slice_0 SS  511.4   121.0       116.4         -25  25.1     u_slice_4 FF  -83.9  50.1        58.9
+records from the crossbar      out  shift  395   274.0    u_slice_0 SS  9770.7  121.0       9375.7        -25  25.1     u_slice_4 FF  -83.9  50.1        58.9
+table requests                 out  func   445   373.5    u_slice_0 SS  475.0   71.5        30.0          -45  -22.2    u_slice_1 SS  -87.8  22.8        42.8
+table requests                 out  shift  445   373.5    u_slice_0 SS  9734.3  71.5        9289.3        -45  -22.2    u_slice_1 SS  -87.8  22.8        42.8
+table requests                 in   func   420   283.9    u_slice_0 SS  518.5   136.1       98.5          0    43.9     u_slice_1 FF  -28.2  43.9        28.2
+table requests                 in   shift  420   283.9    u_slice_0 SS  9777.8  136.1       9357.8        0    43.9     u_slice_1 FF  -28.2  43.9        28.2
+fill responses                 in   func   425   361.9    u_slice_0 SS  494.6   63.1        69.6          0    25.9     u_slice_2 FF  -22.9  25.9        22.9
+fill responses                 in   shift  425   361.9    u_slice_0 SS  9753.9  63.1        9328.9        0    25.9     u_slice_2 FF  -22.9  25.9        22.9
+class-change hints             out  func   460   389.4    u_slice_3 SS  492.5   70.6        32.5          -45  -23.1    u_slice_4 SS  -79.6  21.9        34.6
+class-change hints             out  shift  460   389.4    u_slice_3 SS  9751.8  70.6        9291.8        -45  -23.1    u_slice_4 SS  -79.6  21.9        34.6
+class-change hints             in   func   425   272.5    u_slice_5 SS  555.6   152.5       130.6         15   45.4     u_slice_2 FF  -11.3  30.4        26.3
+class-change hints             in   shift  425   272.5    u_slice_5 SS  9815.0  152.5       9390.0        15   45.4     u_slice_2 FF  -11.3  30.4        26.3
+flush and counter events       in   func   460   367.4    u_slice_7 SS  582.4   92.6        122.4         25   72.6     u_slice_2 FF  0.6    47.6        24.4
+flush and counter events       in   shift  460   367.4    u_slice_7 SS  9841.7  92.6        9381.7        25   72.6     u_slice_2 FF  0.6    47.6        24.4
+flush and counter events       out  func   435   334.5    u_slice_3 SS  506.1   100.5       71.1          -30  10.6     u_slice_2 FF  -87.1  40.6        57.1
+flush and counter events       out  shift  435   334.5    u_slice_3 SS  9765.4  100.5       9330.4        -30  10.6     u_slice_2 FF  -87.1  40.6        57.1
 scan                           in   func   330   no path                490.2   no path     160.2         0    no path                -26.7  no path     26.7
-scan                           in   shift  5500  1192.8   u_slice_7 SS  9749.5  4307.2      4249.5        80   178.5    u_slice_4 FF  -26.7  98.5        106.7
+scan                           in   shift  5500  1217.3   u_slice_7 SS  9749.5  4282.7      4249.5        80   178.1    u_slice_4 FF  -26.7  98.1        106.7
 scan                           out  func   330   no path                444.6   no path     114.6         -15  no path                -79.1  no path     64.1
-scan                           out  shift  5500  1272.6   u_slice_7 SS  9703.9  4227.4      4203.9        65   202.3    u_slice_1 FF  -79.1  137.3       144.1
+scan                           out  shift  5500  1242.8   u_slice_7 SS  9703.9  4257.2      4203.9        65   195.5    u_slice_4 FF  -79.1  130.5       144.1
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
 
 What the margins show
 ---------------------
 
-On the layout of release 1.2 (commit ``250fb42``, run record
-*release-1.2*) every row of the legs and budgets tables holds, late and
-early, in both modes at SS and FF, at every site. The worst margins on
-the top's side are 26.9 ps late (fill responses into ``u_slice_5`` at SS)
-and 16.2 ps early (flush and counter events out of ``u_slice_2`` at FF);
-on the slice's side they are 30.0 ps late (table requests out) and 22.9 ps
-early (fill responses in). The scan pins keep over 4 ns in the shift mode.
+On the layout of release 1.3 (the top of commit ``9697d79`` with the slice
+of release 1.2, run record *release-1.3*) every row of the legs and budgets
+tables holds, late and early, in both modes at SS and FF, at every site.
+The worst margins on the top's side are 54.2 ps late (the reset from the
+spine pipeline into ``u_slice_7`` at SS) and 21.9 ps early (class-change
+hints out of ``u_slice_4`` at SS); on the slice's side they are 30.0 ps
+late (table requests out) and 22.9 ps early (fill responses in). The scan
+pins keep over 4 ns in the shift mode.
 
-One site misses the 10 ps of the clock references: ``u_slice_3``, at
--10.9 ps at SS and +11.3 ps at FF, so ``make site-legs`` fails on that
-layout. Its reference reads 22.2 ps later against the spine's at FF than
-at SS; the other far slices read 6.5 to 9.5 ps, the near ones 1.8 to 9.3
-ps earlier. Delay buffers and thresholds move both corners in about the
-ratio of cell delays, so no setting of its chain brings both within 10 ps.
-Three attempts were made, each on its own cause (run record
+Three sites miss the 10 ps of the clock references, so ``make site-legs``
+fails on that layout: ``u_slice_3`` at +13.8 ps at FF, ``u_slice_5`` at
+-10.9 ps at SS and +11.3 ps at FF, and ``u_slice_7`` at -10.5 ps at SS and
++11.6 ps at FF. Their references read 15.1, 22.2 and 22.1 ps later against
+the spine's at FF than at SS, ``u_slice_0``'s 7.4 ps, and the near slices'
+0.5 to 8.3 ps earlier. Delay buffers and thresholds move both corners in
+about the ratio of cell delays, so no setting of a chain brings both
+within 10 ps once that gap is over 20 ps. At release 1.2 only
+``u_slice_3`` had such a gap (22.2 ps), and ``u_slice_5`` and
+``u_slice_7`` read within 6 ps. The gap therefore moves between the far
+south slices from one route of the top to the next. Three attempts were
+made on the release 1.2 layout, each on its own cause (run record
 *slice-budgets-sites*):
 
 1. Balance on the router's extraction with a fixed offset for each tier
@@ -609,12 +615,9 @@ Three attempts were made, each on its own cause (run record
    ``u_slice_3`` lies within 6 ps; ``u_slice_3`` read +10.6 ps at FF (r13c)
    and -10.9 ps and +11.3 ps (r13d).
 
-Why ``u_slice_3``'s gap is the largest was not found. Its leg from the
-spine and its pin net are drawn like the other far slices' (about 158 um
-on M7 and 62 um on M6 at r13), and its leaf hangs from the same buffer of
-the tree's first level as ``u_slice_0``'s. The budgets at its pins do not
-depend on the reference alone: every leg and budget row holds with the
-reference as measured.
+What sets the gap of a far south slice in a given route was not found.
+The budgets at those pins do not depend on the reference alone: every leg
+and budget row holds with the references as measured.
 
 Regenerating the tables
 -----------------------

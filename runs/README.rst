@@ -368,3 +368,12 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0
      - 9840.0
      - 52890
+   * - release-1.3, top (commit 9697d79; the slice is release-1.2's)
+     - GDS, sign-off
+     - 22.5 (flow 17.2)
+     - 0
+     - 9.6 (flow 10.1)
+     - 0
+     - 0
+     - 9958.6
+     - 54015
