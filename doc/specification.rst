@@ -19,9 +19,10 @@ and a top level (``restharrow_hat``), 72 macros in all. The plan estimated
 36,000 cells per slice and 28,000 at the top. The first synthesis gave about
 51,500 cells per slice at eight pending lines and about 35,500 at the top
 (findings R22 and R19 of the *Restharrow-HAT design review*). As built, the
-slice has 52,198 synthesized and 62,890 placed cells, and the top 35,366
-synthesized and 48,949 placed cells of its own (run *signoff-closed*). The macros have only a typical view, so their
-clock-to-output time and power are estimates.
+slice has 51,386 synthesized and 63,251 placed cells, and the top 35,436
+synthesized and 54,015 placed cells of its own (run *release-1.3*). The
+macros have only a typical view, so their clock-to-output time and power
+are estimates.
 
 The ports, the register map and every outcome that you can observe when
 requests meet are given in the *Restharrow-HAT interface specification*. What
@@ -851,7 +852,7 @@ field and a second one in the first spine rows at the channel's mouth
 (finding R23). The legs are routed on M5 to M7 with three times the
 spacing from their neighbours, by a non-default rule, and kept as drawn.
 Every south head port meets its budget and the slew limit at sign-off (run
-*signoff-closed*).
+*release-1.3*).
 
 Every signal pin of a far slice but the clock and scan enable has its own
 repeater (BUFx4f before sizing) in the first spine row beyond the near
@@ -1087,7 +1088,7 @@ Scan
 
 Every flop is a scan flop, and no chain mixes clocks. Each slice has four
 chains of 3,001 flops, which take their flops by location in vertical strips
-after placement. The top has four chains of 4,066 flops of its own on
+after placement. The top has four chains of 4,070 flops of its own on
 ``clk`` and one of 163 on ``s_axi_aclk``, which take their flops along the
 die, and no chain ends on the first stage of a synchronizer. Once the clock
 tree is built, each chain is stitched again leaf by leaf of the tree, with

@@ -209,7 +209,7 @@ Parasitics
 
 Every driver that has a load reads its parasitics. The session lists each
 driver without parasitics in ``unannotated.txt`` and sorts it by cause. On
-the layouts of run record *signoff-closed* there are 196 at each mode and
+the layouts of run record *release-1.3* there are 207 at each mode and
 corner.
 
 .. list-table::
@@ -219,16 +219,16 @@ corner.
      - Drivers
      - Cause
    * - top
-     - 36
+     - 47
      - ``CON`` outputs of full adders whose sum output alone is used, on
        nets without a load, one of them unconnected
    * - each slice instance
-     - 2
-     - ``SN`` outputs of full adders, one unconnected and one on a net
-       without a load
+     - 4
+     - ``SN`` outputs of full adders, unconnected
    * - each slice instance
-     - 8
-     - ``CON`` outputs of full adders whose net has no load
+     - 6
+     - ``CON`` outputs of full adders, two unconnected and four on nets
+       without a load
    * - each slice instance
      - 10
      - ``rdata_out[54]`` to ``rdata_out[63]`` of the tag memory, which the
@@ -258,8 +258,8 @@ Figures by group
 ================
 
 The table below is the output of ``make flat-table`` after the one call of
-``make signoff`` of run record *signoff-closed*, which timed the layouts of
-commit ``eff714e`` at both levels. Each figure is the worst slack of the
+``make signoff`` of run record *release-1.3*, which timed the layouts of
+commit ``9697d79`` at both levels. Each figure is the worst slack of the
 group in picoseconds. You refresh it from a new run with the same command.
 
 .. list-table::
@@ -275,50 +275,50 @@ group in picoseconds. You refresh it from a new run with the same command.
      - Setup, shift FF (ps)
      - Hold, shift FF (ps)
    * - Input ports
-     - 33.8
-     - 47.7
-     - 144.4
-     - 11.5
-     - 243.8
-     - 47.7
-     - 304.8
-     - 11.5
+     - 22.5
+     - 49.4
+     - 136.0
+     - 12.1
+     - 112.3
+     - 49.4
+     - 214.3
+     - 12.1
    * - Output ports
-     - 74.5
-     - 120.0
-     - 160.2
-     - 55.9
-     - 8501.1
-     - 120.0
-     - 8926.7
-     - 55.9
+     - 80.4
+     - 128.2
+     - 161.0
+     - 58.7
+     - 8561.7
+     - 122.7
+     - 8893.1
+     - 58.7
    * - Spine
-     - 32.4
-     - 25.3
-     - 288.3
-     - 10.1
-     - 9254.5
-     - 25.3
-     - 9547.6
-     - 10.1
+     - 51.7
+     - 25.6
+     - 306.2
+     - 9.6
+     - 9136.6
+     - 25.6
+     - 9526.7
+     - 9.6
    * - Top to slice
-     - 68.1
-     - 157.0
-     - 342.9
-     - 64.0
-     - 9327.4
-     - 157.0
-     - 9602.2
-     - 64.0
+     - 59.5
+     - 148.4
+     - 331.7
+     - 60.8
+     - 9318.8
+     - 148.4
+     - 9591.0
+     - 60.8
    * - Slice to top
-     - 81.7
-     - 65.4
-     - 341.7
-     - 28.2
-     - 9341.0
-     - 65.4
-     - 9601.0
-     - 28.2
+     - 138.8
+     - 56.5
+     - 345.7
+     - 30.6
+     - 9398.1
+     - 56.5
+     - 9605.0
+     - 30.6
    * - Slice to slice
      - no path
      - no path
@@ -329,84 +329,84 @@ group in picoseconds. You refresh it from a new run with the same command.
      - no path
      - no path
    * - Inside u_slice_0
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_1
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_2
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_3
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_4
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_5
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_6
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
    * - Inside u_slice_7
-     - 16.3
-     - 27.6
-     - 208.6
+     - 13.1
+     - 25.4
+     - 197.6
      - 11.9
-     - 9275.6
-     - 27.6
-     - 9467.9
+     - 9272.4
+     - 25.4
+     - 9456.9
      - 11.9
 
 Every group meets setup and hold in both modes at SS and FF. The worst
-setup is inside each slice instance at func SS (+16.3 ps, into
-``g_lane[0].staged_total_sum[21]``), as in the slice's own sign-off, and
-the worst hold is in the spine at FF (+10.1 ps, a scan link of the fill
-registers), which equals the top's own sign-off. The eight slice instances
-agree within 0.1 ps in every mode and corner. No path runs from one slice
-into another. The spread of clock arrival over every register of both
-levels is 86.9 ps at SS and 61.0 ps at FF, against 120 ps. 196 drivers have
-no parasitics, none of them with a load.
+setup is inside each slice instance at func SS (+13.1 ps, from a register
+file's ``rdata_out[49]`` into ``merge_delta[177]``), as in the slice's own
+sign-off, and the worst hold is in the spine at FF (+9.6 ps, a scan link
+between two head ingress queues), which equals the top's own sign-off. The
+eight slice instances agree within 0.1 ps in every mode and corner. No path
+runs from one slice into another. The spread of clock arrival over every
+register of both levels is 53.1 ps at SS and 54.9 ps at FF, against 120
+ps. 207 drivers have no parasitics, none of them with a load.
