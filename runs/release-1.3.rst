@@ -319,3 +319,56 @@ checkout pointed at this build had rewritten the slice's stage stamps and
 failed in the floorplan stage without writing it; the stamps were
 restored from this checkout's own commands before the sign-off runs read
 the build. From then on each ``make`` call ran alone on the build.
+
+Release runs
+------------
+
+``signoff run --release`` of the top ran on the same build at commit
+``3e6a3b7`` (17:14 to 18:16 UTC, ``-j 6`` on CPUs 0 to 7), after the record
+of ``08a9006`` had been committed. A first release run at ``daa8be2``
+(17:10 UTC) was stopped after its design check failed on the bench list
+(``bench/runs: 13 runs (at most 12)``), since ``tenant_hold`` had been added
+as a thirteenth run; ``3e6a3b7`` runs it as an extra bench instead. Its
+verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  design       14 of 14 items passed, 51 s
+    PASS  crossings    5 of 5 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 297 s
+    PASS  rtl          6 of 6 items passed, 308 s
+    PASS  electrical   13 of 13 items passed, 398 s
+    PASS  parasitics   3 of 3 items passed, 400 s
+    PASS  slack        36 of 36 items passed, 403 s
+    PASS  corners      11 of 11 items passed, 405 s
+    PASS  grid         7 of 7 items passed, 483 s
+    PASS  lvs          7 of 7 items passed, 560 s
+    PASS  coverage     5 of 5 items passed, 665 s
+    PASS  macros       7 of 7 items passed, 670 s
+    PASS  bench        16 of 16 items passed, 764 s
+    PASS  power        4 of 4 items passed, 969 s
+    PASS  ir           2 of 2 items passed, 1363 s
+    PASS  gatesim      24 of 24 items passed, 1369 s
+    PASS  routing      6 of 6 items passed, 1414 s
+    PASS  exceptions   3 of 3 items passed, 1545 s
+    PASS  clocks       16 of 16 items passed, 1545 s
+    PASS  constrained  19 of 19 items passed, 1545 s
+    PASS  sdc          21 of 21 items passed, 1546 s
+    PASS  mutants      2 of 2 items passed, 2667 s
+    PASS  drc          3 of 3 items passed, 3715 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS restharrow_hat: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared this run's figures with ``runs/signoff.csv`` and
+passed on all 31. The mutant check names survivor 19 alone, as the call
+did. The slice's inputs are those of release 1.2 and its sign-off figures
+equal that release's, whose slice release run gave ``SIGNOFF PASS`` with 29 checks (run record
+*release-1.2*); it was not run again at this commit.
