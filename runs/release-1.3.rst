@@ -286,7 +286,15 @@ of the netlist, against 20 ps. The abstract check fails as at release
     lef-check: FAIL obstruction_M4 228468.3 um2 blocked of the L's 228081.5, 0.0 um2 in the notch
     lef-check: FAIL pin_edges west 208, south 208, north 249
 
-``make handoff-flat`` was not run.
+``make -k handoff-flat`` then ran on the same build at ``ac300b0`` (18:20
+to 18:22 UTC): its three flat sessions of the assembled design, one a
+corner, read the parasitics of both levels, and the top's model lies
+within 14.63 ps (SS), 11.47 ps (TT) and 8.83 ps (FF) of them, against 20
+ps::
+
+    compare: PASS SS, 2308 slacks compared, largest difference 14.63 ps against 20.0 ps, 0 problems, build/handoff/check/restharrow_hat_flat_func_SS.txt.new
+
+The abstract check failed there as well, so the target ended with exit 2.
 
 CI checks on the build
 ----------------------
