@@ -303,8 +303,9 @@ CI checks on the build
 ``08a9006`` (17:09 to 17:12 UTC): both equivalence proofs EQUIVALENT, the
 early constraint runs, the floorplan and scan checks and the scan shift
 passed, and the routed gate met at both levels (top setup 17.2 ps and hold
-10.1 ps on the flow's extraction). A whole ``.ci/run`` was not run
-locally.
+10.1 ps on the flow's extraction). A whole ``.ci/run`` then passed on a
+clean clone of ``fd8c4bd`` in its own build folder (18:14 to 18:37 UTC),
+beside the end of the top's release run.
 
 The build between the runs
 --------------------------
