@@ -10,8 +10,13 @@ correlation_lefs_restharrow_hat = $(CORRELATION_CELL_LEFS) $(BUILD)/attribution_
 
 .PHONY: correlation
 
+# The target fails where an endpoint's gap is over its level's margin, or
+# where a summary gives no count.
 correlation: $(CORRELATION_LEVELS:%=$(BUILD)/%/correlation/paths.txt)
-	@cat $(foreach level,$(CORRELATION_LEVELS),$(BUILD)/$(level)/correlation/summary.txt)
+	@status=0; for level in $(CORRELATION_LEVELS); do \
+	  summary=$(BUILD)/$$level/correlation/summary.txt; cat $$summary; \
+	  if ! grep -q "endpoints over it: 0$$" $$summary; then echo "correlation: $$level has endpoints over its margin, or no count"; status=1; fi; \
+	done; exit $$status
 
 # correlation_level LEVEL
 define correlation_level

@@ -1,11 +1,16 @@
 # Slack on two extractions of the same layout
 
 set level $::env(CORRELATION_LEVEL)
+# Each level's gap is judged against the setup margin that its routed
+# repair keeps: the top's route stage keeps 16 ps for that gap, the
+# slice's repair 5 ps.
 if {$level eq "restharrow_hat"} {
   source flow/restharrow_hat/settings.tcl
+  set margin $route_setup_margin
   read_db $build_dir/final.odb
 } else {
   source flow/attribution_slice/settings.tcl
+  set margin $setup_margin
   set build_dir $build
   read_db $build/final.odb
 }
@@ -48,5 +53,9 @@ foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
 close $report
 set worst_open [lindex $ranked 0 1]
 set worst_flow [tcl::mathfunc::min {*}[dict values $flow_slacks]]
-puts [format "correlation: %s, worst setup %.1f ps on the flow's extraction, %.1f ps on the open one; on its %d worst endpoints the flow reads from %.1f to %.1f ps more slack" \
-  $level $worst_flow $worst_open $count [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+set over 0
+foreach gap $gaps {
+  if {$gap > $margin} { incr over }
+}
+puts [format "correlation: %s, worst setup %.1f ps on the flow's extraction, %.1f ps on the open one; on its %d worst endpoints the flow reads from %.1f to %.1f ps more slack; margin %g ps, endpoints over it: %d" \
+  $level $worst_flow $worst_open $count [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $margin $over]
