@@ -25,7 +25,8 @@ slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/routed.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
-slice-views: $(SLICE_BUILD)/views/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib $(SLICE_BUILD)/views/$(SLICE)_$(corner).insertion)
+slice-views: $(SLICE_BUILD)/views/$(SLICE).lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/$(SLICE)_$(corner).lib $(SLICE_BUILD)/views/$(SLICE)_$(corner).insertion) \
+  $(foreach corner,SS FF,$(SLICE_BUILD)/views/$(SLICE)_$(corner).open_insertion)
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
 # that a fresh checkout over an old build folder redoes nothing.
@@ -141,6 +142,12 @@ $(SLICE_BUILD)/views/$(SLICE).lef: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/fin
 $(SLICE_BUILD)/views/$(SLICE)_%.lib $(SLICE_BUILD)/views/$(SLICE)_%.insertion: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/final.odb
 	$(call run_router,$(SLICE_FLOW)/views.tcl,$(SLICE_LOGS)/views_$*.log,CORNER=$* VIEW=lib $(SLICE_PIN))
 	@grep "^views:" $(SLICE_LOGS)/views_$*.log
+
+# the mean insertion on the open extraction, which the top's ECO balances by
+$(SLICE_BUILD)/views/$(SLICE)_%.open_insertion: $(SLICE_FLOW)/open_insertion.tcl flow/restharrow_hat/open_extract.tcl \
+  $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def $(SLICE_SETTINGS) constraints/$(SLICE)/func.sdc
+	$(call run_router,$(SLICE_FLOW)/open_insertion.tcl,$(SLICE_LOGS)/open_insertion_$*.log,CORNER=$* OPEN_INSERTION_LEFS="$(SLICE_LEFS)" $(SLICE_PIN))
+	@grep "^open-insertion:" $(SLICE_LOGS)/open_insertion_$*.log | tail -1
 
 # floorplan and scan targets of the placed design
 slice-check: $(SLICE_BUILD)/final.odb

@@ -16,6 +16,7 @@ TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 TOP_SLICE_LEF ?= $(BUILD)/attribution_slice/views/attribution_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/attribution_slice/views/attribution_slice_SS.lib
 TOP_SLICE_INSERTION ?= $(TOP_SLICE_LIB:.lib=.insertion)
+TOP_SLICE_OPEN_INSERTION ?= $(TOP_SLICE_LIB:.lib=.open_insertion)
 # what the layout stages' budget views of the slice are made from
 TOP_BUDGET_INPUTS = flow/budget_view.py flow/site_legs.py $(sort $(wildcard constraints/attribution_slice/*.sdc)) \
   $(TOP_SLICE_LIB:_SS.lib=_FF.lib) $(TOP_SLICE_INSERTION) $(TOP_SLICE_INSERTION:_SS.insertion=_FF.insertion)
@@ -23,7 +24,7 @@ TOP_BUDGET_INPUTS = flow/budget_view.py flow/site_legs.py $(sort $(wildcard cons
 -include tools/$(TOP).mk
 
 TOP_VARIABLES = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) TOP_MEND_HOOK=$(TOP_MEND_HOOK)
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) TOP_SLICE_OPEN_INSERTION=$(TOP_SLICE_OPEN_INSERTION) TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) TOP_MEND_HOOK=$(TOP_MEND_HOOK)
 TOP_PINNED = taskset -c $(TOP_CPUS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_SLICE_LEF)
@@ -78,8 +79,9 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/stitch.stamp FORCE
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_HOOKS),)
 
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp FORCE
-	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_extract.tcl $(TOP_SETTINGS) $(TOP_HOOKS) $(TOP_MEND_HOOK),)
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp $(TOP_SLICE_OPEN_INSERTION) $(TOP_SLICE_OPEN_INSERTION:_SS.open_insertion=_FF.open_insertion) FORCE
+	$(call top_stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_extract.tcl $(TOP_SETTINGS) $(TOP_HOOKS) $(TOP_MEND_HOOK) \
+	  $(TOP_SLICE_OPEN_INSERTION) $(TOP_SLICE_OPEN_INSERTION:_SS.open_insertion=_FF.open_insertion),)
 
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/eco.stamp FORCE
 	$(call top_stamp,$< $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS),)

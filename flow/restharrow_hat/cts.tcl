@@ -133,16 +133,18 @@ foreach name [lsort [dict keys $slice_sites]] {
 }
 
 # Route each far slice's clock, from the tree's leaf buffer in the spine to
-# the pin, at twice the width and spacing. Its leg crosses the near slice,
-# 162 um with no rows under it, and at run r12f this wire made the far
-# slices' clocks lag at FF: their references read 12 to 21 ps later
-# against the spine's at FF than at SS, where the near slices' read 4 ps
-# earlier, and u_slice_3 and u_slice_5 missed the 10 ps bound at FF. Half
-# the resistance takes a part of that wire delay out, which a delay buffer
-# cannot, as its own delay follows the corner.
+# the pin, at four times the spacing. Sign-off's extraction puts a wire's
+# coupling at its far end, and at the least spacing 15 of the 23 fF of a
+# far south slice's 160 um leg were coupling to its neighbours (release
+# 1.3), so the leg's wire delay, the same at both corners, put those
+# slices' references 15 to 22 ps later against the spine's at FF than at
+# SS, by amounts that changed with each route's neighbours; at four times
+# the spacing the gap was 7 to 13 ps (run r14g). The router keeps no wide
+# rule on M4 to M7, whose width tables skip from the least width to five
+# times it, so the rule sets the spacing alone.
 set far_clock_rule far_clock
 set far_clock_layers M4:M7
-create_ndr -name $far_clock_rule -width [list $far_clock_layers *2] -spacing [list $far_clock_layers *2]
+create_ndr -name $far_clock_rule -spacing [list $far_clock_layers *4]
 foreach name [lsort [dict keys $slice_sites]] {
   if {[lindex [dict get $slice_sites $name] 2] != 2} { continue }
   set iterm [[$block findInst $name] findITerm $slice_clock_pin]

@@ -2,6 +2,15 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# Balance the slices by their insertion on the open extraction, which
+# make site-legs reads, and not the view's table (see the slice's
+# open_insertion.tcl).
+if {$slice_open_insertion_file eq "" || ![file readable $slice_open_insertion_file]} {
+  puts "eco: no slice insertion table on the open extraction: set TOP_SLICE_OPEN_INSERTION"
+  exit 1
+}
+set slice_insertion_file $slice_open_insertion_file
+
 # The ECO times the slices by their views, not by the budget views of the
 # stages before it. In a session with the budget views the far legs' slews
 # read 152.0 ps where the views give 263.5 ps (far_repeater_2071/A at r12e,
@@ -90,117 +99,208 @@ proc read_open_parasitics {} {
   read_spef $build_dir/balance.spef
 }
 
-# delay of a delay buffer's threshold over the lowest one's, SS and FF
-set threshold_steps {BUFx4_ASAP7_75t_SL {0 0} BUFx4_ASAP7_75t_L {6 3.5} BUFx4_ASAP7_75t_R {13 7}}
-
-# Balance each slice on exact extraction, where the global routes had read
-# the far slices' clocks up to 50 ps off: swap the thresholds of its chain,
-# then add delay buffers at the pin where it stays early, or take them out
-# where it stays late, route those nets and extract again.
-proc balance_slices {stage} {
-  global slice_sites slice_balance_tolerance slice_trim_step threshold_steps build_dir
-  read_open_parasitics
-  set targets [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
-  set changes {}
-  foreach name [lsort [dict keys $slice_sites]] {
-    lassign [tune_slice_clock $name $targets] offset_ss offset_ff
-    set cells [lmap inst [slice_clock_chain $name] {[$inst getMaster] getName}]
-    puts [format "eco: %s, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean on the open extraction, chain %s" \
-      $stage $name $offset_ss $offset_ff [join $cells { }]]
-    # Where the worse offset is beyond 0.6 of the tolerance, which leaves the
-    # rest to the spread of sign-off's reading, choose how many delay
-    # buffers to add or take out by a model of the chain: a buffer gives
-    # the route stage's step at SS and 0.6 of it at FF, and each buffer's
-    # threshold adds to its lowest one the steps below. The swaps of the
-    # next round then set the thresholds on exact extraction.
-    set limit [expr {$slice_balance_tolerance * 0.6}]
-    set worst [expr {max(abs($offset_ss), abs($offset_ff))}]
-    if {$worst > $limit} {
-      set base_ss $offset_ss
-      set base_ff $offset_ff
-      set buffers 0
-      foreach inst [slice_clock_chain $name] {
-        set master [[$inst getMaster] getName]
-        if {![dict exists $threshold_steps $master]} { continue }
-        lassign [dict get $threshold_steps $master] step_ss step_ff
-        set base_ss [expr {$base_ss - $step_ss}]
-        set base_ff [expr {$base_ff - $step_ff}]
-        incr buffers
-      }
-      set best 0
-      set best_worst $worst
-      foreach count {-2 -1 1 2} {
-        set total [expr {$buffers + $count}]
-        if {$total < 0} { continue }
-        set shifted_ss [expr {$base_ss + $count * $slice_trim_step}]
-        set shifted_ff [expr {$base_ff + 0.6 * $count * $slice_trim_step}]
-        for {set middle 0} {$middle <= $total} {incr middle} {
-          for {set high 0} {$middle + $high <= $total} {incr high} {
-            lassign [dict get $threshold_steps BUFx4_ASAP7_75t_L] middle_ss middle_ff
-            lassign [dict get $threshold_steps BUFx4_ASAP7_75t_R] high_ss high_ff
-            set trial [expr {max(abs($shifted_ss + $middle * $middle_ss + $high * $high_ss),
-              abs($shifted_ff + $middle * $middle_ff + $high * $high_ff))}]
-            if {$trial < $best_worst - 1.0} {
-              set best $count
-              set best_worst $trial
-            }
-          }
-        }
-      }
-      if {$best} { dict set changes $name $best }
-    }
-  }
-  read_spef $build_dir/eco.spef
-  return $changes
+# The masters of the cells that balance a slice (balance_cells).
+proc chain_masters {name} {
+  return [lmap inst [balance_cells $name] {[$inst getMaster] getName}]
 }
 
-for {set round 0} {$round < $slice_balance_rounds} {incr round} {
-  set changes [balance_slices "exact extraction, round $round"]
-  if {![dict size $changes]} { break }
-  global_route -start_incremental
+# Give the cells that balance a slice these masters, in the same order.
+proc set_chain_masters {name masters} {
+  foreach inst [balance_cells $name] master $masters {
+    if {$inst eq "" || $master eq ""} { continue }
+    if {[[$inst getMaster] getName] ne $master} { replace_cell [get_cells [$inst getName]] $master }
+  }
+}
+
+# Give a slice's clock chain one delay buffer more (step 1), next to its
+# pin or its own clock buffer, or take that one out (step -1), and return
+# the nets that the change touched and the cells that it added. The tags
+# count from 100, clear of the route stage's rounds, and keep the form of
+# name that the floorplan check takes for a slice's clock cells.
+set trim_tag 100
+proc step_slice_chain {name step tag} {
+  set block [ord::get_db_block]
   set touched {}
-  dict for {name count} $changes {
-    for {set index 0} {$index < -$count} {incr index} {
-      set net [shorten_slice_clock $name]
-      if {$net ne ""} { lappend touched [$net getName] }
-    }
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
-  }
-  dict for {name count} $changes {
-    if {$count <= 0} { continue }
-    foreach buffer [delay_slice_clock $name $count eco_trim_$round] {
+  set added {}
+  if {$step > 0} {
+    foreach buffer [delay_slice_clock $name 1 trim_${tag}] {
+      lappend added $buffer
       foreach iterm [[$block findInst $buffer] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
       }
     }
+  } else {
+    set net [shorten_slice_clock $name]
+    if {$net ne ""} { lappend touched [$net getName] }
+  }
+  return [list $touched $added]
+}
+
+# Balance each slice on exact extraction, where the global routes had read
+# the far slices' clocks up to 50 ps off. A threshold swap moves a slice's
+# reference about half as much at FF as at SS, a delay buffer about 0.6
+# times as much, and a swap moves it most at the buffer that takes the slow
+# edge off a far slice's leg; so one swap at a time, or a fixed model of a
+# buffer's step, left far slices off centre between the corners where a
+# pair of swaps or a buffer fewer would have centred them (release 1.3:
+# u_slice_3 at -0.2 and +14.2 ps, where a pair of swaps gave -6.3 and
+# +9.3). Each slice beyond 0.6 of the tolerance is therefore searched in
+# full (search_slice_clock): with its delay buffers as they are, with one
+# more and with one fewer, keeping the best if it gains 1 ps. The search
+# times each choice on the open extraction, and new or resized cells'
+# short nets read as ideal until they are routed and extracted again. With
+# structural 0 only thresholds change, which needs no route.
+proc balance_slices {stage round structural} {
+  global slice_sites slice_balance_tolerance build_dir slice_delay_buffer
+  read_open_parasitics
+  set targets [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
+  set limit [expr {$slice_balance_tolerance * 0.6}]
+  set block [ord::get_db_block]
+  set touched {}
+  set moved {}
+  foreach name [lsort [dict keys $slice_sites]] {
+    lassign [slice_offsets $name $targets] offset_ss offset_ff
+    set before [format "%+.1f ps at SS and %+.1f ps at FF" $offset_ss $offset_ff]
+    set worst [expr {max(abs($offset_ss), abs($offset_ff))}]
+    if {$worst <= $limit} {
+      puts [format "eco: %s, %s %s from the spine's mean on the open extraction, chain %s" $stage $name $before \
+        [join [lmap inst [balance_cells $name] {[$inst getMaster] getName}] { }]]
+      continue
+    }
+    set sizes [expr {$structural ? 1 : 0}]
+    lassign [search_slice_clock $name $targets $sizes] worst offset_ss offset_ff resized
+    set note ""
+    if {$structural && $worst > $limit} {
+      # Try the chain with one delay buffer more, and with one fewer where
+      # it has one to spare, each searched in full, and keep the best of
+      # the three if it gains 1 ps. A far slice keeps the delay buffer at
+      # the end of its leg, whose removal would have the leg drawn again
+      # (see chain_cell_sizable).
+      set kept [chain_masters $name]
+      set best [list $worst $offset_ss $offset_ff 0 $kept $resized]
+      set delays [llength [lsearch -all -inline -not -glob [lmap inst [slice_clock_chain $name] {$inst getName}] *_clock_buffer]]
+      set spare [expr {$delays - ([llength [get_cells -quiet ${name}_clock_buffer]] ? 1 : 0)}]
+      set steps [expr {$spare > 0 ? {1 -1} : {1}}]
+      foreach step $steps {
+        lassign [step_slice_chain $name $step [incr ::trim_tag]] nets cells
+        lappend touched {*}$nets
+        lappend moved {*}$cells
+        lassign [search_slice_clock $name $targets $sizes] trial trial_ss trial_ff trial_resized
+        if {$trial < [lindex $best 0] - 1.0} {
+          set best [list $trial $trial_ss $trial_ff $step [chain_masters $name] $trial_resized]
+        }
+        lassign [step_slice_chain $name [expr {-$step}] [incr ::trim_tag]] nets cells
+        lappend touched {*}$nets
+        lappend moved {*}$cells
+        set_chain_masters $name $kept
+      }
+      lassign $best worst offset_ss offset_ff step masters best_resized
+      if {$step != 0} {
+        lassign [step_slice_chain $name $step [incr ::trim_tag]] nets cells
+        lappend touched {*}$nets
+        lappend moved {*}$cells
+        set_chain_masters $name $masters
+        set resized $best_resized
+        lassign [slice_offsets $name $targets] offset_ss offset_ff
+        set worst [expr {max(abs($offset_ss), abs($offset_ff))}]
+        set note [expr {$step > 0 ? ", one delay buffer added" : ", one delay buffer taken out"}]
+      }
+    }
+    foreach inst_name $resized {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { continue }
+      lappend moved $inst_name
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
+      }
+    }
+    puts [format "eco: %s, %s %s, now %+.1f ps at SS and %+.1f ps at FF from the spine's mean on the open extraction%s, chain %s" \
+      $stage $name $before $offset_ss $offset_ff $note [join [lmap inst [balance_cells $name] {[$inst getMaster] getName}] { }]]
+  }
+  read_spef $build_dir/eco.spef
+  return [list [lsort -unique $touched] [lsort -unique $moved]]
+}
+
+# Place the cells that a balance added or resized, with every other cell
+# held, route the nets that it touched and extract again.
+proc route_balance {stage touched moved} {
+  global build_dir platform_dir
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
   }
   detailed_placement
   foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
-  foreach name [lsort -unique $touched] {
+  foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  dict for {name count} $changes {
-    puts "eco: $name, [expr {$count > 0 ? "$count delay buffers added" : "[expr {-$count}] delay buffers taken out"}]"
-  }
+  puts "eco: $stage, [llength $moved] clock cells placed and [llength $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
   if {[info exists ::env(TOP_MEND_HOOK)] && $::env(TOP_MEND_HOOK) ne ""} {
-    source $::env(TOP_MEND_HOOK)
+    uplevel #0 { source $::env(TOP_MEND_HOOK) }
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco.spef
   read_spef $build_dir/eco.spef
 }
+
+# Space apart the legs of the worst paths on sign-off's extraction where
+# it reads them much slower than this one. The open extractor puts a
+# leg's coupling at the far end of its resistance, and on the 160 um legs
+# of the south heads, at three times the spacing, it read 5 to 17 ps more
+# than the router's extraction on each leg (release 1.3's layout), so
+# head 6's port_valid, whose path crosses two, read 26.9 ps less slack at
+# sign-off, over the 16 ps that the route stage keeps for that gap. Each
+# leg on the worst paths of that extraction with a gap over the limit is
+# routed again at wider spacing with the far legs below.
+proc pin_late {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+proc extraction_gap_nets {} {
+  global extraction_gap_paths extraction_gap_limit
+  read_open_parasitics
+  set legs {}
+  foreach path [find_timing_paths -path_delay max -scenes func_SS -group_path_count $extraction_gap_paths \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $pin direction] ne "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} { dict set legs [get_full_name $net] [list $previous $pin] }
+      }
+      set previous $pin
+    }
+  }
+  set open {}
+  dict for {name pins} $legs {
+    lassign $pins from to
+    dict set open $name [expr {[pin_late $to] - [pin_late $from]}]
+  }
+  global build_dir
+  read_spef $build_dir/eco.spef
+  set found {}
+  dict for {name pins} $legs {
+    lassign $pins from to
+    set gap [expr {[dict get $open $name] - ([pin_late $to] - [pin_late $from])}]
+    if {$gap > $extraction_gap_limit} {
+      lappend found $name
+      puts [format "eco: %s reads %.1f ps slower on the open extraction" $name $gap]
+    }
+  }
+  return $found
+}
+set gap_nets [extraction_gap_nets]
 
 # Route the far legs near the slew limit again. Their repeaters stand in
 # line with the pins, but the router draws some legs round a crowded track
@@ -308,7 +408,17 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $products] 0 [expr {max(
   puts $report [format "%-34s %12.1f %10.0f %10.1f" $name $product $resistance [expr {$coupling * 1000}]]
 }
 close $report
-if {[llength $spaced] || [llength $rerouted]} {
+create_ndr -name $gap_leg_rule -spacing [list [string map {- :} $gap_leg_layers] $gap_leg_spacing]
+if {[llength $spaced] || [llength $rerouted] || [llength $gap_nets]} {
+  foreach name $gap_nets {
+    set net [$block findNet $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    assign_ndr -ndr $gap_leg_rule -net $name
+    $net setDoNotTouch $kept
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
   foreach net [lsort -unique $rerouted] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -333,8 +443,21 @@ if {[llength $spaced] || [llength $rerouted]} {
 } else {
   global_route -end_incremental
 }
-balance_slices "far legs routed again"
-puts "eco: [llength $spaced] far slice nets over [format %.0f $far_leg_product_limit] ps of resistance times coupling spaced on $far_leg_rule, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+puts "eco: [llength $spaced] far slice nets over [format %.0f $far_leg_product_limit] ps of resistance times coupling spaced on $far_leg_rule, [llength $gap_nets] legs on $gap_leg_rule, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Balance the slices once the far legs and the spaced legs are routed,
+# since their neighbours move the far slices' clock legs: at run r14c
+# the far legs' routes after the balance moved the far south slices 2.6
+# to 3.9 ps later at both corners.
+for {set round 0} {$round < $slice_balance_rounds} {incr round} {
+  global_route -start_incremental
+  lassign [balance_slices "exact extraction, round $round" $round 1] touched moved
+  if {![llength $touched] && ![llength $moved]} {
+    global_route -end_incremental
+    break
+  }
+  route_balance "round $round" $touched $moved
+}
 
 # repair, route the changes and extract again
 read_modes
@@ -498,12 +621,25 @@ if {[llength $over]} {
   write_spef $build_dir/eco.spef
   read_spef $build_dir/eco.spef
 }
+# Balance once more on the routes as they are now, which the repairs and
+# the far legs' routes have moved, and then set the thresholds on that
+# route, which no route follows.
+global_route -start_incremental
+lassign [balance_slices "repaired" [expr {$slice_balance_rounds + 1}] 1] touched moved
+if {[llength $touched] || [llength $moved]} {
+  route_balance "repaired" $touched $moved
+} else {
+  global_route -end_incremental
+}
+balance_slices "routed again" 0 0
+read_modes
+read_spef $build_dir/eco.spef
 puts "eco: after, wns [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 read_open_parasitics
 set targets [list [mean_clock_arrival clk func_SS] [mean_clock_arrival clk func_FF]]
 foreach name [lsort [dict keys $slice_sites]] {
   lassign [slice_offsets $name $targets] offset_ss offset_ff
-  puts [format "eco: repaired, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean on the open extraction" $name $offset_ss $offset_ff]
+  puts [format "eco: final, %s %+.1f ps at SS and %+.1f ps at FF from the spine's mean on the open extraction" $name $offset_ss $offset_ff]
 }
 file delete $build_dir/balance.def
 

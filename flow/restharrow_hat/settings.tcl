@@ -9,6 +9,7 @@ set sdc_file $::env(TOP_SDC)
 set slice_lef $::env(TOP_SLICE_LEF)
 set slice_lib $::env(TOP_SLICE_LIB)
 set slice_insertion_file [expr {[info exists ::env(TOP_SLICE_INSERTION)] ? $::env(TOP_SLICE_INSERTION) : ""}]
+set slice_open_insertion_file [expr {[info exists ::env(TOP_SLICE_OPEN_INSERTION)] ? $::env(TOP_SLICE_OPEN_INSERTION) : ""}]
 set slice_master attribution_slice
 
 # Pin the thread count, since results repeat only at a fixed count.
@@ -159,6 +160,14 @@ set far_leg_layers M6-M7
 set far_leg_rule far_leg
 set far_leg_spacing *2
 set far_leg_product_limit 95.0
+# In the timing ECO, the legs of the worst paths on sign-off's extraction
+# that it reads this much slower than the flow's get five times the
+# spacing (see eco.tcl).
+set extraction_gap_paths 10
+set extraction_gap_limit 5.0
+set gap_leg_rule gap_leg
+set gap_leg_layers M5-M7
+set gap_leg_spacing *5
 set scan_enable_slice_master BUFx16f_ASAP7_75t_R
 set scan_enable_cluster_master BUFx4f_ASAP7_75t_R
 set scan_enable_cluster_pitch 20.0
@@ -204,15 +213,19 @@ set slice_trim_rounds 3
 # tune each slice both ways by swapping thresholds on exact extraction,
 # where the global routes had read the far slices' clocks up to 40 ps off.
 set slice_delay_buffer BUFx4_ASAP7_75t_L
-set slice_delay_variants {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
-set slice_buffer_variants {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+# The ECO's balance may give a slice's delay buffers these sizes (see
+# search_slice_clock).
+set slice_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx5}
 set slice_balance_tolerance 10
 set slice_balance_rounds 2
 set hold_margin 10
 # Repair routed setup to a margin of the largest gap measured between the
-# flow's extraction and sign-off's on the worst paths (16.3 ps at a south
-# head input, make correlation on the layout with twice the leg spacing).
-set route_setup_margin 16
+# flow's extraction and sign-off's on the worst paths: 26.9 ps at head 6's
+# port_valid on release 1.3's layout, and 25.5 ps at head 5's at run r14g
+# (make correlation). Sign-off's extraction reads each 160 um leg of the
+# south heads 5 to 20 ps slower than the flow's, and those heads' input
+# paths cross two.
+set route_setup_margin 27
 
 # routing
 set layer_adjustment 0.25
@@ -365,7 +378,18 @@ proc slice_reference {name scene} {
   global slice_clock_pin
   set pin [get_pins $name/$slice_clock_pin]
   set corner [lindex [split $scene _] end]
-  return [expr {[clock_arrival_mid $pin $scene] + [slice_mean_insertion [get_property $pin slew_max_rise] $corner]}]
+  return [expr {[clock_arrival_mid $pin $scene] + [slice_mean_insertion [pin_slew $pin $scene] $corner]}]
+}
+
+# Return a pin's late rising slew in one scene. The pin's slew property is
+# the largest over all scenes, the slow corner's, and with it the fast
+# corner's insertion at u_slice_5 read 0.7 ps high at release 1.3.
+proc pin_slew {pin scene} {
+  with_output_to_variable text { report_slews -scene $scene -digits 6 $pin }
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising slew at [get_full_name $pin] in $scene: $text"
+  }
+  return $late
 }
 
 # Delay a slice's clock by a chain of delay buffers at its pin, or at the
@@ -428,35 +452,100 @@ proc slice_offsets {name targets} {
   return [list [expr {[slice_reference $name func_SS] - $target_ss}] [expr {[slice_reference $name func_FF] - $target_ff}]]
 }
 
-# Swap the thresholds of a slice's chain, one cell at a time, while that
-# brings the worse of its two offsets nearer zero, and return the offsets.
-proc tune_slice_clock {name targets} {
-  global slice_delay_variants slice_buffer_variants
-  set offsets [slice_offsets $name $targets]
-  set worst [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
-  while 1 {
-    set best ""
-    foreach inst [slice_clock_chain $name] {
-      set master [[$inst getMaster] getName]
-      set variants [expr {[lsearch -exact $slice_delay_variants $master] >= 0 ? $slice_delay_variants : $slice_buffer_variants}]
-      if {[lsearch -exact $variants $master] < 0} { continue }
-      foreach variant $variants {
-        if {$variant eq $master} { continue }
-        replace_cell [get_cells [$inst getName]] $variant
-        set trial [slice_offsets $name $targets]
-        set trial_worst [tcl::mathfunc::max {*}[lmap value $trial {expr {abs($value)}}]]
-        if {$trial_worst < $worst - 0.05} {
-          set worst $trial_worst
-          set best [list $inst $variant $trial]
-        }
-        replace_cell [get_cells [$inst getName]] $master
-      }
+# Whether a cell of a slice's clock chain may change its size: a far
+# slice's own clock buffer and the delay buffer at the end of the tree's
+# 160 um leg keep theirs, since their pins move with the size and the
+# router draws their long nets again. At run r14a a leg drawn again read
+# 15 ps later at FF than the one that it replaced.
+proc chain_cell_sizable {name inst chain} {
+  if {![regexp "^${name}_" [$inst getName]]} { return 0 }
+  if {![llength [get_cells -quiet ${name}_clock_buffer]]} { return 1 }
+  return [expr {![string match *_clock_buffer [$inst getName]] && $inst ne [lindex $chain end]}]
+}
+
+# Return the buffer of the tree that drives a slice's clock chain, or its
+# pin, where it drives nothing else, or "". At a far slice this is the
+# tree's leaf in the spine that drives the 160 um leg; its thresholds give
+# the balance a step of its own, and its size stays.
+proc slice_leg_driver {name} {
+  global slice_clock_pin
+  set block [ord::get_db_block]
+  set chain [slice_clock_chain $name]
+  set iterm [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : [[$block findInst $name] findITerm $slice_clock_pin]}]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { return "" }
+  return [$driver getInst]
+}
+
+# Return the cells whose thresholds balance a slice: its clock chain, pin
+# side first, and the tree's buffer that drives it alone.
+proc balance_cells {name} {
+  set cells [slice_clock_chain $name]
+  set driver [slice_leg_driver $name]
+  if {$driver ne ""} { lappend cells $driver }
+  return $cells
+}
+
+# Try every variant of the cells that balance a slice, timed on the
+# parasitics loaded, and leave them with the one whose worse offset is
+# least; a variant has to gain 0.2 ps over the cells as they are. Every
+# cell of balance_cells may take each threshold; with sizes, the first
+# cell from the pin that chain_cell_sizable allows may also take each of
+# the sizes of slice_delay_sizes, which keeps a search of four cells to
+# 324 choices. Return the worse offset, the offsets at SS and FF, and the
+# cells whose size changed.
+proc search_slice_clock {name targets sizes} {
+  global slice_delay_sizes
+  set cells [slice_clock_chain $name]
+  set chain [balance_cells $name]
+  set masters [lmap inst $chain {[$inst getMaster] getName}]
+  set lists {}
+  set sizing $sizes
+  foreach inst $chain master $masters {
+    if {![regexp {^(BUF[^_]+)_ASAP7_75t_(SL|L|R)$} $master -> size vt]} {
+      lappend lists [list $master]
+      continue
     }
-    if {$best eq ""} { break }
-    lassign $best inst variant offsets
-    replace_cell [get_cells [$inst getName]] $variant
+    set sized [expr {$sizing && [lsearch -exact $slice_delay_sizes $size] >= 0 && [chain_cell_sizable $name $inst $cells]}]
+    if {$sized} { set sizing 0 }
+    set choices [expr {$sized ? $slice_delay_sizes : [list $size]}]
+    set variants {}
+    foreach choice $choices {
+      foreach threshold {SL L R} { lappend variants ${choice}_ASAP7_75t_$threshold }
+    }
+    lappend lists $variants
   }
-  return $offsets
+  set combos {{}}
+  foreach variants $lists {
+    set longer {}
+    foreach combo $combos {
+      foreach variant $variants { lappend longer [concat $combo [list $variant]] }
+    }
+    set combos $longer
+  }
+  lassign [slice_offsets $name $targets] best_ss best_ff
+  set best_worst [expr {max(abs($best_ss), abs($best_ff))}]
+  set best $masters
+  set current $masters
+  foreach combo $combos {
+    foreach inst $chain master $combo old $current {
+      if {$master ne $old} { replace_cell [get_cells [$inst getName]] $master }
+    }
+    set current $combo
+    lassign [slice_offsets $name $targets] offset_ss offset_ff
+    set worst [expr {max(abs($offset_ss), abs($offset_ff))}]
+    if {$worst < $best_worst - 0.2} {
+      lassign [list $combo $worst $offset_ss $offset_ff] best best_worst best_ss best_ff
+    }
+  }
+  set resized {}
+  foreach inst $chain master $best old $current original $masters {
+    if {$master ne $old} { replace_cell [get_cells [$inst getName]] $master }
+    if {[regsub {_(SL|L|R)$} $master {}] ne [regsub {_(SL|L|R)$} $original {}]} { lappend resized [$inst getName] }
+  }
+  return [list $best_worst $best_ss $best_ff $resized]
 }
 
 # Take the delay buffer next to a slice's pin out of its chain, and return
