@@ -50,12 +50,36 @@ foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
   lappend gaps [expr {$flow - $open}]
   puts $report [format "%-64s %10.1f %10.1f %10.1f" $pin $flow $open [expr {$flow - $open}]]
 }
-close $report
 set worst_open [lindex $ranked 0 1]
 set worst_flow [tcl::mathfunc::min {*}[dict values $flow_slacks]]
 set over 0
 foreach gap $gaps {
   if {$gap > $margin} { incr over }
 }
-puts [format "correlation: %s, worst setup %.1f ps on the flow's extraction, %.1f ps on the open one; on its %d worst endpoints the flow reads from %.1f to %.1f ps more slack; margin %g ps, endpoints over it: %d" \
-  $level $worst_flow $worst_open $count [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $margin $over]
+
+# Judge too every endpoint within the margin of the worst slack on the
+# open extraction, since a gap over the margin there can reorder the worst
+# paths that the flow repairs: on the layout of run r14h head 6's
+# port_valid read 32.1 ps apart at 10.8 ps from the worst, outside the ten
+# worst.
+set window [expr {$worst_open + $margin}]
+puts $report ""
+puts $report [format "endpoints within %g ps of the worst open slack whose gap exceeds %g ps:" $margin $margin]
+set beyond 0
+foreach entry [lrange $ranked $count end] {
+  lassign $entry pin open
+  if {$open > $window} { break }
+  if {![dict exists $flow_slacks $pin]} {
+    puts "correlation: $pin has no path on the flow's extraction"
+    exit 1
+  }
+  set gap [expr {[dict get $flow_slacks $pin] - $open}]
+  if {$gap > $margin} {
+    puts $report [format "%-64s %10.1f %10.1f %10.1f" $pin [dict get $flow_slacks $pin] $open $gap]
+    incr beyond
+    incr over
+  }
+}
+close $report
+puts [format "correlation: %s, worst setup %.1f ps on the flow's extraction, %.1f ps on the open one; on its %d worst endpoints the flow reads from %.1f to %.1f ps more slack, and of the endpoints within the margin of the worst open slack %d more read over it apart; margin %g ps, endpoints over it: %d" \
+  $level $worst_flow $worst_open $count [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $beyond $margin $over]
