@@ -579,9 +579,13 @@ write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 
 # Route again, spaced, every far leg that the repairs and their routes left
-# over 80% of the slew limit on this extraction. Sign-off read one leg that
-# had kept its route here at 361 ps against 263.5 ps on this extraction
-# (1.37 times, as the fourth attempt of run record top-far-legs had seen).
+# over 90% of the slew limit on the open extraction that sign-off runs, in
+# up to two rounds, each read on that extraction again. This extraction had
+# read far_repeater_2313/A under 80% of the limit where sign-off read 360.8
+# ps (release 1.4's first layout, commit 5364a07), since sign-off's
+# extraction puts a leg's coupling at its far end. A leg that already
+# has the far legs' rule, or is still over after the first round, takes
+# three times the spacing.
 proc far_leg_slews {limit} {
   global slice_sites
   set block [ord::get_db_block]
@@ -600,15 +604,22 @@ proc far_leg_slews {limit} {
   }
   return $over
 }
-set over [far_leg_slews [expr {$slew_limit * 0.8}]]
-if {[llength $over]} {
+set far_leg_wide_rule ${far_leg_rule}_wide
+create_ndr -name $far_leg_wide_rule -spacing [list [string map {- :} $far_leg_layers] $far_leg_wide_spacing]
+for {set round 0} {$round < 2} {incr round} {
+  read_open_parasitics
+  set over [far_leg_slews [expr {$slew_limit * 0.9}]]
+  read_spef $build_dir/eco.spef
+  if {![llength $over]} { break }
   global_route -start_incremental
   foreach entry $over {
     lassign $entry net slew
-    puts "eco: [$net getName] routed again on $far_leg_rule ([format %.1f $slew] ps)"
+    set current [$net getNonDefaultRule]
+    set rule [expr {$round > 0 || ($current ne "NULL" && [$current getName] eq $far_leg_rule) ? $far_leg_wide_rule : $far_leg_rule}]
+    puts "eco: round $round, [$net getName] routed again on $rule ([format %.1f $slew] ps on the open extraction)"
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
-    assign_ndr -ndr $far_leg_rule -net [$net getName]
+    assign_ndr -ndr $rule -net [$net getName]
     $net setDoNotTouch $kept
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
