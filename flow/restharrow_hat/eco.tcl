@@ -605,6 +605,7 @@ proc far_leg_slews {limit} {
   return $over
 }
 set far_leg_wide_rule ${far_leg_rule}_wide
+set far_leg_wide_spacing *3
 create_ndr -name $far_leg_wide_rule -spacing [list [string map {- :} $far_leg_layers] $far_leg_wide_spacing]
 for {set round 0} {$round < 2} {incr round} {
   read_open_parasitics

@@ -159,9 +159,6 @@ set far_leg_layers M6-M7
 # left 235 markers at the near slices' pin edges; 95 ps takes about 60.
 set far_leg_rule far_leg
 set far_leg_spacing *2
-# A far leg still near the slew limit on the open extraction after the
-# repairs takes three times the spacing (see eco.tcl).
-set far_leg_wide_spacing *3
 set far_leg_product_limit 95.0
 # In the timing ECO, the legs of the worst paths on sign-off's extraction
 # that it reads this much slower than the flow's get five times the
