@@ -16,10 +16,15 @@ floorplan*, section Outline at RTL freeze. The ports, their timing and the
 outcome at each of them are given in the *Restharrow-HAT interface
 specification*.
 
-The figures below come from the layouts of run *release-1.3* (the top of
-commit ``9697d79`` with the slice of release 1.2), and from the runs named
-beside them. Both levels are signed off there, and ``signoff/pending`` is
-empty.
+The figures below come from the layouts of run *release-1.4* (the top of
+commit ``e51d9f0`` with the slice of release 1.2), and from the runs named
+beside them. The block is not signed off: it counts as signed off only
+while the sign-off command gives ``SIGNOFF PASS`` at both levels and every
+own check of ``make signoff`` passes, and ``make correlation`` fails on
+that layout (head 6's ``port_valid`` reads 32.1 ps better in the flow than
+on sign-off's extraction, over the route margin of 27 ps). The sign-off
+command gave ``SIGNOFF PASS`` at both levels (slice 28 checks, top 29). ``signoff/pending`` lists each miss with its
+figure.
 
 Outline and pins
 ================
@@ -91,26 +96,26 @@ and the skew that they allow at the pins, in ps. It comes from the timer
 sessions of the *Slice port budgets* (section Regenerating the tables) on the
 top's final database.
 
-.. site legs table: clock pins, run release-1.3 (layout of commit 9697d79)
+.. site legs table: clock pins, run release-1.4 (layout of commit e51d9f0)
 
 ======  ================  ===============  ================  ===============  ================  ==================
 Corner  clk to AXI setup  clk to AXI hold  AXI to clk setup  AXI to clk hold  AXI pin later by  AXI pin earlier by
 ======  ================  ===============  ================  ===============  ================  ==================
-SS      111.8             141.7            87.6              107.1            87.6              107.1
-FF      376.8             54.9             329.7             40.6             54.9              40.6
+SS      148.9             105.9            50.6              103.3            50.6              103.3
+FF      392.5             51.3             321.5             48.6             51.3              48.6
 ======  ================  ===============  ================  ===============  ================  ==================
 
 The rising edge of ``s_axi_aclk`` may therefore reach its pin at most
-54.9 ps after and at most 40.6 ps before the rising edge of ``clk`` at its
-pin. Both bounds are set at FF by hold: the lag by paths from ``clk`` into
-the AXI side, and the earlier edge by paths from the AXI side into ``clk``.
-At SS the lag is bounded by setup from the AXI side into ``clk`` (87.6 ps).
+50.6 ps after and at most 48.6 ps before the rising edge of ``clk`` at its
+pin. The lag is bounded at SS by setup from the AXI side into ``clk``
+(50.6 ps), and at FF by hold from ``clk`` into the AXI side (51.3 ps); the
+earlier edge is bounded at FF by hold from the AXI side into ``clk``.
 
 The block's own insertion delay, from each clock pin to the mean clock arrival
-at the spine's registers, is below (the flat timing of run *release-1.3*;
+at the spine's registers, is below (the flat timing of run *release-1.4*;
 TT was not timed there). The registers of both levels see ``clk`` between
-457.2 and 510.3 ps at SS and between 285.7 and 340.6 ps at FF. The skew
-across both trees and both levels is 53.1 ps at SS and 54.9 ps at FF, against
+462.0 and 511.5 ps at SS and between 286.7 and 332.6 ps at FF. The skew
+across both trees and both levels is 49.5 ps at SS and 45.9 ps at FF, against
 the 120 ps that the specification allows.
 
 .. list-table::
@@ -121,15 +126,15 @@ the 120 ps that the specification allows.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 482.0
+     - 482.3
      - not timed
-     - 305.5
+     - 305.7
    * - ``s_axi_aclk``
-     - 498.0
+     - 497.5
      - not timed
-     - 323.9
+     - 323.1
 
-The slice's timing view of run *release-1.3* has a minimum period of 732.5
+The slice's timing view of run *release-1.4* has a minimum period of 732.5
 ps at SS, so the top's sign-off leaves 8.2 ps of period margin at the slice
 clock pins. The view rests on the register files' typical view (section
 What the views rest on).
@@ -237,7 +242,7 @@ see ``headK_ready`` low. The workload keeps class changes below one in 16
 records.
 
 The head ports have a budget of 330 ps, which every head port meets at the
-top's sign-off (run *release-1.3*): the south head legs carry three times
+top's sign-off (run *release-1.4*): the south head legs carry three times
 the spacing of their neighbours (run record *top-south-legs*).
 
 Placement engine
@@ -307,12 +312,12 @@ sign-off runs analysed it at 0.7 V with each level's power on its workload.
      - 1.0%
      - 0.77% (5.38 mV)
      - 0.84% (5.90 mV)
-     - *release-1.3*
+     - *release-1.4*
    * - top
      - 2.0%
      - 1.44% (10.0 mV)
      - 1.29% (9.0 mV)
-     - *release-1.3*
+     - *release-1.4*
 
 The top's analysis counts each slice instance at the power of the slice's
 own run (108.5 mW) and puts it on the grid at the slice's centre, so the
@@ -331,10 +336,10 @@ The power on the workload at TT, from each level's own sign-off run:
      - 108.5 mW
      - 84.7 mW
    * - top, top bench workload, the slices at their own run's power
-     - 887.3 mW
+     - 887.2 mW
      - 867.6 mW in the eight slices
 
-The top's own cells take 19.7 mW of it. The figure is an estimate made of
+The top's own cells take 19.6 mW of it. The figure is an estimate made of
 two runs, the slice's and the top's, not a measurement of the assembled
 design on one workload.
 
@@ -372,13 +377,13 @@ a flop with only an inverted output, so a chain of odd length inverts.
      - ``s_axi_aclk``
 
 The 37 chains hold 112,475 flops, and the scan shift simulation passed every
-chain on the final netlists (run *release-1.3*). ``scan_en`` is one pin that
+chain on the final netlists (run *release-1.4*). ``scan_en`` is one pin that
 drives SE of every scan flop and clock gate. Shift at 100 MHz. In the shift
 mode the scan ports have 330 ps of input and output delay against the shift
 clock. ``scan_en`` reaches every slice pin and spine region through a
 buffer tree built by the flow and kept as built, and its nets meet the slew
 limit with ``scan_en`` free in both modes (run record
-*top-scan-enable-ports*; sign-off's electrical check of *release-1.3*
+*top-scan-enable-ports*; sign-off's electrical check of *release-1.4*
 finds no pin over its limit, the slices' ``scan_en`` pins among them).
 
 What the views rest on
@@ -397,7 +402,8 @@ power and its static drop.
 
 The memory that takes the register files' place must meet the bounds
 below, which are what the slack of the released slice allows (``make
-register-files`` on the layout of run *release-1.3*, the worst of both
+register-files`` on the slice's layout of run *release-1.3*, which release
+1.4 keeps byte for byte, the worst of both
 modes). At a clock to output of 1.3 to 1.6 times the typical 218 ps at SS,
 the slice would miss setup by about 30 to 95 ps, so these bounds are
 requirements on the memory, not margins that the kit's spread is known to

@@ -20,7 +20,7 @@ The pins are on the slice's north edge, on M3 and M5, grouped by interface
 as the constraints group them. The maximum and minimum delays are input
 delays for inputs and output delays for outputs.
 
-.. site legs table: pins, run release-1.3 (layout of commit 9697d79)
+.. site legs table: pins, run release-1.4 (layout of commit e51d9f0)
 
 =============================  ===  =================================================================  ====  ===  ====  ====  ====
 Port group                                                                                                   func (ps)  shift (ps)
@@ -106,10 +106,12 @@ measured.
   timer.
 * The top gets at least 25 ps over its part: 10 ps for the tolerance of a
   site's reference around the spine's mean, and 15 ps for the gap between
-  the flow's extraction and sign-off's on the worst paths, which reached
-  16.3 ps in the correlation run of a south head path. Where the allowance
-  leaves more, both sides share the rest evenly. The early budgets are
-  split evenly between the top's bound and the slice's.
+  the flow's extraction and sign-off's on the worst paths. The south
+  heads' input paths, which reach no slice pin, read up to 32.1 ps apart
+  on the release 1.4 layout, over the top's route margin of 27 ps (run
+  record *release-1.4*). Where the allowance leaves more, both sides
+  share the rest evenly. The early budgets are split evenly between the
+  top's bound and the slice's.
 * Each budget is rounded to 5 ps, up where the top's 25 ps bind.
 
 The slice's margin is its own sign-off, which must meet setup and hold by
@@ -266,14 +268,15 @@ each site needs that arrival as the top delivers it: the clock at the
 slice's pin plus the slice's mean insertion delay behind the pin, at the
 slew that the pin sees. The slice's view session tabulates that insertion
 against the slew at the clock pin, without the clock driver of the
-constraints (``attribution_slice_CORNER.insertion`` beside each view), and
-the site tables measure it again on the sign-off parasitics. At SS it rises
-from 225.3 ps at an ideal edge to 234.0 ps at 50 ps of slew.
+constraints (``attribution_slice_CORNER.insertion`` beside each view), on
+the router's extraction of the slice; a second session tabulates it on
+the open extractor's parasitics (``attribution_slice_CORNER.open_insertion``),
+and the site tables measure it on the sign-off parasitics, which give the
+same table. At SS it rises from 224.3 ps at an ideal edge to 232.9 ps at
+50 ps of slew on sign-off's parasitics, 1.1 ps below the router's
+extraction; at FF the two agree within 0.1 ps.
 
-At ``eff714e`` the top's tree balanced each slice by its view's latest
-register (about 42 ps after the mean), and the references spread from
-18.9 ps before to 19.0 ps after the spine's mean at SS. The top now
-balances each slice by its mean insertion, in four steps:
+The top balances each slice by its mean insertion, in four steps:
 
 1. The tree builder reads a copy of the view whose clock tree arcs carry
    the mean insertion plus 80 ps (``flow/tree_view.py``), so that every
@@ -284,43 +287,47 @@ balances each slice by its mean insertion, in four steps:
 3. The route stage trims each slice on the global routes in rounds, each
    slice with the delay a buffer gave it in the round before.
 4. The ECO balances each slice on the open extractor that the sign-off
-   runs use, in a session of that tool on the ECO's design as it stands.
-   It swaps the thresholds of the slice's delay buffers and clock buffer
-   one at a time while the worse of its SS and FF offsets falls, and adds
-   or takes out delay buffers where a model of its chain finds that a
-   buffer more or less would bring both nearer, for up to two rounds of
-   routing. The router's own extraction read the far slices' clocks 3.8 to
-   11.8 ps earlier than sign-off's at run r12f, and 14.1 to 20.4 ps earlier
-   at run r13, by a margin that changed with each slice's route, so a
-   fixed offset for each tier, which the ECO used before, could not stand
-   in for sign-off's reading.
+   runs use, in a session of that tool on the ECO's design as it stands,
+   with the slice's insertion on that extractor, so that its reading is
+   the site tables' own. A slice more than 6 ps off at SS or FF gets a
+   full search of its chain: every threshold of its delay buffers, of its
+   own clock buffer and of the tree's buffer that drives the chain alone,
+   the size of one delay buffer on short nets, and one delay buffer more
+   or fewer, keeping the choice whose worse offset is least. The cells on
+   a far slice's long nets keep their size and place, so that their legs
+   are not drawn again. The ECO balances after its reroutes of the far
+   legs and once more at its end.
 
-Each far slice's clock, from the tree's leaf buffer in the spine over the
-near slice to the pin, is routed at twice the width and spacing. At r12f
-the far slices' references read 6.3 to 17.7 ps later against the spine's at
-FF than at SS, because so much of that 162 um path is wire, whose delay
-does not follow the corner as a buffer's does; with the wider wire the gap
-was 0.6 to 13.7 ps at r13 (run record *slice-budgets-sites*).
+A threshold swap moves a reference about half as much at FF as at SS, and
+a delay buffer about 0.6 times as much, while wire delay is the same at
+both corners. A far slice's clock runs 160 um from the tree's leaf in the
+spine to the repeater field and then 64 um to its pin, so its reference
+reads later against the spine's at FF than at SS by about 0.4 of its
+extra wire delay, and a site can be brought within 10 ps at both corners
+only while that gap stays below 20 ps. Sign-off's extraction puts a
+wire's coupling at its far end, so the far slices' clock legs are routed
+at four times the spacing from the tree stage on; the router keeps no
+wide rule on those layers. The table below gives each site's reference on the layout
+of release 1.4 (run record *top-clock-references* gives the runs that
+found these causes).
 
 The global routes were no guide for the far slices, whose clocks reach
-them through the repeater fields: their readings moved by up to 40 ps from
-one global route to the next and to the extraction (run record
-*slice-budgets-sites*). A far slice's clock also lags more at FF than at
-SS, because more of its path is wire.
+them through the repeater fields: their readings moved by tens of ps from
+one global route to the next and to the extraction.
 
-.. site legs table: clocks, run release-1.3 (layout of commit 9697d79)
+.. site legs table: clocks, run release-1.4 (layout of commit e51d9f0)
 
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 Slice      Site                Pin SS  Slew SS  Reference SS  To top SS  Pin FF  Slew FF  Reference FF  To top FF
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
-u_slice_0  0, north, far, MX   245.6   60.8     479.7         -2.3       160.8   52.0     310.6         +5.1
-u_slice_1  0, north, near, MX  251.0   41.1     482.6         +0.6       155.6   22.5     302.8         -2.7
-u_slice_2  0, south, near, R0  250.3   42.0     482.0         -0.0       157.7   23.3     305.0         -0.5
-u_slice_3  0, south, far, R0   246.3   63.8     480.7         -1.3       169.0   58.9     319.3         +13.8
-u_slice_4  1, south, near, R0  250.4   42.1     482.1         +0.1       157.7   23.2     305.0         -0.5
-u_slice_5  1, south, far, R0   237.9   53.2     471.1         -10.9      167.3   47.9     316.8         +11.3
-u_slice_6  2, south, near, R0  251.1   57.5     484.9         +2.9       152.5   26.4     300.1         -5.4
-u_slice_7  2, south, far, R0   238.8   49.0     471.5         -10.5      167.9   43.8     317.1         +11.6
+u_slice_0  0, north, far, MX   242.0   60.8     476.2         -6.1       161.3   56.6     311.5         +5.8
+u_slice_1  0, north, near, MX  251.5   41.1     483.0         +0.8       155.9   22.5     303.1         -2.6
+u_slice_2  0, south, near, R0  249.5   48.1     482.1         -0.1       157.4   24.8     304.8         -0.9
+u_slice_3  0, south, far, R0   244.8   59.3     478.8         -3.5       158.9   50.9     308.7         +3.0
+u_slice_4  1, south, near, R0  254.2   42.0     485.9         +3.6       158.8   22.9     306.1         +0.4
+u_slice_5  1, south, far, R0   243.7   49.2     476.5         -5.8       161.8   44.3     311.0         +5.3
+u_slice_6  2, south, near, R0  252.7   57.6     486.4         +4.2       153.5   26.5     301.0         -4.7
+u_slice_7  2, south, far, R0   247.9   52.1     481.1         -1.2       160.5   43.1     309.7         +4.0
 =========  ==================  ======  =======  ============  =========  ======  =======  ============  =========
 
 Site gives the column, the side of the spine, the tier and the orientation.
@@ -350,187 +357,187 @@ its farthest load, and C the net's whole capacitance, both from the extracted
 parasitics. Each row gives the worst pin of its interface, direction, slice
 and mode.
 
-.. site legs table: legs, run release-1.3 (layout of commit 9697d79)
+.. site legs table: legs, run release-1.4 (layout of commit e51d9f0)
 
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 Interface                      Dir  Slice      Pins  R (kOhm)  C (fF)  Wire (ps)  Slew (ps)  Top (ps)  Late (ps)  Early (ps)  Mode
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
-reset from the spine pipeline  in   u_slice_0  1     2.27      22.7    38.0       120.1      182.0     113.0      61.5        func
-reset from the spine pipeline  in   u_slice_1  1     0.16      0.4     0.2        15.5       135.0     160.0      33.3        func
-reset from the spine pipeline  in   u_slice_2  1     0.12      0.3     0.1        33.3       169.2     125.8      40.3        func
-reset from the spine pipeline  in   u_slice_3  1     2.26      43.3    90.9       311.7      223.4     71.6       85.2        func
-reset from the spine pipeline  in   u_slice_4  1     0.26      0.6     0.3        27.6       144.1     150.9      29.4        func
-reset from the spine pipeline  in   u_slice_5  1     2.71      27.7    50.4       190.0      204.4     90.6       61.7        func
-reset from the spine pipeline  in   u_slice_6  1     0.17      0.4     0.2        25.3       137.7     157.3      33.9        func
-reset from the spine pipeline  in   u_slice_7  1     3.53      37.5    67.1       205.7      240.8     54.2       92.2        func
-reset from the spine pipeline  in   u_slice_0  1     2.27      22.7    38.0       120.1      182.0     113.0      61.5        shift
-reset from the spine pipeline  in   u_slice_1  1     0.16      0.4     0.2        15.5       135.0     160.0      33.3        shift
-reset from the spine pipeline  in   u_slice_2  1     0.12      0.3     0.1        33.3       169.2     125.8      40.3        shift
-reset from the spine pipeline  in   u_slice_3  1     2.26      43.3    90.9       311.7      223.4     71.6       85.2        shift
-reset from the spine pipeline  in   u_slice_4  1     0.26      0.6     0.3        27.6       144.1     150.9      29.4        shift
-reset from the spine pipeline  in   u_slice_5  1     2.71      27.7    50.4       190.0      204.4     90.6       61.7        shift
-reset from the spine pipeline  in   u_slice_6  1     0.17      0.4     0.2        25.3       137.7     157.3      33.9        shift
-reset from the spine pipeline  in   u_slice_7  1     3.53      37.5    67.1       205.7      240.8     54.2       92.2        shift
-records from the crossbar      in   u_slice_0  43    2.43      43.8    72.5       236.9      316.2     113.8      73.7        func
-records from the crossbar      in   u_slice_1  43    1.69      10.1    10.2       99.5       244.2     185.8      46.5        func
-records from the crossbar      in   u_slice_2  43    1.04      4.5     3.0        87.2       217.1     212.9      35.4        func
-records from the crossbar      in   u_slice_3  43    2.48      34.3    67.3       240.8      324.3     105.7      53.6        func
-records from the crossbar      in   u_slice_4  43    1.43      8.9     8.0        101.2      225.5     204.5      36.4        func
-records from the crossbar      in   u_slice_5  43    2.41      43.7    82.4       256.6      304.0     126.0      58.1        func
-records from the crossbar      in   u_slice_6  43    2.85      17.7    25.6       122.8      325.5     104.5      80.8        func
-records from the crossbar      in   u_slice_7  43    2.75      46.5    78.8       250.4      352.1     77.9       68.9        func
-records from the crossbar      in   u_slice_0  43    2.43      43.8    72.5       236.9      316.2     113.8      73.7        shift
-records from the crossbar      in   u_slice_1  43    1.69      10.1    10.2       99.5       244.2     185.8      46.5        shift
-records from the crossbar      in   u_slice_2  43    1.04      4.5     3.0        87.2       217.1     212.9      35.4        shift
-records from the crossbar      in   u_slice_3  43    2.48      34.3    67.3       240.8      324.3     105.7      53.6        shift
-records from the crossbar      in   u_slice_4  43    1.43      8.9     8.0        101.2      225.5     204.5      36.4        shift
-records from the crossbar      in   u_slice_5  43    2.41      43.7    82.4       256.6      304.0     126.0      58.1        shift
-records from the crossbar      in   u_slice_6  43    2.85      17.7    25.6       122.8      325.5     104.5      80.8        shift
-records from the crossbar      in   u_slice_7  43    2.75      46.5    78.8       250.4      352.1     77.9       68.9        shift
-records from the crossbar      out  u_slice_0  1     2.27      44.1    81.5       129.5      274.0     121.0      153.2       func
-records from the crossbar      out  u_slice_1  1     1.54      12.9    10.2       43.3       236.3     158.7      90.8        func
-records from the crossbar      out  u_slice_2  1     3.53      18.6    27.4       58.3       115.4     279.6      60.1        func
-records from the crossbar      out  u_slice_3  1     2.25      23.2    38.4       70.8       234.4     160.6      126.0       func
-records from the crossbar      out  u_slice_4  1     1.34      8.8     5.9        33.2       153.5     241.5      50.1        func
-records from the crossbar      out  u_slice_5  1     2.21      21.5    35.8       67.1       186.4     208.6      99.9        func
-records from the crossbar      out  u_slice_6  1     4.49      29.5    64.0       88.4       198.2     196.8      92.0        func
-records from the crossbar      out  u_slice_7  1     2.25      33.1    59.6       99.2       270.4     124.6      155.0       func
-records from the crossbar      out  u_slice_0  1     2.27      44.1    81.5       129.5      274.0     121.0      153.2       shift
-records from the crossbar      out  u_slice_1  1     1.54      12.9    10.2       43.3       236.3     158.7      90.8        shift
-records from the crossbar      out  u_slice_2  1     3.53      18.6    27.4       58.3       115.4     279.6      60.1        shift
-records from the crossbar      out  u_slice_3  1     2.25      23.2    38.4       70.8       234.4     160.6      126.0       shift
-records from the crossbar      out  u_slice_4  1     1.34      8.8     5.9        33.2       153.5     241.5      50.1        shift
-records from the crossbar      out  u_slice_5  1     2.21      21.5    35.8       67.1       186.4     208.6      99.9        shift
-records from the crossbar      out  u_slice_6  1     4.49      29.5    64.0       88.4       198.2     196.8      92.0        shift
-records from the crossbar      out  u_slice_7  1     2.25      33.1    59.6       99.2       270.4     124.6      155.0       shift
-table requests                 out  u_slice_0  296   4.02      47.7    90.2       146.3      373.5     71.5       77.7        func
-table requests                 out  u_slice_1  296   4.86      26.9    49.7       77.7       326.0     119.0      22.8        func
-table requests                 out  u_slice_2  296   3.37      18.2    31.3       71.0       337.2     107.8      23.6        func
-table requests                 out  u_slice_3  296   3.70      46.5    87.5       133.3      319.2     125.8      67.8        func
-table requests                 out  u_slice_4  296   1.12      5.8     4.5        30.5       231.8     213.2      45.3        func
-table requests                 out  u_slice_5  296   4.27      48.3    92.4       147.4      315.1     129.9      65.9        func
-table requests                 out  u_slice_6  296   1.47      6.7     5.6        32.5       286.7     158.3      50.1        func
-table requests                 out  u_slice_7  296   4.39      48.0    93.0       140.1      362.8     82.2       57.2        func
-table requests                 out  u_slice_0  296   4.02      47.7    90.2       146.3      373.5     71.5       77.7        shift
-table requests                 out  u_slice_1  296   4.86      26.9    49.7       77.7       326.0     119.0      22.8        shift
-table requests                 out  u_slice_2  296   3.37      18.2    31.3       71.0       337.2     107.8      23.6        shift
-table requests                 out  u_slice_3  296   3.70      46.5    87.5       133.3      319.2     125.8      67.8        shift
-table requests                 out  u_slice_4  296   1.12      5.8     4.5        30.5       231.8     213.2      45.3        shift
-table requests                 out  u_slice_5  296   4.27      48.3    92.4       147.4      315.1     129.9      65.9        shift
-table requests                 out  u_slice_6  296   1.47      6.7     5.6        32.5       286.7     158.3      50.1        shift
-table requests                 out  u_slice_7  296   4.39      48.0    93.0       140.1      362.8     82.2       57.2        shift
-table requests                 in   u_slice_0  1     3.01      22.2    32.6       158.8      283.9     136.1      90.1        func
-table requests                 in   u_slice_1  1     1.32      5.5     5.7        77.5       173.7     246.3      43.9        func
-table requests                 in   u_slice_2  1     0.83      4.7     2.9        78.8       197.8     222.2      53.3        func
-table requests                 in   u_slice_3  1     2.23      22.2    38.8       129.6      223.6     196.4      64.1        func
-table requests                 in   u_slice_4  1     0.13      0.3     0.1        15.0       204.1     215.9      50.2        func
-table requests                 in   u_slice_5  1     2.26      22.7    33.9       106.0      245.9     174.1      67.2        func
-table requests                 in   u_slice_6  1     0.58      3.4     1.7        62.0       181.2     238.8      49.7        func
-table requests                 in   u_slice_7  1     2.26      20.5    34.8       137.7      268.5     151.5      73.2        func
-table requests                 in   u_slice_0  1     3.01      22.2    32.6       158.8      283.9     136.1      90.1        shift
-table requests                 in   u_slice_1  1     1.32      5.5     5.7        77.5       173.7     246.3      43.9        shift
-table requests                 in   u_slice_2  1     0.83      4.7     2.9        78.8       197.8     222.2      53.3        shift
-table requests                 in   u_slice_3  1     2.23      22.2    38.8       129.6      223.6     196.4      64.1        shift
-table requests                 in   u_slice_4  1     0.13      0.3     0.1        15.0       204.1     215.9      50.2        shift
-table requests                 in   u_slice_5  1     2.26      22.7    33.9       106.0      245.9     174.1      67.2        shift
-table requests                 in   u_slice_6  1     0.58      3.4     1.7        62.0       181.2     238.8      49.7        shift
-table requests                 in   u_slice_7  1     2.26      20.5    34.8       137.7      268.5     151.5      73.2        shift
-fill responses                 in   u_slice_0  262   3.64      45.0    88.9       310.7      361.9     63.1       64.7        func
-fill responses                 in   u_slice_1  262   3.18      30.8    30.6       123.6      257.1     167.9      29.1        func
-fill responses                 in   u_slice_2  262   2.63      30.8    22.4       134.3      276.0     149.0      25.9        func
-fill responses                 in   u_slice_3  262   3.55      46.9    86.5       274.6      342.0     83.0       49.2        func
-fill responses                 in   u_slice_4  262   0.97      8.2     5.6        76.2       239.7     185.3      27.1        func
-fill responses                 in   u_slice_5  262   4.42      46.1    89.4       272.6      306.4     118.6      50.0        func
-fill responses                 in   u_slice_6  262   4.00      19.2    42.8       163.0      263.6     161.4      32.1        func
-fill responses                 in   u_slice_7  262   3.84      44.3    80.1       264.6      340.4     84.6       66.8        func
-fill responses                 in   u_slice_0  262   3.64      45.0    88.9       310.7      361.9     63.1       64.7        shift
-fill responses                 in   u_slice_1  262   3.18      30.8    30.6       123.6      257.1     167.9      29.1        shift
-fill responses                 in   u_slice_2  262   2.63      30.8    22.4       134.3      276.0     149.0      25.9        shift
-fill responses                 in   u_slice_3  262   3.55      46.9    86.5       274.6      342.0     83.0       49.2        shift
-fill responses                 in   u_slice_4  262   0.97      8.2     5.6        76.2       239.7     185.3      27.1        shift
-fill responses                 in   u_slice_5  262   4.42      46.1    89.4       272.6      306.4     118.6      50.0        shift
-fill responses                 in   u_slice_6  262   4.00      19.2    42.8       163.0      263.6     161.4      32.1        shift
-fill responses                 in   u_slice_7  262   3.84      44.3    80.1       264.6      340.4     84.6       66.8        shift
-class-change hints             out  u_slice_0  65    3.76      46.0    92.9       142.9      347.7     112.3      96.9        func
-class-change hints             out  u_slice_1  65    2.96      19.9    25.4       66.9       361.8     98.2       23.0        func
-class-change hints             out  u_slice_2  65    5.72      30.9    71.4       98.5       302.7     157.3      42.3        func
-class-change hints             out  u_slice_3  65    4.15      45.7    83.3       116.5      389.4     70.6       138.2       func
-class-change hints             out  u_slice_4  65    4.24      21.3    40.3       73.8       313.9     146.1      21.9        func
-class-change hints             out  u_slice_5  65    3.26      49.8    96.5       156.9      347.3     112.7      105.4       func
-class-change hints             out  u_slice_6  65    5.57      32.3    78.5       107.8      346.4     113.6      49.6        func
-class-change hints             out  u_slice_7  65    4.02      45.7    86.5       143.1      369.8     90.2       144.0       func
-class-change hints             out  u_slice_0  65    3.76      46.0    92.9       142.9      347.7     112.3      96.9        shift
-class-change hints             out  u_slice_1  65    2.96      19.9    25.4       66.9       361.8     98.2       23.0        shift
-class-change hints             out  u_slice_2  65    5.72      30.9    71.4       98.5       302.7     157.3      42.3        shift
-class-change hints             out  u_slice_3  65    4.15      45.7    83.3       116.5      389.4     70.6       138.2       shift
-class-change hints             out  u_slice_4  65    4.24      21.3    40.3       73.8       313.9     146.1      21.9        shift
-class-change hints             out  u_slice_5  65    3.26      49.8    96.5       156.9      347.3     112.7      105.4       shift
-class-change hints             out  u_slice_6  65    5.57      32.3    78.5       107.8      346.4     113.6      49.6        shift
-class-change hints             out  u_slice_7  65    4.02      45.7    86.5       143.1      369.8     90.2       144.0       shift
-class-change hints             in   u_slice_0  1     2.29      22.6    29.8       96.3       235.7     189.3      60.0        func
-class-change hints             in   u_slice_1  1     1.31      6.1     5.6        44.6       188.7     236.3      34.2        func
-class-change hints             in   u_slice_2  1     0.99      5.6     4.4        55.3       184.1     240.9      30.4        func
-class-change hints             in   u_slice_3  1     2.73      27.1    47.6       153.0      234.1     190.9      68.3        func
-class-change hints             in   u_slice_4  1     1.69      7.6     8.2        74.6       254.1     170.9      56.0        func
-class-change hints             in   u_slice_5  1     2.37      22.3    35.8       120.0      272.5     152.5      64.4        func
-class-change hints             in   u_slice_6  1     1.30      11.7    9.0        58.9       220.8     204.2      62.7        func
-class-change hints             in   u_slice_7  1     2.35      22.4    35.6       116.2      222.5     202.5      60.1        func
-class-change hints             in   u_slice_0  1     2.29      22.6    29.8       96.3       235.7     189.3      60.0        shift
-class-change hints             in   u_slice_1  1     1.31      6.1     5.6        44.6       188.7     236.3      34.2        shift
-class-change hints             in   u_slice_2  1     0.99      5.6     4.4        55.3       184.1     240.9      30.4        shift
-class-change hints             in   u_slice_3  1     2.73      27.1    47.6       153.0      234.1     190.9      68.3        shift
-class-change hints             in   u_slice_4  1     1.69      7.6     8.2        74.6       254.1     170.9      56.0        shift
-class-change hints             in   u_slice_5  1     2.37      22.3    35.8       120.0      272.5     152.5      64.4        shift
-class-change hints             in   u_slice_6  1     1.30      11.7    9.0        58.9       220.8     204.2      62.7        shift
-class-change hints             in   u_slice_7  1     2.35      22.4    35.6       116.2      222.5     202.5      60.1        shift
-flush and counter events       in   u_slice_0  1     2.40      24.9    40.0       129.5      295.1     164.9      90.1        func
-flush and counter events       in   u_slice_1  1     1.24      21.0    10.6       112.9      221.3     238.7      50.2        func
-flush and counter events       in   u_slice_2  1     1.33      21.0    10.1       112.6      221.4     238.6      47.6        func
-flush and counter events       in   u_slice_3  1     2.39      23.6    42.6       164.0      320.7     139.3      88.7        func
-flush and counter events       in   u_slice_4  1     0.26      0.7     0.4        18.9       237.1     222.9      59.6        func
-flush and counter events       in   u_slice_5  1     2.40      22.8    34.5       107.6      258.9     201.1      66.7        func
-flush and counter events       in   u_slice_6  1     2.37      28.5    35.4       117.9      247.2     212.8      84.1        func
-flush and counter events       in   u_slice_7  1     2.31      33.8    62.3       219.2      367.4     92.6       137.1       func
-flush and counter events       in   u_slice_0  1     2.40      24.9    40.0       129.5      295.1     164.9      90.1        shift
-flush and counter events       in   u_slice_1  1     1.24      21.0    10.6       112.9      221.3     238.7      50.2        shift
-flush and counter events       in   u_slice_2  1     1.33      21.0    10.1       112.6      221.4     238.6      47.6        shift
-flush and counter events       in   u_slice_3  1     2.39      23.6    42.6       164.0      320.7     139.3      88.7        shift
-flush and counter events       in   u_slice_4  1     0.26      0.7     0.4        18.9       237.1     222.9      59.6        shift
-flush and counter events       in   u_slice_5  1     2.40      22.8    34.5       107.6      258.9     201.1      66.7        shift
-flush and counter events       in   u_slice_6  1     2.37      28.5    35.4       117.9      247.2     212.8      84.1        shift
-flush and counter events       in   u_slice_7  1     2.31      33.8    62.3       219.2      367.4     92.6       137.1       shift
-flush and counter events       out  u_slice_0  3     2.31      34.3    60.7       107.0      323.6     111.4      98.4        func
-flush and counter events       out  u_slice_1  3     2.91      18.9    28.2       65.6       248.2     186.8      61.0        func
-flush and counter events       out  u_slice_2  3     2.85      23.0    27.1       75.9       128.2     306.8      40.6        func
-flush and counter events       out  u_slice_3  3     2.59      34.9    63.8       108.9      334.5     100.5      155.8       func
-flush and counter events       out  u_slice_4  3     1.49      10.1    7.3        38.1       184.4     250.6      49.2        func
-flush and counter events       out  u_slice_5  3     2.94      39.7    75.5       122.0      281.8     153.2      116.8       func
-flush and counter events       out  u_slice_6  3     5.03      31.5    70.1       96.2       247.5     187.5      96.7        func
-flush and counter events       out  u_slice_7  3     2.68      27.5    47.1       87.5       288.6     146.4      156.9       func
-flush and counter events       out  u_slice_0  3     2.31      34.3    60.7       107.0      323.6     111.4      98.4        shift
-flush and counter events       out  u_slice_1  3     2.91      18.9    28.2       65.6       248.2     186.8      61.0        shift
-flush and counter events       out  u_slice_2  3     2.85      23.0    27.1       75.9       128.2     306.8      40.6        shift
-flush and counter events       out  u_slice_3  3     2.59      34.9    63.8       108.9      334.5     100.5      155.8       shift
-flush and counter events       out  u_slice_4  3     1.49      10.1    7.3        38.1       184.4     250.6      49.2        shift
-flush and counter events       out  u_slice_5  3     2.94      39.7    75.5       122.0      281.8     153.2      116.8       shift
-flush and counter events       out  u_slice_6  3     5.03      31.5    70.1       96.2       247.5     187.5      96.7        shift
-flush and counter events       out  u_slice_7  3     2.68      27.5    47.1       87.5       288.6     146.4      156.9       shift
-scan                           in   u_slice_0  5     2.68      32.7    54.4       168.7      1007.8    4492.2     176.4       shift
-scan                           in   u_slice_1  5     1.18      11.6    10.4       82.2       855.2     4644.8     112.6       shift
-scan                           in   u_slice_2  5     2.72      12.5    19.8       96.6       1020.5    4479.5     192.5       shift
-scan                           in   u_slice_3  5     3.14      35.4    56.7       174.4      1126.4    4373.6     239.8       shift
-scan                           in   u_slice_4  5     1.96      14.7    16.7       97.9       832.7     4667.3     98.1        shift
-scan                           in   u_slice_5  5     2.87      35.1    57.9       178.4      1019.9    4480.1     143.9       shift
-scan                           in   u_slice_6  5     2.64      16.0    21.4       112.0      938.9     4561.1     167.0       shift
-scan                           in   u_slice_7  5     2.64      45.4    56.1       175.0      1217.3    4282.7     259.2       shift
-scan                           out  u_slice_0  4     2.40      44.5    83.6       134.0      1021.2    4478.8     216.2       shift
-scan                           out  u_slice_1  4     2.17      9.1     10.7       39.3       884.5     4615.5     148.2       shift
-scan                           out  u_slice_2  4     3.06      18.4    23.6       65.5       1018.8    4481.2     202.7       shift
-scan                           out  u_slice_3  4     2.38      34.8    62.8       110.4      1164.7    4335.3     280.5       shift
-scan                           out  u_slice_4  4     3.04      17.5    27.4       63.1       980.4     4519.6     130.5       shift
-scan                           out  u_slice_5  4     3.27      33.4    60.0       105.6      1120.4    4379.6     272.5       shift
-scan                           out  u_slice_6  4     2.61      13.3    16.5       51.1       1040.7    4459.3     222.0       shift
-scan                           out  u_slice_7  4     3.10      46.4    86.7       146.8      1242.8    4257.2     312.4       shift
+reset from the spine pipeline  in   u_slice_0  1     2.26      22.7    38.6       125.8      167.9     127.1      53.2        func
+reset from the spine pipeline  in   u_slice_1  1     0.13      0.3     0.1        29.1       148.4     146.6      36.3        func
+reset from the spine pipeline  in   u_slice_2  1     0.11      0.2     0.1        34.7       178.6     116.4      43.9        func
+reset from the spine pipeline  in   u_slice_3  1     2.55      23.7    37.1       116.9      200.6     94.4       68.2        func
+reset from the spine pipeline  in   u_slice_4  1     0.26      0.8     0.4        29.2       143.6     151.4      30.8        func
+reset from the spine pipeline  in   u_slice_5  1     2.76      37.1    60.4       183.7      195.7     99.3       79.0        func
+reset from the spine pipeline  in   u_slice_6  1     0.13      0.5     0.2        26.2       136.5     158.5      34.0        func
+reset from the spine pipeline  in   u_slice_7  1     2.32      22.9    35.3       109.8      156.8     138.2      55.1        func
+reset from the spine pipeline  in   u_slice_0  1     2.26      22.7    38.6       125.8      167.9     127.1      53.2        shift
+reset from the spine pipeline  in   u_slice_1  1     0.13      0.3     0.1        29.1       148.4     146.6      36.3        shift
+reset from the spine pipeline  in   u_slice_2  1     0.11      0.2     0.1        34.7       178.6     116.4      43.9        shift
+reset from the spine pipeline  in   u_slice_3  1     2.55      23.7    37.1       116.9      200.6     94.4       68.2        shift
+reset from the spine pipeline  in   u_slice_4  1     0.26      0.8     0.4        29.2       143.6     151.4      30.8        shift
+reset from the spine pipeline  in   u_slice_5  1     2.76      37.1    60.4       183.7      195.7     99.3       79.0        shift
+reset from the spine pipeline  in   u_slice_6  1     0.13      0.5     0.2        26.2       136.5     158.5      34.0        shift
+reset from the spine pipeline  in   u_slice_7  1     2.32      22.9    35.3       109.8      156.8     138.2      55.1        shift
+records from the crossbar      in   u_slice_0  43    2.39      44.6    83.8       261.8      326.1     103.9      70.1        func
+records from the crossbar      in   u_slice_1  43    1.72      9.4     9.7        96.0       240.9     189.1      45.7        func
+records from the crossbar      in   u_slice_2  43    1.07      4.5     3.4        88.2       214.2     215.8      34.4        func
+records from the crossbar      in   u_slice_3  43    2.48      45.0    79.1       250.1      309.3     120.7      75.8        func
+records from the crossbar      in   u_slice_4  43    1.51      9.0     8.4        109.4      220.0     210.0      34.4        func
+records from the crossbar      in   u_slice_5  43    2.39      34.1    61.3       194.9      309.5     120.5      66.7        func
+records from the crossbar      in   u_slice_6  43    3.29      18.5    24.2       111.7      312.4     117.6      79.7        func
+records from the crossbar      in   u_slice_7  43    2.77      46.6    77.8       238.1      349.9     80.1       90.9        func
+records from the crossbar      in   u_slice_0  43    2.39      44.6    83.8       261.8      326.1     103.9      70.1        shift
+records from the crossbar      in   u_slice_1  43    1.72      9.4     9.7        96.0       240.9     189.1      45.7        shift
+records from the crossbar      in   u_slice_2  43    1.07      4.5     3.4        88.2       214.2     215.8      34.4        shift
+records from the crossbar      in   u_slice_3  43    2.48      45.0    79.1       250.1      309.3     120.7      75.8        shift
+records from the crossbar      in   u_slice_4  43    1.51      9.0     8.4        109.4      220.0     210.0      34.4        shift
+records from the crossbar      in   u_slice_5  43    2.39      34.1    61.3       194.9      309.5     120.5      66.7        shift
+records from the crossbar      in   u_slice_6  43    3.29      18.5    24.2       111.7      312.4     117.6      79.7        shift
+records from the crossbar      in   u_slice_7  43    2.77      46.6    77.8       238.1      349.9     80.1       90.9        shift
+records from the crossbar      out  u_slice_0  1     2.47      33.2    58.2       98.0       242.8     152.2      131.6       func
+records from the crossbar      out  u_slice_1  1     2.38      10.0    11.2       37.3       236.3     158.7      91.5        func
+records from the crossbar      out  u_slice_2  1     2.75      19.3    22.7       61.4       217.7     177.3      100.3       func
+records from the crossbar      out  u_slice_3  1     2.29      33.7    62.4       100.3      255.7     139.3      133.0       func
+records from the crossbar      out  u_slice_4  1     0.87      9.7     5.2        35.5       157.9     237.1      51.6        func
+records from the crossbar      out  u_slice_5  1     2.34      31.2    54.1       93.1       243.5     151.5      125.0       func
+records from the crossbar      out  u_slice_6  1     3.98      27.6    55.2       82.7       183.3     211.7      83.4        func
+records from the crossbar      out  u_slice_7  1     2.37      33.0    58.3       97.6       298.4     96.6       157.7       func
+records from the crossbar      out  u_slice_0  1     2.47      33.2    58.2       98.0       242.8     152.2      131.6       shift
+records from the crossbar      out  u_slice_1  1     2.38      10.0    11.2       37.3       236.3     158.7      91.5        shift
+records from the crossbar      out  u_slice_2  1     2.75      19.3    22.7       61.4       217.7     177.3      100.3       shift
+records from the crossbar      out  u_slice_3  1     2.29      33.7    62.4       100.3      255.7     139.3      133.0       shift
+records from the crossbar      out  u_slice_4  1     0.87      9.7     5.2        35.5       157.9     237.1      51.6        shift
+records from the crossbar      out  u_slice_5  1     2.34      31.2    54.1       93.1       243.5     151.5      125.0       shift
+records from the crossbar      out  u_slice_6  1     3.98      27.6    55.2       82.7       183.3     211.7      83.4        shift
+records from the crossbar      out  u_slice_7  1     2.37      33.0    58.3       97.6       298.4     96.6       157.7       shift
+table requests                 out  u_slice_0  296   4.07      48.0    87.2       114.5      372.6     72.4       84.4        func
+table requests                 out  u_slice_1  296   4.97      27.8    54.5       80.0       322.5     122.5      27.4        func
+table requests                 out  u_slice_2  296   3.62      18.6    33.4       70.1       306.3     138.7      37.9        func
+table requests                 out  u_slice_3  296   3.76      46.8    91.9       141.9      326.1     118.9      70.7        func
+table requests                 out  u_slice_4  296   1.08      6.0     3.5        30.3       238.1     206.9      47.9        func
+table requests                 out  u_slice_5  296   3.84      48.3    89.0       138.6      276.2     168.8      76.6        func
+table requests                 out  u_slice_6  296   1.24      6.9     7.1        33.4       278.9     166.1      46.8        func
+table requests                 out  u_slice_7  296   4.11      47.4    91.1       139.5      360.0     85.0       65.6        func
+table requests                 out  u_slice_0  296   4.07      48.0    87.2       114.5      372.6     72.4       84.4        shift
+table requests                 out  u_slice_1  296   4.97      27.8    54.5       80.0       322.5     122.5      27.4        shift
+table requests                 out  u_slice_2  296   3.62      18.6    33.4       70.1       306.3     138.7      37.9        shift
+table requests                 out  u_slice_3  296   3.76      46.8    91.9       141.9      326.1     118.9      70.7        shift
+table requests                 out  u_slice_4  296   1.08      6.0     3.5        30.3       238.1     206.9      47.9        shift
+table requests                 out  u_slice_5  296   3.84      48.3    89.0       138.6      276.2     168.8      76.6        shift
+table requests                 out  u_slice_6  296   1.24      6.9     7.1        33.4       278.9     166.1      46.8        shift
+table requests                 out  u_slice_7  296   4.11      47.4    91.1       139.5      360.0     85.0       65.6        shift
+table requests                 in   u_slice_0  1     2.30      31.8    46.3       143.0      283.9     136.1      100.3       func
+table requests                 in   u_slice_1  1     1.31      6.8     6.8        92.5       184.8     235.2      48.2        func
+table requests                 in   u_slice_2  1     1.06      4.8     3.8        79.5       197.6     222.4      53.7        func
+table requests                 in   u_slice_3  1     2.24      22.3    37.6       121.9      252.5     167.5      86.2        func
+table requests                 in   u_slice_4  1     0.13      0.3     0.1        14.9       191.4     228.6      45.4        func
+table requests                 in   u_slice_5  1     2.53      24.9    32.6       113.4      239.3     180.7      71.8        func
+table requests                 in   u_slice_6  1     0.62      3.6     2.1        62.5       177.1     242.9      48.6        func
+table requests                 in   u_slice_7  1     2.24      19.7    28.8       103.2      253.8     166.2      79.6        func
+table requests                 in   u_slice_0  1     2.30      31.8    46.3       143.0      283.9     136.1      100.3       shift
+table requests                 in   u_slice_1  1     1.31      6.8     6.8        92.5       184.8     235.2      48.2        shift
+table requests                 in   u_slice_2  1     1.06      4.8     3.8        79.5       197.6     222.4      53.7        shift
+table requests                 in   u_slice_3  1     2.24      22.3    37.6       121.9      252.5     167.5      86.2        shift
+table requests                 in   u_slice_4  1     0.13      0.3     0.1        14.9       191.4     228.6      45.4        shift
+table requests                 in   u_slice_5  1     2.53      24.9    32.6       113.4      239.3     180.7      71.8        shift
+table requests                 in   u_slice_6  1     0.62      3.6     2.1        62.5       177.1     242.9      48.6        shift
+table requests                 in   u_slice_7  1     2.24      19.7    28.8       103.2      253.8     166.2      79.6        shift
+fill responses                 in   u_slice_0  262   3.36      46.0    82.4       258.1      357.9     67.1       76.1        func
+fill responses                 in   u_slice_1  262   3.08      30.0    44.6       147.4      284.2     140.8      41.7        func
+fill responses                 in   u_slice_2  262   2.58      30.0    32.1       121.3      255.6     169.4      26.1        func
+fill responses                 in   u_slice_3  262   3.59      45.7    83.4       260.6      338.5     86.5       71.1        func
+fill responses                 in   u_slice_4  262   1.27      7.9     7.4        75.7       233.0     192.0      28.1        func
+fill responses                 in   u_slice_5  262   4.15      47.0    84.8       265.0      306.4     118.6      57.5        func
+fill responses                 in   u_slice_6  262   3.12      20.0    29.1       143.2      277.8     147.2      33.3        func
+fill responses                 in   u_slice_7  262   3.84      45.8    83.1       255.6      342.9     82.1       70.1        func
+fill responses                 in   u_slice_0  262   3.36      46.0    82.4       258.1      357.9     67.1       76.1        shift
+fill responses                 in   u_slice_1  262   3.08      30.0    44.6       147.4      284.2     140.8      41.7        shift
+fill responses                 in   u_slice_2  262   2.58      30.0    32.1       121.3      255.6     169.4      26.1        shift
+fill responses                 in   u_slice_3  262   3.59      45.7    83.4       260.6      338.5     86.5       71.1        shift
+fill responses                 in   u_slice_4  262   1.27      7.9     7.4        75.7       233.0     192.0      28.1        shift
+fill responses                 in   u_slice_5  262   4.15      47.0    84.8       265.0      306.4     118.6      57.5        shift
+fill responses                 in   u_slice_6  262   3.12      20.0    29.1       143.2      277.8     147.2      33.3        shift
+fill responses                 in   u_slice_7  262   3.84      45.8    83.1       255.6      342.9     82.1       70.1        shift
+class-change hints             out  u_slice_0  65    3.11      46.0    86.5       142.8      373.1     86.9       88.9        func
+class-change hints             out  u_slice_1  65    3.11      19.2    23.9       68.0       346.3     113.7      25.8        func
+class-change hints             out  u_slice_2  65    6.10      29.6    71.9       94.8       297.2     162.8      48.0        func
+class-change hints             out  u_slice_3  65    3.10      45.6    86.5       140.5      412.1     47.9       119.5       func
+class-change hints             out  u_slice_4  65    3.97      22.3    40.4       71.9       329.1     130.9      27.5        func
+class-change hints             out  u_slice_5  65    3.29      46.9    85.6       143.9      346.7     113.3      110.8       func
+class-change hints             out  u_slice_6  65    5.59      34.2    99.1       111.3      354.6     105.4      51.3        func
+class-change hints             out  u_slice_7  65    3.92      45.1    85.4       142.1      396.2     63.8       127.8       func
+class-change hints             out  u_slice_0  65    3.11      46.0    86.5       142.8      373.1     86.9       88.9        shift
+class-change hints             out  u_slice_1  65    3.11      19.2    23.9       68.0       346.3     113.7      25.8        shift
+class-change hints             out  u_slice_2  65    6.10      29.6    71.9       94.8       297.2     162.8      48.0        shift
+class-change hints             out  u_slice_3  65    3.10      45.6    86.5       140.5      412.1     47.9       119.5       shift
+class-change hints             out  u_slice_4  65    3.97      22.3    40.4       71.9       329.1     130.9      27.5        shift
+class-change hints             out  u_slice_5  65    3.29      46.9    85.6       143.9      346.7     113.3      110.8       shift
+class-change hints             out  u_slice_6  65    5.59      34.2    99.1       111.3      354.6     105.4      51.3        shift
+class-change hints             out  u_slice_7  65    3.92      45.1    85.4       142.1      396.2     63.8       127.8       shift
+class-change hints             in   u_slice_0  1     2.63      24.8    40.9       135.1      286.5     138.5      88.7        func
+class-change hints             in   u_slice_1  1     1.31      6.1     5.6        44.2       188.2     236.8      33.7        func
+class-change hints             in   u_slice_2  1     1.08      4.3     3.3        48.7       179.8     245.2      28.5        func
+class-change hints             in   u_slice_3  1     2.95      39.4    68.2       207.9      345.4     79.6       124.9       func
+class-change hints             in   u_slice_4  1     1.03      8.9     5.8        82.1       259.4     165.6      57.2        func
+class-change hints             in   u_slice_5  1     2.73      39.0    66.5       203.8      290.7     134.3      95.3        func
+class-change hints             in   u_slice_6  1     1.24      10.0    8.8        69.5       274.9     150.1      79.5        func
+class-change hints             in   u_slice_7  1     2.34      31.9    49.0       156.0      312.6     112.4      111.1       func
+class-change hints             in   u_slice_0  1     2.63      24.8    40.9       135.1      286.5     138.5      88.7        shift
+class-change hints             in   u_slice_1  1     1.31      6.1     5.6        44.2       188.2     236.8      33.7        shift
+class-change hints             in   u_slice_2  1     1.08      4.3     3.3        48.7       179.8     245.2      28.5        shift
+class-change hints             in   u_slice_3  1     2.95      39.4    68.2       207.9      345.4     79.6       124.9       shift
+class-change hints             in   u_slice_4  1     1.03      8.9     5.8        82.1       259.4     165.6      57.2        shift
+class-change hints             in   u_slice_5  1     2.73      39.0    66.5       203.8      290.7     134.3      95.3        shift
+class-change hints             in   u_slice_6  1     1.24      10.0    8.8        69.5       274.9     150.1      79.5        shift
+class-change hints             in   u_slice_7  1     2.34      31.9    49.0       156.0      312.6     112.4      111.1       shift
+flush and counter events       in   u_slice_0  1     2.98      29.4    49.8       154.0      330.6     129.4      106.0       func
+flush and counter events       in   u_slice_1  1     1.44      12.5    12.0       88.6       238.8     221.2      54.5        func
+flush and counter events       in   u_slice_2  1     3.08      12.5    26.6       98.3       226.6     233.4      55.3        func
+flush and counter events       in   u_slice_3  1     2.52      46.0    77.2       236.1      333.1     126.9      131.9       func
+flush and counter events       in   u_slice_4  1     0.15      18.7    1.8        57.4       198.2     261.8      39.6        func
+flush and counter events       in   u_slice_5  1     2.43      22.0    30.5       95.9       275.2     184.8      80.0        func
+flush and counter events       in   u_slice_6  1     1.37      14.7    14.1       81.8       278.4     181.6      94.5        func
+flush and counter events       in   u_slice_7  1     2.30      22.8    34.0       105.7      345.5     114.5      128.3       func
+flush and counter events       in   u_slice_0  1     2.98      29.4    49.8       154.0      330.6     129.4      106.0       shift
+flush and counter events       in   u_slice_1  1     1.44      12.5    12.0       88.6       238.8     221.2      54.5        shift
+flush and counter events       in   u_slice_2  1     3.08      12.5    26.6       98.3       226.6     233.4      55.3        shift
+flush and counter events       in   u_slice_3  1     2.52      46.0    77.2       236.1      333.1     126.9      131.9       shift
+flush and counter events       in   u_slice_4  1     0.15      18.7    1.8        57.4       198.2     261.8      39.6        shift
+flush and counter events       in   u_slice_5  1     2.43      22.0    30.5       95.9       275.2     184.8      80.0        shift
+flush and counter events       in   u_slice_6  1     1.37      14.7    14.1       81.8       278.4     181.6      94.5        shift
+flush and counter events       in   u_slice_7  1     2.30      22.8    34.0       105.7      345.5     114.5      128.3       shift
+flush and counter events       out  u_slice_0  3     2.46      34.3    60.7       107.2      240.2     194.8      99.3        func
+flush and counter events       out  u_slice_1  3     3.13      17.6    24.0       61.6       251.1     183.9      56.8        func
+flush and counter events       out  u_slice_2  3     3.13      20.8    28.5       70.7       213.9     221.1      74.7        func
+flush and counter events       out  u_slice_3  3     2.61      44.7    83.7       137.8      345.4     89.6       123.8       func
+flush and counter events       out  u_slice_4  3     1.43      10.3    8.0        38.3       172.3     262.7      54.5        func
+flush and counter events       out  u_slice_5  3     2.59      36.1    65.3       112.2      279.1     155.9      113.7       func
+flush and counter events       out  u_slice_6  3     5.39      30.1    69.0       93.9       239.2     195.8      87.7        func
+flush and counter events       out  u_slice_7  3     2.78      36.9    65.2       113.4      323.3     111.7      167.6       func
+flush and counter events       out  u_slice_0  3     2.46      34.3    60.7       107.2      240.2     194.8      99.3        shift
+flush and counter events       out  u_slice_1  3     3.13      17.6    24.0       61.6       251.1     183.9      56.8        shift
+flush and counter events       out  u_slice_2  3     3.13      20.8    28.5       70.7       213.9     221.1      74.7        shift
+flush and counter events       out  u_slice_3  3     2.61      44.7    83.7       137.8      345.4     89.6       123.8       shift
+flush and counter events       out  u_slice_4  3     1.43      10.3    8.0        38.3       172.3     262.7      54.5        shift
+flush and counter events       out  u_slice_5  3     2.59      36.1    65.3       112.2      279.1     155.9      113.7       shift
+flush and counter events       out  u_slice_6  3     5.39      30.1    69.0       93.9       239.2     195.8      87.7        shift
+flush and counter events       out  u_slice_7  3     2.78      36.9    65.2       113.4      323.3     111.7      167.6       shift
+scan                           in   u_slice_0  5     2.64      34.2    58.1       180.5      960.5     4539.5     165.1       shift
+scan                           in   u_slice_1  5     1.46      11.6    9.7        77.5       876.8     4623.2     104.8       shift
+scan                           in   u_slice_2  5     2.79      13.8    20.7       103.9      1011.2    4488.8     180.5       shift
+scan                           in   u_slice_3  5     3.29      36.1    56.3       172.7      1112.5    4387.5     237.9       shift
+scan                           in   u_slice_4  5     2.84      12.6    20.6       97.9       843.4     4656.6     96.3        shift
+scan                           in   u_slice_5  5     2.83      38.0    64.5       198.2      1079.7    4420.3     169.6       shift
+scan                           in   u_slice_6  5     3.09      15.0    24.1       114.4      956.3     4543.7     180.6       shift
+scan                           in   u_slice_7  5     2.47      35.4    57.0       176.6      1204.6    4295.4     261.4       shift
+scan                           out  u_slice_0  4     2.36      33.7    61.4       110.5      1043.9    4456.1     224.5       shift
+scan                           out  u_slice_1  4     2.06      9.0     9.7        39.3       864.5     4635.5     130.8       shift
+scan                           out  u_slice_2  4     3.25      17.3    24.6       61.9       990.2     4509.8     233.2       shift
+scan                           out  u_slice_3  4     2.41      31.8    58.1       104.0      1207.8    4292.2     282.7       shift
+scan                           out  u_slice_4  4     3.15      18.3    24.5       62.2       976.5     4523.5     127.5       shift
+scan                           out  u_slice_5  4     4.02      41.6    88.0       127.6      1164.4    4335.6     261.5       shift
+scan                           out  u_slice_6  4     2.34      15.4    13.3       55.5       1061.9    4438.1     209.7       shift
+scan                           out  u_slice_7  4     2.59      34.8    62.5       110.9      1355.5    4144.5     327.4       shift
 =============================  ===  =========  ====  ========  ======  =========  =========  ========  =========  ==========  =====
 
 ``scan_en`` is held by case analysis in both modes and has no timed path,
@@ -545,79 +552,57 @@ worst part and where it occurs, what the slice accepts at its worst pin
 (its sign-off netlist and parasitics, in the sign-off timer), and the margin
 that each side keeps.
 
-.. site legs table: budgets, run release-1.3 (layout of commit 9697d79)
+.. site legs table: budgets, run release-1.4 (layout of commit e51d9f0)
 
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
 Budget                                     Late (ps)                                                      Early (ps)
 -----------------------------------------  -------------------------------------------------------------  -----------------------------------------------------------
 Interface                      Dir  Mode   Max   Top      At            Slice   Top margin  Slice margin  Min  Top      At            Slice  Top margin  Slice margin
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
-reset from the spine pipeline  in   func   295   240.8    u_slice_7 SS  337.4   54.2        42.4          0    29.4     u_slice_4 FF  -35.6  29.4        35.6
-reset from the spine pipeline  in   shift  295   240.8    u_slice_7 SS  9596.7  54.2        9301.7        0    29.4     u_slice_4 FF  -35.6  29.4        35.6
-records from the crossbar      in   func   430   352.1    u_slice_7 SS  498.6   77.9        68.6          0    35.4     u_slice_2 FF  -28.7  35.4        28.7
-records from the crossbar      in   shift  430   352.1    u_slice_7 SS  9757.9  77.9        9327.9        0    35.4     u_slice_2 FF  -28.7  35.4        28.7
-records from the crossbar      out  func   395   274.0    u_slice_0 SS  511.4   121.0       116.4         -25  25.1     u_slice_4 FF  -83.9  50.1        58.9
-records from the crossbar      out  shift  395   274.0    u_slice_0 SS  9770.7  121.0       9375.7        -25  25.1     u_slice_4 FF  -83.9  50.1        58.9
-table requests                 out  func   445   373.5    u_slice_0 SS  475.0   71.5        30.0          -45  -22.2    u_slice_1 SS  -87.8  22.8        42.8
-table requests                 out  shift  445   373.5    u_slice_0 SS  9734.3  71.5        9289.3        -45  -22.2    u_slice_1 SS  -87.8  22.8        42.8
-table requests                 in   func   420   283.9    u_slice_0 SS  518.5   136.1       98.5          0    43.9     u_slice_1 FF  -28.2  43.9        28.2
-table requests                 in   shift  420   283.9    u_slice_0 SS  9777.8  136.1       9357.8        0    43.9     u_slice_1 FF  -28.2  43.9        28.2
-fill responses                 in   func   425   361.9    u_slice_0 SS  494.6   63.1        69.6          0    25.9     u_slice_2 FF  -22.9  25.9        22.9
-fill responses                 in   shift  425   361.9    u_slice_0 SS  9753.9  63.1        9328.9        0    25.9     u_slice_2 FF  -22.9  25.9        22.9
-class-change hints             out  func   460   389.4    u_slice_3 SS  492.5   70.6        32.5          -45  -23.1    u_slice_4 SS  -79.6  21.9        34.6
-class-change hints             out  shift  460   389.4    u_slice_3 SS  9751.8  70.6        9291.8        -45  -23.1    u_slice_4 SS  -79.6  21.9        34.6
-class-change hints             in   func   425   272.5    u_slice_5 SS  555.6   152.5       130.6         15   45.4     u_slice_2 FF  -11.3  30.4        26.3
-class-change hints             in   shift  425   272.5    u_slice_5 SS  9815.0  152.5       9390.0        15   45.4     u_slice_2 FF  -11.3  30.4        26.3
-flush and counter events       in   func   460   367.4    u_slice_7 SS  582.4   92.6        122.4         25   72.6     u_slice_2 FF  0.6    47.6        24.4
-flush and counter events       in   shift  460   367.4    u_slice_7 SS  9841.7  92.6        9381.7        25   72.6     u_slice_2 FF  0.6    47.6        24.4
-flush and counter events       out  func   435   334.5    u_slice_3 SS  506.1   100.5       71.1          -30  10.6     u_slice_2 FF  -87.1  40.6        57.1
-flush and counter events       out  shift  435   334.5    u_slice_3 SS  9765.4  100.5       9330.4        -30  10.6     u_slice_2 FF  -87.1  40.6        57.1
+reset from the spine pipeline  in   func   295   200.6    u_slice_3 SS  337.4   94.4        42.4          0    30.8     u_slice_4 FF  -35.6  30.8        35.6
+reset from the spine pipeline  in   shift  295   200.6    u_slice_3 SS  9596.7  94.4        9301.7        0    30.8     u_slice_4 FF  -35.6  30.8        35.6
+records from the crossbar      in   func   430   349.9    u_slice_7 SS  498.6   80.1        68.6          0    34.4     u_slice_4 FF  -28.7  34.4        28.7
+records from the crossbar      in   shift  430   349.9    u_slice_7 SS  9757.9  80.1        9327.9        0    34.4     u_slice_4 FF  -28.7  34.4        28.7
+records from the crossbar      out  func   395   298.4    u_slice_7 SS  511.4   96.6        116.4         -25  26.6     u_slice_4 FF  -83.9  51.6        58.9
+records from the crossbar      out  shift  395   298.4    u_slice_7 SS  9770.7  96.6        9375.7        -25  26.6     u_slice_4 FF  -83.9  51.6        58.9
+table requests                 out  func   445   372.6    u_slice_0 SS  475.0   72.4        30.0          -45  -17.6    u_slice_1 SS  -87.8  27.4        42.8
+table requests                 out  shift  445   372.6    u_slice_0 SS  9734.3  72.4        9289.3        -45  -17.6    u_slice_1 SS  -87.8  27.4        42.8
+table requests                 in   func   420   283.9    u_slice_0 SS  518.5   136.1       98.5          0    45.4     u_slice_4 FF  -28.2  45.4        28.2
+table requests                 in   shift  420   283.9    u_slice_0 SS  9777.8  136.1       9357.8        0    45.4     u_slice_4 FF  -28.2  45.4        28.2
+fill responses                 in   func   425   357.9    u_slice_0 SS  494.6   67.1        69.6          0    26.1     u_slice_2 FF  -22.9  26.1        22.9
+fill responses                 in   shift  425   357.9    u_slice_0 SS  9753.9  67.1        9328.9        0    26.1     u_slice_2 FF  -22.9  26.1        22.9
+class-change hints             out  func   460   412.1    u_slice_3 SS  492.5   47.9        32.5          -45  -19.2    u_slice_1 SS  -79.6  25.8        34.6
+class-change hints             out  shift  460   412.1    u_slice_3 SS  9751.8  47.9        9291.8        -45  -19.2    u_slice_1 SS  -79.6  25.8        34.6
+class-change hints             in   func   425   345.4    u_slice_3 SS  555.6   79.6        130.6         15   43.5     u_slice_2 FF  -11.3  28.5        26.3
+class-change hints             in   shift  425   345.4    u_slice_3 SS  9815.0  79.6        9390.0        15   43.5     u_slice_2 FF  -11.3  28.5        26.3
+flush and counter events       in   func   460   345.5    u_slice_7 SS  582.4   114.5       122.4         25   64.6     u_slice_4 FF  0.6    39.6        24.4
+flush and counter events       in   shift  460   345.5    u_slice_7 SS  9841.7  114.5       9381.7        25   64.6     u_slice_4 FF  0.6    39.6        24.4
+flush and counter events       out  func   435   345.4    u_slice_3 SS  506.1   89.6        71.1          -30  24.5     u_slice_4 FF  -87.1  54.5        57.1
+flush and counter events       out  shift  435   345.4    u_slice_3 SS  9765.4  89.6        9330.4        -30  24.5     u_slice_4 FF  -87.1  54.5        57.1
 scan                           in   func   330   no path                490.2   no path     160.2         0    no path                -26.7  no path     26.7
-scan                           in   shift  5500  1217.3   u_slice_7 SS  9749.5  4282.7      4249.5        80   178.1    u_slice_4 FF  -26.7  98.1        106.7
+scan                           in   shift  5500  1204.6   u_slice_7 SS  9749.5  4295.4      4249.5        80   176.3    u_slice_4 FF  -26.7  96.3        106.7
 scan                           out  func   330   no path                444.6   no path     114.6         -15  no path                -79.1  no path     64.1
-scan                           out  shift  5500  1242.8   u_slice_7 SS  9703.9  4257.2      4203.9        65   195.5    u_slice_4 FF  -79.1  130.5       144.1
+scan                           out  shift  5500  1355.5   u_slice_7 SS  9703.9  4144.5      4203.9        65   192.5    u_slice_4 FF  -79.1  127.5       144.1
 =============================  ===  =====  ====  =======  ============  ======  ==========  ============  ===  =======  ============  =====  ==========  ============
 
 What the margins show
 ---------------------
 
-On the layout of release 1.3 (the top of commit ``9697d79`` with the slice
-of release 1.2, run record *release-1.3*) every row of the legs and budgets
-tables holds, late and early, in both modes at SS and FF, at every site.
-The worst margins on the top's side are 54.2 ps late (the reset from the
-spine pipeline into ``u_slice_7`` at SS) and 21.9 ps early (class-change
-hints out of ``u_slice_4`` at SS); on the slice's side they are 30.0 ps
-late (table requests out) and 22.9 ps early (fill responses in). The scan
-pins keep over 4 ns in the shift mode.
+On the layout of release 1.4 (the top of commit ``5364a07`` with the slice
+of release 1.2, run record *release-1.4*) every row of the legs and budgets
+tables holds, late and early, in both modes at SS and FF, at every site,
+and every site's reference lies within 6.1 ps of the spine's mean at SS
+and FF, so ``make site-legs`` passes. The worst margins on the top's side
+are 47.9 ps late (class-change hints out of ``u_slice_3`` at SS) and 25.8
+ps early (class-change hints out of ``u_slice_1`` at SS); on the slice's
+side they are 30.0 ps late (table requests out) and 22.9 ps early (fill
+responses in). The scan pins keep over 4 ns in the shift mode.
 
-Three sites miss the 10 ps of the clock references, so ``make site-legs``
-fails on that layout: ``u_slice_3`` at +13.8 ps at FF, ``u_slice_5`` at
--10.9 ps at SS and +11.3 ps at FF, and ``u_slice_7`` at -10.5 ps at SS and
-+11.6 ps at FF. Their references read 15.1, 22.2 and 22.1 ps later against
-the spine's at FF than at SS, ``u_slice_0``'s 7.4 ps, and the near slices'
-0.5 to 8.3 ps earlier. Delay buffers and thresholds move both corners in
-about the ratio of cell delays, so no setting of a chain brings both
-within 10 ps once that gap is over 20 ps. At release 1.2 only
-``u_slice_3`` had such a gap (22.2 ps), and ``u_slice_5`` and
-``u_slice_7`` read within 6 ps. The gap therefore moves between the far
-south slices from one route of the top to the next. Three attempts were
-made on the release 1.2 layout, each on its own cause (run record
-*slice-budgets-sites*):
-
-1. Balance on the router's extraction with a fixed offset for each tier
-   (run r12f): ``u_slice_3`` +10.7 ps and ``u_slice_5`` +10.2 ps at FF.
-2. The far slices' clock legs at twice the width and spacing (r13): the
-   FF-to-SS gap of ``u_slice_5`` fell from 17.7 to 1.1 ps, and of
-   ``u_slice_0`` from 8.0 to 0.6 ps, but that of ``u_slice_3`` stayed at
-   13.7 ps, and the ECO's offsets no longer matched sign-off.
-3. Balance on the open extractor that sign-off runs (r13c, r13d): the
-   ECO's reading and the site table agree within 2.2 ps, and every slice but
-   ``u_slice_3`` lies within 6 ps; ``u_slice_3`` read +10.6 ps at FF (r13c)
-   and -10.9 ps and +11.3 ps (r13d).
-
-What sets the gap of a far south slice in a given route was not found.
-The budgets at those pins do not depend on the reference alone: every leg
-and budget row holds with the references as measured.
+The far south slices' references read 5.2 to 11.1 ps later against the
+spine's at FF than at SS, ``u_slice_0``'s 11.9 ps, and the near slices'
+0.8 to 8.9 ps earlier. The budgets at the pins do not depend on the
+reference alone: every leg and budget row holds with the references as
+measured.
 
 Regenerating the tables
 -----------------------

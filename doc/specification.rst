@@ -20,7 +20,7 @@ and a top level (``restharrow_hat``), 72 macros in all. The plan estimated
 51,500 cells per slice at eight pending lines and about 35,500 at the top
 (findings R22 and R19 of the *Restharrow-HAT design review*). As built, the
 slice has 51,386 synthesized and 63,251 placed cells, and the top 35,436
-synthesized and 54,015 placed cells of its own (run *release-1.3*). The
+synthesized and 54,111 placed cells of its own (run *release-1.4*). The
 macros have only a typical view, so their clock-to-output time and power
 are estimates.
 
@@ -852,7 +852,7 @@ field and a second one in the first spine rows at the channel's mouth
 (finding R23). The legs are routed on M5 to M7 with three times the
 spacing from their neighbours, by a non-default rule, and kept as drawn.
 Every south head port meets its budget and the slew limit at sign-off (run
-*release-1.3*).
+*release-1.4*).
 
 Every signal pin of a far slice but the clock and scan enable has its own
 repeater (BUFx4f before sizing) in the first spine row beyond the near

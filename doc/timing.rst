@@ -209,7 +209,7 @@ Parasitics
 
 Every driver that has a load reads its parasitics. The session lists each
 driver without parasitics in ``unannotated.txt`` and sorts it by cause. On
-the layouts of run record *release-1.3* there are 207 at each mode and
+the layouts of run record *release-1.4* there are 207 at each mode and
 corner.
 
 .. list-table::
@@ -257,9 +257,9 @@ following holds in any of them:
 Figures by group
 ================
 
-The table below is the output of ``make flat-table`` after the one call of
-``make signoff`` of run record *release-1.3*, which timed the layouts of
-commit ``9697d79`` at both levels. Each figure is the worst slack of the
+The table below is the output of ``make flat-table`` after ``make
+flat-timing`` of run record *release-1.4*, which timed the layouts of
+commit ``e51d9f0`` at both levels. Each figure is the worst slack of the
 group in picoseconds. You refresh it from a new run with the same command.
 
 .. list-table::
@@ -275,50 +275,50 @@ group in picoseconds. You refresh it from a new run with the same command.
      - Setup, shift FF (ps)
      - Hold, shift FF (ps)
    * - Input ports
-     - 22.5
-     - 49.4
-     - 136.0
-     - 12.1
-     - 112.3
-     - 49.4
-     - 214.3
-     - 12.1
+     - 31.3
+     - 36.3
+     - 148.1
+     - 11.0
+     - 90.9
+     - 36.3
+     - 217.8
+     - 11.0
    * - Output ports
-     - 80.4
-     - 128.2
-     - 161.0
-     - 58.7
-     - 8561.7
-     - 122.7
-     - 8893.1
-     - 58.7
+     - 96.0
+     - 129.1
+     - 176.7
+     - 58.1
+     - 8505.5
+     - 129.1
+     - 8901.3
+     - 58.1
    * - Spine
-     - 51.7
-     - 25.6
-     - 306.2
-     - 9.6
-     - 9136.6
-     - 25.6
-     - 9526.7
-     - 9.6
+     - 45.0
+     - 21.1
+     - 298.7
+     - 9.8
+     - 9194.6
+     - 21.1
+     - 9557.3
+     - 9.8
    * - Top to slice
-     - 59.5
-     - 148.4
-     - 331.7
-     - 60.8
-     - 9318.8
-     - 148.4
-     - 9591.0
-     - 60.8
+     - 103.6
+     - 149.7
+     - 346.5
+     - 61.0
+     - 9362.9
+     - 149.7
+     - 9605.8
+     - 61.0
    * - Slice to top
-     - 138.8
-     - 56.5
-     - 345.7
-     - 30.6
-     - 9398.1
-     - 56.5
-     - 9605.0
-     - 30.6
+     - 129.0
+     - 65.0
+     - 331.9
+     - 34.0
+     - 9388.3
+     - 65.0
+     - 9591.2
+     - 34.0
    * - Slice to slice
      - no path
      - no path
@@ -404,9 +404,10 @@ group in picoseconds. You refresh it from a new run with the same command.
 Every group meets setup and hold in both modes at SS and FF. The worst
 setup is inside each slice instance at func SS (+13.1 ps, from a register
 file's ``rdata_out[49]`` into ``merge_delta[177]``), as in the slice's own
-sign-off, and the worst hold is in the spine at FF (+9.6 ps, a scan link
-between two head ingress queues), which equals the top's own sign-off. The
-eight slice instances agree within 0.1 ps in every mode and corner. No path
-runs from one slice into another. The spread of clock arrival over every
-register of both levels is 53.1 ps at SS and 54.9 ps at FF, against 120
-ps. 207 drivers have no parasitics, none of them with a load.
+sign-off, and the worst hold is in the spine at FF (+9.8 ps, a scan link
+between two fill data registers of the table port), which equals the top's
+own sign-off. The eight slice instances agree within 0.1 ps in every mode
+and corner. No path runs from one slice into another. The spread of clock
+arrival over every register of both levels is 49.5 ps at SS and 45.9 ps at
+FF, against 120 ps. 207 drivers have no parasitics, none of them with a
+load.

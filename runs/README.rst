@@ -377,3 +377,39 @@ estimates. The area is the standard-cell area without macros and taps.
      - 0
      - 9958.6
      - 54015
+   * - top-clock-references, run r14g (work tree on release 1.3's synthesis, from the clock trees)
+     - fill, flow only
+     - 36.0
+     - 0
+     - 10.1
+     -
+     - 0
+     -
+     - 54313
+   * - top-clock-references, run r14h (from the route stage on r14g's clock trees)
+     - fill, flow only
+     - 22.5
+     - 0
+     - 10.1
+     -
+     - 0
+     -
+     - 54111
+   * - top-clock-references, run r14i (the ECO on r14h's routed database)
+     - fill, flow only
+     - 22.4
+     - 0
+     - 10.1
+     -
+     - 0
+     -
+     - 54111
+   * - release-1.4, top (commit e51d9f0; the slice is release-1.2's)
+     - GDS, sign-off
+     - 31.3 (flow 22.4)
+     - 0
+     - 9.8 (flow 10.1)
+     - 0
+     - 0
+     - 9980.8
+     - 54111

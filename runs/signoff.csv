@@ -28,16 +28,16 @@ restharrow_hat,bench_slice_records_per_cycle,0.9998
 restharrow_hat,bench_slice_records_per_cycle_random,0.8395
 restharrow_hat,bench_stress_hints_per_cycle,1
 restharrow_hat,bench_stress_records_per_cycle,0.125
-restharrow_hat,cell_area_um2,9958.58
+restharrow_hat,cell_area_um2,9980.78
 restharrow_hat,core_area_um2,228334
 restharrow_hat,die_area_um2,304624
 restharrow_hat,excepted_endpoints,90
 restharrow_hat,exceptions,6
-restharrow_hat,hold_slack_ns,0.009607
+restharrow_hat,hold_slack_ns,0.009759
 restharrow_hat,max_delays_ns,0.37
 restharrow_hat,period_ns,0.7407
-restharrow_hat,power_mw,887.349
-restharrow_hat,setup_slack_ns,0.022533
+restharrow_hat,power_mw,887.239
+restharrow_hat,setup_slack_ns,0.031266
 restharrow_hat,synth_cells,35436
 restharrow_hat,timed_endpoints,71908
-restharrow_hat,wire_length_um,1.45369e+06
+restharrow_hat,wire_length_um,1.45192e+06

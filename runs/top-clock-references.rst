@@ -10,7 +10,8 @@ correlation of run record *release-1.3*). These runs looked for the cause
 and tried the levers that it pointed to. Runs r14a to r14f ran the ECO
 stage alone on release 1.3's routed database, r14g and r14h ran the top
 from the clock trees or the route stage on release 1.3's synthesis and
-slice views, all from the work tree, with the flow's thread count of 8.
+slice views, and r14i the ECO on r14h's routed database, all from the work
+tree, with the flow's thread count of 8.
 Figures marked "ECO" are the ECO's own reading on the open extractor;
 "sites" and "correlation" are the same sessions as make site-legs and make
 correlation run, on an extraction of the final DEF in the open extractor
@@ -117,6 +118,12 @@ Runs
        ``u_slice_7`` -1.2 / +3.9); every leg and budget row holds
      - the ten worst endpoints read -10.0 to +1.7 ps against the flow,
        none over the margin; worst on the open extraction +36.4 ps
+   * - r14i
+     - r14h's routed database with the ECO's last far-leg step reading the
+       far legs on the open extraction (commit ``bbebe0c``)
+     - ECO: as r14h, every reference within 6.1 ps
+     - not run; the worst far repeater input reads 285.5 ps on the open
+       extraction, where r14h's read 361.1 ps (far_repeater_2313/A)
 
 At four times the spacing the far south legs' coupling on the open
 extraction fell from 14.6 to 15.1 fF to 4.8 to 9.3 fF, and their
@@ -134,7 +141,14 @@ worst paths, so it was raised to 27 ps, over release 1.3's 26.9 ps (r14h).
 
 The check of make correlation now fails where an endpoint's gap exceeds
 its level's margin. On r14g's layout against the margin of 16 ps it gave
-``endpoints over it: 4`` and the target's test failed.
+``endpoints over it: 4`` and the target's test failed. On r14h's layout
+none of the ten worst endpoints was over the margin of 27 ps, but head 6's
+``port_valid`` read 32.1 ps apart at 47.2 ps of open slack, 10.8 ps from
+the worst; the check therefore judges every endpoint within the margin of
+the worst too (``870b9d2``), and fails there on that endpoint alone. The
+south heads' inputs read 6.9 to 32.1 ps apart at r14h (``port_valid`` and
+``port_new`` of heads 4 to 7, and their ``ready`` outputs 18.4 to 26.1
+ps).
 
 At r14h the flow's setup is +22.5 ps and its hold +10.1 ps, with 54,111
 cells. No leg was spaced by the ECO there: with the wider margin no south
